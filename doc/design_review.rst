@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and the
+cases below were worked through it step by step. Each row gives the failing
+case, its severity, the fix that is now in the specification, and the test or
+run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+A second reading of the plan added C1 and C2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After an odd number of writes the request toggle is 1. A register
+       reset alone clears it and the core performs a phantom write. A core
+       reset alone repeats the last write at release, and a core reset held
+       during a transfer leaves ``apb_pready`` low.
+     - high
+     - Each reset is synchronized into both domains. While the core is in
+       reset it acknowledges every request with an error and performs
+       nothing. While the register reset is asserted the core tracks the
+       toggle without performing. Core registers have no copy in the
+       register domain. Minimum lengths cover the other domain's
+       synchronizer.
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
+   * - R2
+     - With LEN = 1 a second kernel set streams one cycle after the first
+       set's swap strobe, and tile 0 swaps in beats 0 to 6 of the new set
+       with beat 7 of the old.
+     - high
+     - The shadows hold one set. A stream starts only when no loaded set
+       waits and the last strobe left at least 9 cycles earlier. A newer
+       request replaces a waiting one.
+     - ``test=kernels`` (back-to-back requests at LEN 1 and 256)
+   * - R3
+     - A kernel selected while stopped, then a trigger: the first pass runs
+       with the old kernel while ``trig_out`` marks it as the first.
+     - high
+     - While stopped a request loads and swaps at once. ``START`` and
+       ``ARM`` are refused while a load is pending.
+     - ``test=kernels`` (load after reset, then start)
+   * - R4
+     - Tile clock gates stay shut during reset, so gated flops never see the
+       synchronous reset, and an early close at stop freezes the last row
+       in the alignment line.
+     - high
+     - The gate enable is forced on while the tile's reset is asserted and
+       held for 12 - k cycles after the last entry. The ``rst_n`` minimum
+       length covers the synchronizer, eight hops and the gate.
+     - ``test=startstop`` (code 128 through idle), the four-state reset
+       simulation, gate-level runs from random starts
+   * - R5
+     - One length register cannot follow a bank change: a length written
+       before the change cuts the playing pass, one written after it makes
+       the new bank's first pass too long.
+     - high
+     - Each bank has its own length register, refused while that bank is in
+       use and latched with the bank at the boundary.
+     - ``test=banks`` (lengths 2 and 3)
+   * - R6
+     - With lengths 2 and 3, outputs 92 to 95 of bank A's last row and 0 to 3
+       of bank B's first row straddle the change.
+     - medium
+     - Windows that straddle a change use the symbols as transmitted, in
+       the specification and in the model.
+     - ``test=banks``, model test of the eight straddling outputs
+   * - R7
+     - The 768 DAC ports and the tile-chain scan outputs have no top rows
+       for their port buffers.
+     - high
+     - A strip of top rows under the tile row and east of tile 7.
+     - top placement and its electrical check
+   * - R8
+     - A 41 x 124 um tile at 54% leaves less area than the planned flops and
+       term logic need.
+     - high
+     - The outline is sized from the synthesized cell area.
+     - first synthesis and placed utilization in the runs table
+   * - R9
+     - Broadcasting the coefficient multiples takes most vertical tracks at
+       every stripe boundary.
+     - medium
+     - Raw kernel bits run down the tile and the multiples are formed once
+       per pair of phases.
+     - the tile's first global route and its congestion map
+   * - R10
+     - The six pattern SRAMs draw 24 mW in about 43 x 126 um, more than a
+       2.0% top share of the drop allows.
+     - medium
+     - The split is 0.5% in the tile and 2.5% at the top, with M6 and M7
+       straps over the banks.
+     - ``ir`` at both levels
+   * - C1
+     - A kernel stream starts five cycles before the last boundary before a
+       stop, so its set waits for a boundary that never comes, and every
+       later start is refused while the load is pending.
+     - high
+     - While not playing, a loaded set swaps at once after its stream, also
+       when the stream was still running as the last pass ended.
+     - model test, ``test=kernels`` (load across the stop boundary)
+   * - C2
+     - The fixed trigger delay conflicts with a start that waits for a
+       kernel load.
+     - medium
+     - ``ARM`` is refused while a load is pending and ``KSEL`` is refused
+       while armed, so a trigger always starts at the fixed delay.
+     - model test, ``test=triggers``

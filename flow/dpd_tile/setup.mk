@@ -1,0 +1,60 @@
+# dpd_tile flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))synth.mk
+
+DPD_FLOW := $(DPD_ROOT)/flow
+
+# Outline
+#
+# Sized from the trial synthesis at TERMS = 6 (5,561 um2, 4,071 flops):
+#   scan swap, 4,071 x (0.3645 - 0.2916)          +297 um2
+#   repair, port and hold buffers, tree            +15%
+#   cells at routing (5,561 + 297) x 1.15         6,737 um2
+#   core at 54%                                  12,475 um2
+# A 1:3 core of that area is 64.5 x 193.5 um. Rounded up to whole sites
+# (0.054 um) and rows (0.27 um) and with the margin below, the die is:
+TILE_OUTLINE = 66.636 195.75
+TILE_MARGIN = 1.08
+TILE_WIDTH = $(word 1,$(TILE_OUTLINE))
+TILE_HEIGHT = $(word 2,$(TILE_OUTLINE))
+export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+export CORE_AREA = $(TILE_MARGIN) $(TILE_MARGIN) \
+  $(shell echo "$(TILE_WIDTH) - $(TILE_MARGIN)" | bc) \
+  $(shell echo "$(TILE_HEIGHT) - $(TILE_MARGIN)" | bc)
+
+# corners for implementation
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(DPD_FLOW)/lib/dont_use.tcl
+export FOOTPRINT_TCL = $(DPD_FLOW)/dpd_tile/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DPD_FLOW)/lib/scan_replace.tcl
+export SCAN_PLAIN_FLOPS =
+export TAPCELL_TCL = $(DPD_FLOW)/lib/tapcell.tcl
+export PDN_TCL = $(DPD_FLOW)/dpd_tile/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(DPD_FLOW)/dpd_tile/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(DPD_FLOW)/dpd_tile/place_done.tcl
+# Buffers that timing-driven placement keeps would join no fence and be
+# placed outside the stripes, so its repairs stay virtual.
+export GPL_KEEP_OVERFLOW = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# clock tree
+export PRE_CTS_TCL = $(DPD_FLOW)/dpd_tile/cts_setup.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DPD_FLOW)/dpd_tile/clock.tcl
+export DPD_TILE_SDC = $(SDC_FILE)

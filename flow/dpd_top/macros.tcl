@@ -1,0 +1,160 @@
+# dpd_top macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Macros sit on a 2.16 um grid in y, a whole number of rows and of M4
+# tracks, so that their side pins meet the top's tracks. The SRAMs of a
+# stack abut, because the power grid can't reach a strip of rows between
+# them (PDN-0179).
+set row_grid 2.16
+
+proc dpd_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc dpd_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc dpd_place {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %-22s %-4s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+}
+
+# The tile that drives a tile's pin, or NULL.
+proc dpd_tile_before {tile pin} {
+  set net [[$tile findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "dpd_tile"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Mean y of a tile's bus pins, in the tile's frame.
+proc dpd_tile_bus_middle {name} {
+  set master [[ord::get_db] findMaster dpd_tile]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[string match "${name}\\\[*" [$mterm getName]]} {
+      set box [$mterm getBBox]
+      set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Bottom of a stack centred on a height, clamped into the core.
+proc dpd_stack_bottom {middle stack_height bottom top grid} {
+  set y [expr {$middle - $stack_height / 2}]
+  set y [expr {min(max($y, $bottom), $top - $stack_height)}]
+  set snapped [expr {ceil($y / $grid - 1e-6) * $grid}]
+  if {$snapped + $stack_height > $top} {
+    set snapped [expr {floor($y / $grid + 1e-6) * $grid}]
+  }
+  return $snapped
+}
+
+# Order the tiles along the hop chain. Tile 0 takes its inputs from the
+# top's launch registers, each later tile from the tile before it.
+set tiles [dpd_instances dpd_tile]
+if {[llength $tiles] != 8} {
+  utl::error FLW 941 "macros: [llength $tiles] dpd_tile instances, not 8"
+}
+set next [dict create]
+set first {}
+foreach tile $tiles {
+  set before [dpd_tile_before $tile rst_n_in]
+  if {$before eq "NULL"} {
+    lappend first $tile
+  } else {
+    dict set next [$before getName] $tile
+  }
+}
+if {[llength $first] != 1} {
+  utl::error FLW 942 "macros: [llength $first] tiles start the hop chain"
+}
+set order [lindex $first 0]
+while {[dict exists $next [[lindex $order end] getName]]} {
+  lappend order [dict get $next [[lindex $order end] getName]]
+}
+if {[llength $order] != 8} {
+  utl::error FLW 943 "macros: the hop chain holds [llength $order] tiles"
+}
+
+# Place the row, all in one orientation so that every hop runs straight.
+set tile_y $::env(TOP_TILE_Y)
+set index 0
+foreach tile $order {
+  set x [expr {$::env(TOP_TILE_X) + $index * $::env(TOP_TILE_PITCH)}]
+  dpd_place $tile $x $tile_y R0
+
+  # check that tile k drives DAC codes 96k to 96k+95
+  set net [[$tile findITerm "dac_code\[0\]"] getNet]
+  set port [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
+  if {$port ne "dac_code\[[expr {96 * $index}]\]"} {
+    utl::error FLW 944 "macros: [$tile getName] in slot $index drives '$port'"
+  }
+  incr index
+}
+set tile_zero [lindex $order 0]
+
+# West zone columns, from the pin zone to tile 0
+set pattern [dpd_instances fakeram_256x64]
+set bank_a [lmap inst $pattern {expr {[string match *pattern_a* [$inst getName]] ? $inst : [continue]}}]
+set bank_b [lmap inst $pattern {expr {[string match *pattern_b* [$inst getName]] ? $inst : [continue]}}]
+set kernel [dpd_instances fakeram7_64x256]
+if {[llength $bank_a] != 3 || [llength $bank_b] != 3 || [llength $kernel] != 2} {
+  utl::error FLW 945 "macros: expected banks of 3 and 2 kernel SRAMs"
+}
+lassign [dpd_size [lindex $bank_a 0]] pattern_width pattern_height
+lassign [dpd_size [lindex $kernel 0]] kernel_width kernel_height
+
+set bank_a_x [expr {$core_x + $::env(TOP_PIN_ZONE)}]
+set bank_b_x [expr {$bank_a_x + $pattern_width + $::env(TOP_READ_COLUMN)}]
+set kernel_x [expr {$bank_b_x + $pattern_width + $::env(TOP_BANK_GAP)}]
+set sequencer_column [expr {[[$tile_zero getBBox] xMin] / double($dbu) - $kernel_x - $kernel_width}]
+puts [format "macros: sequencer column %.3f um" $sequencer_column]
+
+# Stand the banks level with tile 0's symbol pins, which take the rows, slice
+# 0 (row bits 63:0, the earliest symbols) at the north.
+set stack_height [expr {3 * $pattern_height}]
+set middle [expr {$tile_y + [dpd_tile_bus_middle sym_in]}]
+set y [dpd_stack_bottom $middle $stack_height $core_bottom $core_top $row_grid]
+foreach a [lreverse $bank_a] b [lreverse $bank_b] {
+  dpd_place $a $bank_a_x $y MY
+  dpd_place $b $bank_b_x $y R0
+  set y [expr {$y + $pattern_height}]
+}
+
+# Stand the kernel SRAMs level with tile 0's kernel pins.
+set stack_height [expr {2 * $kernel_height}]
+set middle [expr {$tile_y + [dpd_tile_bus_middle kern_in]}]
+set y [dpd_stack_bottom $middle $stack_height $core_bottom $core_top $row_grid]
+foreach memory [lreverse $kernel] {
+  dpd_place $memory $kernel_x $y MY
+  set y [expr {$y + $kernel_height}]
+}

@@ -1,0 +1,109 @@
+# dpd_top flow targets
+
+TOP_BUILD ?= $(DPD_ROOT)/build/dpd_top
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_STUB = $(TOP_BUILD)/dpd_tile_stub.v
+TILE_VIEW_SOURCE ?= 3_place
+
+TOP_ORFS_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(TOP_BUILD) \
+  NUM_CORES=$(NUM_CORES) TOP_RTL=$(TILE_RTL) TILE_STUB=$(TOP_STUB) TOP_VIEWS=$(TOP_VIEWS)
+TOP_SYNTH_ORFS = $(MAKE) $(TOP_ORFS_ARGS) DESIGN_CONFIG=$(DPD_ROOT)/flow/dpd_top/synth.mk
+TOP_ORFS = $(MAKE) $(TOP_ORFS_ARGS) DESIGN_CONFIG=$(DPD_ROOT)/flow/dpd_top/setup.mk
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/dpd_top/base
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/dpd_top/base
+TOP_STAMPS = $(TOP_BUILD)/stamps
+TOP_STAGE = $(DPD_ROOT)/flow/stage.sh $(TOP_BUILD)
+TOP_FLOW = $(DPD_ROOT)/flow/dpd_top
+TOP_SDCS = $(DPD_ROOT)/constraints/dpd_top.func.sdc $(DPD_ROOT)/constraints/dpd_top.shift.sdc
+top_libs = $$($(TOP_ORFS) print-$(1) | sed 's/^$(1): //')
+SEQ_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# stage inputs
+TOP_SOURCES = $(filter-out $(TILE_RTL)/dpd_tile%,$(wildcard $(TILE_RTL)/dpd_*.sv))
+TOP_STUB_INPUTS = $(TILE_SOURCES) $(TOP_FLOW)/tile_stub.tcl
+TOP_SYNTH_INPUTS = $(TOP_STAMPS)/stub.sha $(TOP_SOURCES) $(DPD_ROOT)/constraints/dpd_top.sdc \
+  $(TOP_FLOW)/synth.mk
+TOP_VIEW_INPUTS = $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(TOP_FLOW)/tile_views.tcl \
+  $(TOP_FLOW)/tile_views.sdc
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha $(TOP_STAMPS)/views.sha $(TOP_FLOW)/setup.mk \
+  $(DPD_ROOT)/flow/dpd_tile/setup.mk $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl \
+  $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl \
+  $(DPD_ROOT)/flow/lib/dont_use.tcl $(DPD_ROOT)/flow/lib/pins.tcl $(DPD_ROOT)/flow/lib/scan_replace.tcl
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha $(TOP_FLOW)/cts_setup.tcl $(TOP_FLOW)/clock.tcl \
+  $(DPD_ROOT)/constraints/dpd_top.sdc
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/port_buffers.tcl \
+  $(TOP_FLOW)/supply.tcl
+
+top_command = $(subst $(DPD_ROOT),.,$(1))
+tile_lib_list = $(shell $(TILE_ORFS) print-$(1) | sed 's/^$(1): //')
+TILE_SLOW_LIBS = $(call tile_lib_list,SLOW_LIB_FILES)
+TILE_TYPICAL_LIBS = $(call tile_lib_list,TC_NLDM_LIB_FILES)
+TILE_FAST_LIBS = $(call tile_lib_list,FAST_LIB_FILES)
+
+# One openroad session for each corner of the tile's views
+view_session = TILE_VIEW_DB=$(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb TILE_VIEW_STAGE=$(TILE_VIEW_SOURCE) \
+  TILE_VIEW_CORNER=$(1) TILE_VIEW_LIBS='$(2)' TILE_VIEW_SDC=$(TOP_FLOW)/tile_views.sdc TOP_VIEWS=$(TOP_VIEWS) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(TOP_FLOW)/tile_views.tcl > $(TOP_BUILD)/views_$(1).log 2>&1
+
+# Placement timing at the slow corner, in each mode
+top_place_report = for sdc in $(TOP_SDCS); do \
+    mode=$$(basename $$sdc .sdc); \
+    echo "report: slow corner, $$mode"; \
+    DPD_DB=$(TOP_RESULTS)/3_place.odb DPD_SDC=$$sdc DPD_LIBS="$(call top_libs,SLOW_LIB_FILES)" \
+    DPD_REPORT=$(TOP_BUILD)/place_report/$$mode PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+    openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(TOP_FLOW)/place_report.tcl \
+      > $(TOP_BUILD)/place_report_$$mode.log 2>&1 || { tail -5 $(TOP_BUILD)/place_report_$$mode.log; exit 1; }; \
+    grep "^report:" $(TOP_BUILD)/place_report_$$mode.log; \
+  done
+top_stage = cd $(DPD_ROOT) && $(TOP_STAGE) $(1) $(2) "$(call top_command,$(3))" --
+
+TOP_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+  do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: top-stub top-synth top-views top-floorplan top-place top-cts
+top-stub:
+	@$(call top_stage,stub,$(TOP_STUB),TILE_STUB=$(TOP_STUB) TILE_STUB_LIB=$(SEQ_LIB) \
+	  TILE_STUB_SOURCES='$(TILE_SOURCES)' TMPDIR=/tmp yosys -q -c $(TOP_FLOW)/tile_stub.tcl) $(TOP_STUB_INPUTS)
+
+top-synth: top-stub
+	@$(call top_stage,synth,$(TOP_RESULTS)/1_2_yosys.v,TMPDIR=/tmp $(TOP_SYNTH_ORFS) \
+	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys) $(TOP_SYNTH_INPUTS)
+	@grep -B1 -A1 "Chip area" $(TOP_REPORTS)/synth_stat.txt | head -3
+
+top-views:
+	@$(call top_stage,views,$(TOP_VIEWS)/dpd_tile_fast.lib,$(call view_session,slow,$(TILE_SLOW_LIBS)) \
+	  && $(call view_session,typical,$(TILE_TYPICAL_LIBS)) && $(call view_session,fast,$(TILE_FAST_LIBS))) \
+	  $(TOP_VIEW_INPUTS)
+	@grep -h "^views:" $(TOP_BUILD)/views_slow.log $(TOP_BUILD)/views_typical.log $(TOP_BUILD)/views_fast.log
+
+top-floorplan: top-synth top-views
+	@$(call top_stage,floorplan,$(TOP_RESULTS)/2_floorplan.odb,TMPDIR=/tmp $(TOP_ORFS) \
+	  DONT_USE_CELLS='$(DONT_USE_BASE)' do-1_synth do-floorplan) $(TOP_FLOORPLAN_INPUTS)
+
+top-place: top-floorplan
+	@$(call top_stage,place,$(TOP_RESULTS)/3_place.odb,TMPDIR=/tmp $(TOP_ORFS) \
+	  DONT_USE_CELLS='$(DONT_USE_BASE)' $(TOP_PLACE_STEPS)) $(TOP_PLACE_INPUTS)
+	@$(top_place_report)
+
+top-cts: top-place
+	@$(call top_stage,cts,$(TOP_RESULTS)/4_cts.odb,TMPDIR=/tmp $(TOP_ORFS) \
+	  DONT_USE_CELLS='$(DONT_USE_BASE)' do-cts) $(TOP_CTS_INPUTS)
+
+# checks
+.PHONY: ci-top-synth top-place-report top-check-floorplan top-image
+ci-top-synth: top-synth
+	@echo "ci: top netlist $(TOP_RESULTS)/1_2_yosys.v, the tile a black box"
+	@grep -q "dpd_tile u_tile7" $(TOP_RESULTS)/1_2_yosys.v || { echo "ci: tile instances missing"; exit 1; }
+
+top-place-report:
+	@$(top_place_report)
+
+top-check-floorplan: top-place
+	@openroad -python -no_splash -exit $(DPD_ROOT)/scripts/check_floorplan_top.py \
+	  --db $(TOP_RESULTS)/3_place.odb --settings $(TOP_FLOW)/setup.mk \
+	  --tile-settings $(DPD_ROOT)/flow/dpd_tile/setup.mk
+
+top-image: top-place
+	@QT_QPA_PLATFORM=offscreen DPD_DB=$(TOP_RESULTS)/3_place.odb DPD_IMAGE=$(TOP_BUILD)/dpd_top_placed.png \
+	  openroad -no_init -no_splash -exit $(TOP_FLOW)/image.tcl

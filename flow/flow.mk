@@ -1,0 +1,101 @@
+# Physical flow targets
+
+DPD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+TILE_RTL ?= $(DPD_ROOT)/rtl
+TILE_BUILD ?= $(DPD_ROOT)/build/dpd_tile
+
+# cell restrictions
+# The platform's own list is replaced on the command line. DFFHQx4 has no scan
+# twin, so flops map to DFFHQN. Scan flops stay out of synthesis, which would
+# use them as enable flops, and come back for sizing after the swap.
+DONT_USE_BASE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+SYNTH_DONT_USE = $(DONT_USE_BASE) SDF*
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(DPD_ROOT)/flow/dpd_tile/setup.mk \
+  WORK_HOME=$(TILE_BUILD) NUM_CORES=$(NUM_CORES) TILE_RTL=$(TILE_RTL)
+TILE_RESULTS = $(TILE_BUILD)/results/asap7/dpd_tile/base
+TILE_STAMPS = $(TILE_BUILD)/stamps
+TILE_STAGE = $(DPD_ROOT)/flow/stage.sh $(TILE_BUILD)
+
+# stage inputs
+TILE_SOURCES = $(TILE_RTL)/dpd_pkg.sv $(TILE_RTL)/dpd_clock_gate.sv \
+  $(sort $(wildcard $(TILE_RTL)/dpd_tile*.sv))
+TILE_SYNTH_INPUTS = $(TILE_SOURCES) $(DPD_ROOT)/flow/dpd_tile/synth.mk
+TILE_FLOORPLAN_INPUTS = $(TILE_STAMPS)/synth.sha $(DPD_ROOT)/constraints/dpd_tile.sdc \
+  $(DPD_ROOT)/flow/dpd_tile/setup.mk \
+  $(DPD_ROOT)/flow/dpd_tile/floorplan.tcl $(DPD_ROOT)/flow/dpd_tile/pdn.tcl \
+  $(DPD_ROOT)/flow/lib/dont_use.tcl $(DPD_ROOT)/flow/lib/pins.tcl \
+  $(DPD_ROOT)/flow/lib/scan_replace.tcl $(DPD_ROOT)/flow/lib/tapcell.tcl
+TILE_GPLACE_INPUTS = $(TILE_STAMPS)/floorplan.sha $(DPD_ROOT)/flow/dpd_tile/place.tcl \
+  $(DPD_ROOT)/flow/dpd_tile/place_done.tcl $(DPD_ROOT)/flow/lib/scan_stitch.tcl
+TILE_PLACE_INPUTS = $(TILE_STAMPS)/gplace.sha
+TILE_CTS_INPUTS = $(TILE_STAMPS)/place.sha $(DPD_ROOT)/flow/dpd_tile/cts_setup.tcl \
+  $(DPD_ROOT)/flow/dpd_tile/clock.tcl \
+  $(DPD_ROOT)/constraints/dpd_tile.sdc
+
+# Stage commands are hashed with the project root taken out, so that a new
+# checkout elsewhere keeps the build.
+tile_stage = cd $(DPD_ROOT) && $(TILE_STAGE) $(1) $(TILE_RESULTS)/$(2) "$(subst $(DPD_ROOT),.,$(3))" --
+
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-cts
+# Yosys reads the clock period from the settings alone, so the SDC joins at
+# the floorplan, where the netlist and the SDC are loaded together.
+tile-synth:
+	@$(call tile_stage,synth,1_2_yosys.v,$(TILE_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys) $(TILE_SYNTH_INPUTS)
+	@grep -E "Chip area for top|sequential" $(TILE_BUILD)/reports/asap7/dpd_tile/base/synth_stat.txt | tail -2
+
+tile-floorplan: tile-synth
+	@$(call tile_stage,floorplan,2_floorplan.odb,cp $(DPD_ROOT)/constraints/dpd_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc && $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-1_synth do-floorplan) $(TILE_FLOORPLAN_INPUTS)
+
+tile-gplace: tile-floorplan
+	@$(call tile_stage,gplace,3_3_place_gp.odb,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp) $(TILE_GPLACE_INPUTS)
+
+tile-place: tile-gplace
+	@$(call tile_stage,place,3_place.odb,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc) $(TILE_PLACE_INPUTS)
+
+tile-cts: tile-place
+	@$(call tile_stage,cts,4_cts.odb,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-cts) $(TILE_CTS_INPUTS)
+
+# checks
+TILE_SDCS = $(DPD_ROOT)/constraints/dpd_tile.sdc $(DPD_ROOT)/constraints/dpd_tile.func.sdc \
+  $(DPD_ROOT)/constraints/dpd_tile.shift.sdc
+tile_libs = $$($(TILE_ORFS) print-$(1) | sed 's/^$(1): //')
+
+.PHONY: ci-tile-place tile-check-floorplan check-floorplan-bad
+ci-tile-place: tile-gplace
+	@mkdir -p $(TILE_BUILD)/ci
+	@for sdc in $(TILE_SDCS); do \
+	  name=$$(basename $$sdc .sdc); \
+	  echo "ci: placement gate with $$name.sdc"; \
+	  DPD_DB=$(TILE_RESULTS)/3_3_place_gp.odb DPD_SDC=$$sdc \
+	  DPD_SLOW_LIBS="$(call tile_libs,SLOW_LIB_FILES)" DPD_FAST_LIBS="$(call tile_libs,FAST_LIB_FILES)" \
+	  DPD_REPORT=$(TILE_BUILD)/ci/$$name \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(DPD_ROOT)/flow/lib/ci_check.tcl \
+	    > $(TILE_BUILD)/ci/$$name.log 2>&1; \
+	  status=$$?; grep "^check:" $(TILE_BUILD)/ci/$$name.log; \
+	  if [ $$status -ne 0 ]; then exit 1; fi; \
+	done
+	@echo "ci: floorplan and scan targets on 3_3_place_gp.odb"
+	@openroad -python -no_splash -exit $(DPD_ROOT)/scripts/check_floorplan.py \
+	  --db $(TILE_RESULTS)/3_3_place_gp.odb --settings $(DPD_ROOT)/flow/dpd_tile/setup.mk --chains
+
+tile-check-floorplan: tile-place
+	@openroad -python -no_splash -exit $(DPD_ROOT)/scripts/check_floorplan.py \
+	  --db $(TILE_RESULTS)/3_place.odb --settings $(DPD_ROOT)/flow/dpd_tile/setup.mk --chains
+
+check-floorplan-bad:
+	@echo "check_floorplan on tests/cases/check_floorplan_bad, which must fail on its outline"
+	@mkdir -p $(TILE_BUILD)
+	@openroad -python -no_splash -exit $(DPD_ROOT)/scripts/check_floorplan.py \
+	    --db $(TILE_RESULTS)/3_place.odb \
+	    --settings $(DPD_ROOT)/tests/cases/check_floorplan_bad/setup.mk \
+	    > $(TILE_BUILD)/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep "^check_floorplan" $(TILE_BUILD)/check_floorplan_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "cannot parse TILE_OUTLINE" $(TILE_BUILD)/check_floorplan_bad.log; then \
+	  echo "check_floorplan failed as expected"; \
+	else \
+	  echo "check_floorplan did not fail on the bad outline"; exit 1; \
+	fi

@@ -1,0 +1,182 @@
+# Testbench vectors
+
+import random
+import re
+from dataclasses import dataclass
+from pathlib import Path
+
+from .volterra import (DEFAULT_TERMS, SYMBOLS, Kernel, codes_word, make_kernel,
+                       row_codes, row_from_levels)
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASES_DIRECTORY = REPOSITORY / "tests" / "cases"
+PACKAGE_FILE = REPOSITORY / "rtl" / "dpd_pkg.sv"
+COMMAND = "python3 -m model"
+
+
+@dataclass
+class Case:
+    name: str
+    rows: list
+    kernel: Kernel
+
+
+def read_terms(package=PACKAGE_FILE):
+    # Fall back to the default while the RTL package does not exist
+    if not package.exists():
+        return DEFAULT_TERMS, f"{package.name} not found, default"
+    text = re.sub(r"//[^\n]*", "", package.read_text())
+    match = re.search(r"localparam\s+int\s+(?:unsigned\s+)?TERMS\s*=\s*(\d+)\s*;",
+                      text)
+    if match is None:
+        raise ValueError(f"no localparam int TERMS in {package}")
+    return int(match.group(1)), package.name
+
+
+def random_rows(rng, count, weights=(1, 1, 1, 1)):
+    rows = []
+    for _ in range(count):
+        symbols = rng.choices((-3, -1, 1, 3), weights=weights, k=SYMBOLS)
+        rows.append(row_from_levels(symbols))
+    return rows
+
+
+def moderate_kernel(rng, terms):
+    linear = [rng.randint(-80, 80) for _ in range(9)]
+    linear[4] = rng.randint(150, 250)
+    fields = [(rng.randint(-40, 40), rng.randint(0, 8), rng.randint(0, 8),
+               rng.randint(0, 15)) for _ in range(terms)]
+    return make_kernel(linear, fields, terms)
+
+
+def cases(terms=DEFAULT_TERMS):
+    result = []
+
+    # Random symbols through a moderate kernel
+    rng = random.Random(1)
+    result.append(Case("random", random_rows(rng, 4),
+                       moderate_kernel(rng, terms)))
+
+    # Saturate with large coefficients on mostly positive or negative symbols
+    rng = random.Random(2)
+    rows = random_rows(rng, 4, weights=(1, 2, 3, 6))
+    linear = (60, 90, 130, 200, 400, 200, 130, 90, 60)
+    fields = [(250, 4, 4, 4), (100, 3, 4, 5), (-60, 2, 6, 15), (50, 1, 7, 4)]
+    fields = fields[:terms]
+    result.append(Case("sat_high", rows, make_kernel(linear, fields, terms)))
+    negative = [-c for c in linear]
+    negative_fields = [(-k, a, b, c) for k, a, b, c in fields]
+    result.append(Case("sat_low", rows,
+                       make_kernel(negative, negative_fields, terms)))
+
+    # Make every sum an odd multiple of 32, so every code is a tie
+    rng = random.Random(3)
+    linear = (0, 0, 0, 64, 32, -128, 0, 0, 0)
+    fields = [(64, 0, 0, 0), (-64, 7, 8, 15), (128, 1, 2, 12)][:terms]
+    result.append(Case("round_ties", random_rows(rng, 3),
+                       make_kernel(linear, fields, terms)))
+
+    # Use -512 everywhere with cubes of one symbol
+    rng = random.Random(4)
+    fields = [(-512, t % 9, t % 9, t % 9) for t in range(terms)]
+    result.append(Case("extreme_coef", random_rows(rng, 4),
+                       make_kernel((-512,) * 9, fields, terms)))
+
+    # Place codes 9 to 15 in a, b and c, with large coefficients that must vanish
+    rng = random.Random(5)
+    invalid = [(511 if t % 2 else -512, 9 + t, 9 + (t + 3) % 7, 9 + (t + 5) % 7)
+               for t in range(7)]
+    valid = [(200, 4, 3, 9), (-150, 5, 5, 13), (0, 4, 4, 4)]
+    fields = (invalid + valid)[:terms]
+    linear = (10, -20, 30, -40, 100, 40, -30, 20, -10)
+    result.append(Case("absent_terms", random_rows(rng, 4),
+                       make_kernel(linear, fields, terms)))
+
+    # Carry the codes that a short kernel leaves out into a second case
+    fields = (invalid[terms:] + valid + [(0, 0, 0, 0)] * terms)[:terms]
+    result.append(Case("absent_terms_rest", random_rows(rng, 4),
+                       make_kernel(linear, fields, terms)))
+
+    # Share one kernel between the two banks of a change. The seed gives
+    # straddling outputs that differ from both banks' periodic codes.
+    rng = random.Random(11)
+    kernel = moderate_kernel(rng, terms)
+    result.append(Case("bank_change_a", random_rows(rng, 2), kernel))
+    result.append(Case("bank_change_b", random_rows(rng, 3), kernel))
+    return result
+
+
+def periodic_codes(rows, kernel, terms=DEFAULT_TERMS):
+    count = len(rows)
+    return [row_codes(rows[i - 1], rows[i], rows[(i + 1) % count], kernel,
+                      terms) for i in range(count)]
+
+
+def change_codes(old_rows, new_rows, kernel, terms=DEFAULT_TERMS):
+    # Codes of the last pass of the old bank and the first pass of the new one
+    stream = old_rows + new_rows
+    result = []
+    for i, row in enumerate(stream):
+        previous = stream[i - 1] if i > 0 else old_rows[-1]
+        following = stream[i + 1] if i + 1 < len(stream) else new_rows[0]
+        result.append(row_codes(previous, row, following, kernel, terms))
+    return result
+
+
+def hex_file(description, lines, terms):
+    header = f"// {description}, generated by {COMMAND} with TERMS = {terms}"
+    return "\n".join([header] + lines) + "\n"
+
+
+def generate(terms=DEFAULT_TERMS):
+    files = {}
+    by_name = {}
+    for case in cases(terms):
+        by_name[case.name] = case
+        codes = periodic_codes(case.rows, case.kernel, terms)
+        files[f"{case.name}_rows.hex"] = hex_file(
+            f"{case.name}: {len(case.rows)} pattern rows",
+            [f"{row:048x}" for row in case.rows], terms)
+        files[f"{case.name}_kernel.hex"] = hex_file(
+            f"{case.name}: kernel set",
+            [f"{case.kernel.pack():0128x}"], terms)
+        files[f"{case.name}_codes.hex"] = hex_file(
+            f"{case.name}: periodic codes, one row per line",
+            [f"{codes_word(c):0192x}" for c in codes], terms)
+
+    old = by_name["bank_change_a"]
+    new = by_name["bank_change_b"]
+    codes = change_codes(old.rows, new.rows, old.kernel, terms)
+    files["bank_change_codes.hex"] = hex_file(
+        "bank_change: last pass of bank A, then first pass of bank B",
+        [f"{codes_word(c):0192x}" for c in codes], terms)
+    return files
+
+
+def write(directory=CASES_DIRECTORY, terms=DEFAULT_TERMS):
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    written = []
+    for name, text in generate(terms).items():
+        (directory / name).write_text(text)
+        written.append((directory / name, text.count("\n") - 1))
+    return written
+
+
+def stale(directory=CASES_DIRECTORY, terms=DEFAULT_TERMS):
+    directory = Path(directory)
+    result = []
+    for name, text in generate(terms).items():
+        path = directory / name
+        if not path.exists() or path.read_text() != text:
+            result.append(path)
+    return result
+
+
+def read_hex(path):
+    values = []
+    for line in Path(path).read_text().splitlines():
+        line = line.split("//")[0].strip()
+        if line:
+            values.append(int(line, 16))
+    return values

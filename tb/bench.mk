@@ -1,0 +1,74 @@
+# Testbench runs in Verilator
+
+BENCH_DIR ?= build/bench
+BENCH_PYTHON ?= python3
+BENCH_PERIOD_NS ?= 0.889
+BENCH_BIN := $(BENCH_DIR)/obj/dpd_top_tb
+BENCH_KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+
+# RTL in the order of the design file, then the SRAM models
+BENCH_RTL ?= $(shell $(BENCH_PYTHON) -c "import json; print(' '.join(json.load(open('designs/dpd_top.json'))['files']))")
+BENCH_MODELS := rtl/models/fakeram7_64x256.sv $(BENCH_KIT_VERILOG)/fakeram_256x64.v
+BENCH_TB := tb/dpd_tb_if.sv tb/dpd_tb_pkg.sv tb/dpd_tb_host.sv tb/dpd_top_tb.sv
+BENCH_ICG := $(BENCH_DIR)/icg_cell.v
+
+# one line of plusargs for each run
+define BENCH_RUNS
++test=workload
++test=banks
++test=kernels
++test=startstop
++test=triggers
++test=registers
++test=arith
++test=resets +seed=1
++test=resets +seed=2
++test=random +seed=1
++test=random +seed=2
++test=random +seed=3
+endef
+export BENCH_RUNS
+
+.PHONY: bench bench-build bench-run
+
+# Copy the kit's clock gate under the name the RTL uses. The specify block goes
+# because Verilator ignores it and would leave the delayed_ nets undriven.
+$(BENCH_ICG): $(BENCH_KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	mkdir -p $(BENCH_DIR)
+	awk '/^primitive altos_latch \(/ {keep = 1} keep {print} /^endprimitive/ && keep {exit}' $< > $@
+	sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' $< | \
+	  sed -e 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' -e 's/delayed_\(ENA\|SE\|CLK\)/\1/g' \
+	      -e '/specify/,/endspecify/d' >> $@
+
+bench-build: $(BENCH_ICG)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --threads 1 -j 4 --top-module dpd_top_tb -Mdir $(BENCH_DIR)/obj -o dpd_top_tb \
+	  $(BENCH_ICG) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+
+# Run one entry, for example: make bench-run RUN="+test=resets +seed=1 +trace"
+bench-run:
+	$(BENCH_BIN) $(RUN) +period_ns=$(BENCH_PERIOD_NS)
+
+bench: bench-build
+	@printf '%s\n' "$$BENCH_RUNS" > $(BENCH_DIR)/runs.txt; \
+	failed=0; \
+	total=0; \
+	while read -r args; do \
+	  total=$$((total + 1)); \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  log=$(BENCH_DIR)/$$name.log; \
+	  echo "bench: $$name"; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	    printf 'PASS  %-22s %6.2f s\n' "$$name" "$$seconds"; \
+	  else \
+	    printf 'FAIL  %-22s %6.2f s  %s\n' "$$name" "$$seconds" \
+	      "$$(grep -v -e '^- ' -e '^BENCH FAIL' $$log | tail -n 1)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$failed of $$total runs failed"; \
+	[ $$failed -eq 0 ]
