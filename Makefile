@@ -7,6 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include flow/dpd_top/top.mk
 -include tb/bench.mk
 
 # reference model

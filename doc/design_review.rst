@@ -28,7 +28,8 @@ A second reading of the plan added C1 and C2.
        toggle without performing. Core registers have no copy in the
        register domain. Minimum lengths cover the other domain's
        synchronizer.
-     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
+     - ``test=resets`` (each reset alone and both, swept over every
+       ``reg_clk`` cycle of one access)
    * - R2
      - With LEN = 1 a second kernel set streams one cycle after the first
        set's swap strobe, and tile 0 swaps in beats 0 to 6 of the new set
@@ -37,7 +38,8 @@ A second reading of the plan added C1 and C2.
      - The shadows hold one set. A stream starts only when no loaded set
        waits and the last strobe left at least 9 cycles earlier. A newer
        request replaces a waiting one.
-     - ``test=kernels`` (back-to-back requests at LEN 1 and 256)
+     - ``test=kernels`` (back-to-back requests at LEN 1), ``test=banks``
+       (back-to-back requests at LEN 256)
    * - R3
      - A kernel selected while stopped, then a trigger: the first pass runs
        with the old kernel while ``trig_out`` marks it as the first.
@@ -110,4 +112,5 @@ A second reading of the plan added C1 and C2.
      - medium
      - ``ARM`` is refused while a load is pending and ``KSEL`` is refused
        while armed, so a trigger always starts at the fixed delay.
-     - model test, ``test=triggers``
+     - model test, ``test=registers`` (``ARM`` refused during a load,
+       ``KSEL`` refused while armed), ``test=triggers``

@@ -188,8 +188,9 @@ Any other address, or a write to ``ID`` or ``STATUS``, ends with
 CTRL
 ~~~~
 
-A write carries at most one command bit. A write with two or more bits set
-is refused.
+A write carries at most one command bit. A write with two or more of bits
+3:0 set is refused, and a write with none does nothing. Bits 31:4 are
+ignored.
 
 ===  =========  ==============================================================
 bit  command    effect
@@ -252,7 +253,8 @@ lower word only fills the staging register and always succeeds. The commit
 word is a transfer to the core, which writes the staged words and the commit
 word into the SRAMs or refuses the write. Pattern words 6 and 7 are refused.
 The staging register is shared by all windows, so write all words of one
-row before its commit word. Row r of a pattern bank is 0 to 255, word r of a
+row before its commit word. A commit, accepted or refused, leaves the staged
+words as they are. Row r of a pattern bank is 0 to 255, word r of a
 kernel SRAM 0 to 63.
 
 Operation
@@ -282,7 +284,9 @@ Start
 A trigger is ``trig_in`` sampled high at a rising edge S of ``clk`` while the
 block is armed and not playing. The pre-roll address leaves at edge S+2 and
 row 0 at edge S+3, so ``trig_out`` and symbol 0 of the first pass appear
-after edge S+18. ``armed`` clears at S. A trigger while not armed, or while
+after edge S+18. ``armed`` clears at S. A trigger at S sees the armed state held
+before S, so an ``ARM`` performed at S is too late for it and a ``DISARM``
+performed at S does not stop it. A trigger while not armed, or while
 playing, does nothing. ``START`` performed by the core at edge P starts the
 same way with S = P.
 
@@ -297,7 +301,8 @@ Boundaries
 ~~~~~~~~~~
 
 A change of play bank, a kernel change and a stop take effect at a boundary
-only. A bank change or stop performed at core edge P applies at the first
+only. The step from the pre-roll to row 0 of the first pass is not a
+boundary. A bank change or stop performed at core edge P applies at the first
 boundary whose next row address (row 0, or the post-roll) leaves at edge P+2
 or later.
 
