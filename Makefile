@@ -21,15 +21,36 @@ vectors-check:
 	@$(PYTHON) -m model --check
 
 # sign-off groups that need only the sources
-.PHONY: lock bench-signoff
+CI_OUT ?= build/ci
+CI_CORES ?= 4
+
+.PHONY: lock ci-function-top ci-function-tile
 lock:
 	@$(SIGNOFF) lock
 
-bench-signoff:
-	@$(SIGNOFF) run signoff/dpd_top.toml --only lock,design,bench
-	@$(SIGNOFF) run signoff/dpd_tile.toml --only lock,design,bench
+ci-function-top:
+	@echo "ci: dpd_top bench, coverage and mutants"
+	@$(SIGNOFF) run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/dpd_top_function
+
+ci-function-tile:
+	@echo "ci: dpd_tile bench, coverage and mutants"
+	@$(SIGNOFF) run signoff/dpd_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/dpd_tile_function
+
+# the tile through global placement, its constraints and floorplan
+.PHONY: ci-tile ci-top
+ci-tile: ci-tile-place
+	@echo "ci: dpd_tile early sign-off on the globally placed database"
+	@$(SIGNOFF) run signoff/dpd_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(CI_CORES) --out $(CI_OUT)/dpd_tile_early
+	@echo "ci: dpd_tile floorplan and scan targets"
+	@openroad -python -no_splash -exit scripts/check_floorplan.py \
+	  --db $(TILE_RESULTS)/3_3_place_gp.odb --settings flow/dpd_tile/setup.mk --chains
+
+# the top's netlist, the tile a black box
+ci-top: ci-top-synth
+	@echo "ci: dpd_top early sign-off on the synthesized netlist"
+	@$(SIGNOFF) run signoff/dpd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) --out $(CI_OUT)/dpd_top_early
 
 # what every landing runs
 .PHONY: ci
-ci: model-test vectors-check lock bench-signoff ci-tile-place check-floorplan-bad
+ci: model-test vectors-check lock ci-function-top ci-function-tile ci-tile ci-top check-floorplan-bad
 	@echo "ci: done"

@@ -424,7 +424,9 @@ within 16 ``clk`` cycles of ``rst_n`` falling. While the core is in reset,
 every access that needs the core ends with ``apb_pslverr``, an access that
 was already waiting included, unless the core performed it before the
 synchronized reset reached it (at most three ``clk`` cycles after ``rst_n``
-falls). Core registers have no copy in the
+falls). From three ``reg_clk`` cycles after ``rst_n`` falls until it rises,
+such an access ends in its access phase with no wait state. Core registers
+have no copy in the
 ``reg_clk`` domain, so a read after the reset returns the reset values. The
 staging register keeps its words. ``trig_in`` is ignored.
 

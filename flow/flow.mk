@@ -15,7 +15,7 @@ SYNTH_DONT_USE = $(DONT_USE_BASE) SDF*
 
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(DPD_ROOT)/flow/dpd_tile/setup.mk \
-  WORK_HOME=$(TILE_BUILD) NUM_CORES=$(NUM_CORES) TILE_RTL=$(TILE_RTL)
+  WORK_HOME=$(TILE_BUILD) TILE_RTL=$(TILE_RTL)
 TILE_RESULTS = $(TILE_BUILD)/results/asap7/dpd_tile/base
 TILE_STAMPS = $(TILE_BUILD)/stamps
 TILE_STAGE = $(DPD_ROOT)/flow/stage.sh $(TILE_BUILD)
@@ -31,13 +31,15 @@ TILE_FLOORPLAN_INPUTS = $(TILE_STAMPS)/synth.sha $(DPD_ROOT)/constraints/dpd_til
   $(DPD_ROOT)/flow/lib/scan_replace.tcl $(DPD_ROOT)/flow/lib/tapcell.tcl
 TILE_GPLACE_INPUTS = $(TILE_STAMPS)/floorplan.sha $(DPD_ROOT)/flow/dpd_tile/place.tcl \
   $(DPD_ROOT)/flow/dpd_tile/place_done.tcl $(DPD_ROOT)/flow/lib/scan_stitch.tcl
-TILE_PLACE_INPUTS = $(TILE_STAMPS)/gplace.sha
+TILE_PLACE_INPUTS = $(TILE_STAMPS)/gplace.sha $(DPD_ROOT)/flow/lib/place_repair.tcl
 TILE_CTS_INPUTS = $(TILE_STAMPS)/place.sha $(DPD_ROOT)/flow/dpd_tile/cts_setup.tcl \
   $(DPD_ROOT)/flow/dpd_tile/clock.tcl \
   $(DPD_ROOT)/constraints/dpd_tile.sdc
 
 # Stage commands are hashed with the project root taken out, so that a new
-# checkout elsewhere keeps the build.
+# checkout elsewhere keeps the build. The thread count goes in through the
+# environment, so that it does not count as a change.
+export NUM_CORES
 tile_stage = cd $(DPD_ROOT) && $(TILE_STAGE) $(1) $(TILE_RESULTS)/$(2) "$(subst $(DPD_ROOT),.,$(3))" --
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-cts
@@ -72,7 +74,7 @@ ci-tile-place: tile-gplace
 	  echo "ci: placement gate with $$name.sdc"; \
 	  DPD_DB=$(TILE_RESULTS)/3_3_place_gp.odb DPD_SDC=$$sdc \
 	  DPD_SLOW_LIBS="$(call tile_libs,SLOW_LIB_FILES)" DPD_FAST_LIBS="$(call tile_libs,FAST_LIB_FILES)" \
-	  DPD_REPORT=$(TILE_BUILD)/ci/$$name \
+	  DPD_REPORT=$(TILE_BUILD)/ci/$$name DPD_SKIP_SETUP=$$(case $$name in *.shift) echo 1;; *) echo 0;; esac) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(DPD_ROOT)/flow/lib/ci_check.tcl \
 	    > $(TILE_BUILD)/ci/$$name.log 2>&1; \
 	  status=$$?; grep "^check:" $(TILE_BUILD)/ci/$$name.log; \

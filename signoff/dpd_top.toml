@@ -68,3 +68,9 @@ reason = "scan flops and chains are inserted in placement, and scan_en is 0 in f
 [[rebuilt]]
 committed = "signoff/dpd_top.power.toml"
 built = "build/dpd_top/power_sources.toml"
+
+# core refusal arms that no write reaches
+[[coverage.exclude]]
+module = "dpd_regs"
+text = ["default: begin", "end else if (request_write && request_kernel != '0) begin"]
+reason = "the port refuses writes to ID, STATUS and unmapped addresses itself, so no such write is sent to the core"

@@ -203,8 +203,10 @@ package dpd_tb_host_pkg;
           a.op = OP_PATTERN_COMMIT;
           a.commit_bits = {64'd0, data, board.staging[4], board.staging[3], board.staging[2],
                            board.staging[1], board.staging[0]};
-        end else
+        end else begin
           a.kind = ACCESS_ERR;
+          a.at_once = 1;
+        end
       end else if (addr >= BASE_KERNEL_0 && addr < END_WINDOWS) begin
         if (!write || word < 7)
           a.kind = ACCESS_REG;
@@ -237,12 +239,14 @@ package dpd_tb_host_pkg;
         return;
       end
 
-      // An access that starts while the core is in reset ends with pslverr. One that meets
-      // rst_n falling, or starts within three reg_clk cycles after it rises, may go either way.
+      // An access that starts while the core is in reset ends with pslverr, and with no wait
+      // state once the register domain has seen the reset. One that meets rst_n falling, or
+      // starts within three reg_clk cycles after it rises, may go either way.
       if (!vif.rst_n) begin
-        if (setup_ps - vif.core_fall_ps >= 3 * REG_PERIOD_PS)
+        if (setup_ps - vif.core_fall_ps >= 3 * REG_PERIOD_PS) begin
           a.must_err = 1;
-        else
+          a.at_once = 1;
+        end else
           a.any_answer = 1;
       end else if (setup_ps - vif.core_rise_ps <= 3 * REG_PERIOD_PS + 500) begin
         a.may_refuse = 1;
@@ -1169,6 +1173,9 @@ package dpd_tb_host_pkg;
     task run_resets();
       int rows_a = rnd_range(2, 12);
       int rows_b = rnd_range(2, 12);
+      bit [31:0] commands[4] = '{CMD_START, CMD_STOP, CMD_ARM, CMD_DISARM};
+      bit [15:0] registers[7] = '{ADDR_BANK, ADDR_LEN_A, ADDR_LEN_B, ADDR_KSEL, ADDR_KMEM, ADDR_MARK0,
+                                  ADDR_MARK1};
       bit [191:0] staged;
       bit [31:0] value;
       int sample;
@@ -1202,7 +1209,7 @@ package dpd_tb_host_pkg;
 
       note("accesses during a long core reset");
       fork
-        pulse_core_reset(200.0);
+        pulse_core_reset(400.0);
       join_none
       wait_edges(20);
       reg_read(ADDR_STATUS, value);
@@ -1213,6 +1220,19 @@ package dpd_tb_host_pkg;
       command(CMD_START);
       reg_write(ADDR_KSEL, 1);
       reg_read(ADDR_MARK0, value);
+
+      note("every access that needs the core is refused at once during the reset");
+      read_core_registers();
+      foreach (commands[i])
+        command(commands[i]);
+      foreach (registers[i])
+        reg_write(registers[i], rnd());
+      reg_write(BASE_PATTERN_A + 16'(32 * 200 + 20), rnd());
+      reg_write(BASE_PATTERN_B + 16'(32 * 200 + 20), rnd());
+      reg_write(BASE_KERNEL_0 + 16'(32 * 60 + 28), rnd());
+      reg_write(BASE_KERNEL_1 + 16'(32 * 60 + 28), rnd());
+      if (vif.rst_n !== 1'b0)
+        board.fail("the core reset ended before the accesses inside it");
       @(posedge vif.rst_n);
       read_core_registers();
 
@@ -1304,6 +1324,24 @@ package dpd_tb_host_pkg;
       @(posedge vif.rst_n);
       wait_edges(30);
       read_core_registers();
+
+      // The tile clocks are stopped by now, so the reset reaches the kernel registers only
+      // through the reset term of each tile's clock enable.
+      note("a core reset while the tile clocks are stopped clears the active kernel");
+      reg_write(ADDR_KMEM, 1);
+      reg_write(ADDR_KSEL, 0);
+      wait_kernel();
+      command(CMD_START);
+      wait_edges(40);
+      command(CMD_STOP);
+      wait_stopped();
+      wait_edges(40);
+      pulse_core_reset(core_reset_min_ns);
+      wait_edges(20);
+      command(CMD_START);
+      wait_edges(40);
+      command(CMD_STOP);
+      wait_stopped();
     endtask
 
     // Random host traffic

@@ -163,6 +163,7 @@ package dpd_tb_pkg;
     bit may_drop;
     bit any_answer;
     bit must_err;
+    bit at_once;
     bit lenient;
     bit answered;
     bit aborted;
@@ -188,6 +189,7 @@ package dpd_tb_pkg;
       may_drop = 0;
       any_answer = 0;
       must_err = 0;
+      at_once = 0;
       lenient = 0;
       answered = 0;
       aborted = 0;
@@ -1047,6 +1049,9 @@ package dpd_tb_pkg;
       if (a.kind == ACCESS_ERR || a.must_err) begin
         if (!a.answer_err)
           fail($sformatf("%s answered okay, expected pslverr", a.name()), a.answer_time);
+        else if (a.at_once && a.waits != 0 && !a.lenient)
+          fail($sformatf("%s took %0d wait states, expected pslverr with none", a.name(), a.waits),
+               a.answer_time);
         return;
       end
       if (a.kind == ACCESS_CORE) begin

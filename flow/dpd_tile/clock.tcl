@@ -18,8 +18,8 @@ proc dpd_port_register_arrivals {} {
     }
   }
   set registers [concat \
-    [all_fanout -from $inputs -endpoints_only -only_cells] \
-    [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]
   set names {}
   foreach cell $registers {
     set name [get_full_name $cell]
@@ -33,8 +33,10 @@ proc dpd_port_register_arrivals {} {
     if {![dict exists $names $inst_name]} {
       continue
     }
+    # Take the database's own instance, whose name escapes differently
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
     set gated 0
-    set net [[[$block findInst $inst_name] findITerm CLK] getNet]
+    set net [[$db_inst findITerm CLK] getNet]
     while {$net ne "NULL"} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
@@ -51,7 +53,7 @@ proc dpd_port_register_arrivals {} {
       }
       set net [$input getNet]
     }
-    lappend found [list $inst_name [expr {[dict get $corners slow] * 1e12}] $gated]
+    lappend found [list [$db_inst getName] [expr {[dict get $corners slow] * 1e12}] $gated]
   }
   return $found
 }
@@ -121,3 +123,4 @@ for {set round 0} {$round < 10} {incr round} {
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+global_connect

@@ -12,3 +12,6 @@ puts "place: fences lifted"
 
 # stitch the chains on the placed flops
 source [file join [file dirname [info script]] .. lib scan_stitch.tcl]
+
+# join the port buffers and chain wiring to the supplies
+global_connect

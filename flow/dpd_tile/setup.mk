@@ -36,6 +36,7 @@ export MAX_ROUTING_LAYER = M6
 export PRE_FLOORPLAN_TCL = $(DPD_FLOW)/lib/dont_use.tcl
 export FOOTPRINT_TCL = $(DPD_FLOW)/dpd_tile/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DPD_FLOW)/lib/scan_replace.tcl
+# The tile holds no synchronizer, so every flop joins a chain.
 export SCAN_PLAIN_FLOPS =
 export TAPCELL_TCL = $(DPD_FLOW)/lib/tapcell.tcl
 export PDN_TCL = $(DPD_FLOW)/dpd_tile/pdn.tcl
@@ -49,6 +50,8 @@ export POST_GLOBAL_PLACE_TCL = $(DPD_FLOW)/dpd_tile/place_done.tcl
 # Buffers that timing-driven placement keeps would join no fence and be
 # placed outside the stripes, so its repairs stay virtual.
 export GPL_KEEP_OVERFLOW = 0
+export POST_DETAIL_PLACE_TCL = $(DPD_FLOW)/lib/place_repair.tcl
+# Hold inside a block reads a few ps worse in flat timing at the top.
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
@@ -57,4 +60,5 @@ export PRE_CTS_TCL = $(DPD_FLOW)/dpd_tile/cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DPD_FLOW)/dpd_tile/clock.tcl
+# The clock file reads the SDC again, after the flow has unset SDC_FILE.
 export DPD_TILE_SDC = $(SDC_FILE)

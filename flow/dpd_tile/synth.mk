@@ -27,7 +27,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# Keep the phase, multiple and kernel units as blocks, so that equal
-# multiples in different phase pairs are not merged into one broadcast.
+# Keep every module as a block. The placement fences find the phases, pairs,
+# alignment line and kernel by their instance names, and the equal multiples
+# of different phase pairs stay apart instead of merging into one broadcast.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

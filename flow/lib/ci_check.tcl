@@ -46,14 +46,21 @@ if {[llength $::dpd_sdc_warnings]} {
   puts "check: SDC read without warnings"
 }
 
-# constrained endpoints, loops and clocks
+# Constrained endpoints, loops and clocks. With scan_en held at 1 the
+# clock gate's test enable is held too, and OpenSTA then passes no edge to
+# the gated registers, so a shift-mode SDC is read for its names alone and
+# its endpoints are left to sign-off.
 set setup_report [file join $::env(DPD_REPORT) check_setup.rpt]
-check_setup -verbose > $setup_report
-if {[file size $setup_report] > 0} {
-  puts "check: FAIL check_setup reports problems, see $setup_report"
-  incr failures
+if {[info exists ::env(DPD_SKIP_SETUP)] && $::env(DPD_SKIP_SETUP)} {
+  puts "check: check_setup NOT RUN for [file tail $::env(DPD_SDC)], the gated registers are unclocked in OpenSTA"
 } else {
-  puts "check: check_setup clean"
+  check_setup -verbose > $setup_report
+  if {[file size $setup_report] > 0} {
+    puts "check: FAIL check_setup reports problems, see $setup_report"
+    incr failures
+  } else {
+    puts "check: check_setup clean"
+  }
 }
 
 # macros inside the core and apart
@@ -102,10 +109,12 @@ if {$floating} {
 } else {
   puts "check: every supply pin connected"
 }
+# The cells of a global placement are not yet on their rows, so the grid's
+# own shapes are checked here and the cells' pins by their nets above.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     set name [$net getName]
-    if {[catch {check_power_grid -net $name} message]} {
+    if {[catch {check_power_grid -net $name -floorplanning} message]} {
       puts "check: FAIL power grid of $name: $message"
       incr failures
     } else {

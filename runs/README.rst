@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow or of a trial synthesis, in the order they
+were made. Slack is at the slow corner in ``func`` with ideal clocks unless
+the stage says otherwise. Area is standard-cell area without macros. A run
+that decided something has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - note
+   * - t1
+     - tile
+     - trial synthesis, TERMS = 10, 8, 6
+     - +266 (stage 1, no wires)
+     - 
+     - 
+     - 
+     - 
+     - 6,420 / 5,603 / 4,761
+     - 45,898 / 39,886 / 34,202
+     - Yosys with ABC, see ``tile_sizing.rst``
+   * - t2
+     - tile
+     - synthesis, TERMS = 10
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,183
+     - 67,155
+     - flow synthesis (``-noabc``), before the phase rewrite
+   * - t3
+     - tile
+     - synthesis, TERMS = 6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,561
+     - 43,621
+     - TERMS chosen, see ``tile_sizing.rst``
+   * - t4
+     - tile
+     - detailed placement, 66.6 x 195.8 um
+     - -252
+     - -116.4
+     - 
+     - 
+     - 
+     - 6,053 (48%)
+     - 
+     - before post-placement repair, see ``tile_place.rst``
+   * - p1
+     - top
+     - detailed placement, 669.3 x 200.6 um
+     - +118
+     - 0
+     - +41
+     - 
+     - 
+     - 977 (own cells)
+     - 7,674
+     - tile views from t4, no tree
