@@ -22,7 +22,7 @@ vectors-check:
 
 # sign-off groups that need only the sources
 CI_OUT ?= build/ci
-CI_CORES ?= 4
+CI_CORES ?= 3
 
 .PHONY: lock ci-function-top ci-function-tile
 lock:
@@ -50,7 +50,7 @@ ci-top: ci-top-synth
 	@echo "ci: dpd_top early sign-off on the synthesized netlist"
 	@$(SIGNOFF) run signoff/dpd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) --out $(CI_OUT)/dpd_top_early
 
-# what every landing runs
+# what every landing runs, as .ci/run does it side by side
 .PHONY: ci
 ci: model-test vectors-check lock ci-function-top ci-function-tile ci-tile ci-top check-floorplan-bad
 	@echo "ci: done"

@@ -63,13 +63,6 @@ set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $hop $inputs
 set_input_delay {*}$outside -min [expr {-$neighbour_skew}] $inputs
 
-# tile_index is tied at the top and never changes while the clock runs, but
-# it sets the depth of the alignment line, whose bypass lies in front of the
-# phase logic. Bound its paths by the shift period instead of the hop
-# budget, and drop their hold checks.
-set_max_delay -ignore_clock_latency -from [get_ports {tile_index[*]}] 10000
-set_false_path -hold -from [get_ports {tile_index[*]}]
-
 # In the flow scan_en is free, so that the shift paths into SI get hold
 # repair. It switches only between shift and capture, so its own paths to
 # every SE pin and to the clock gate are bounded by the shift period too.

@@ -182,3 +182,102 @@ gate's test enable is ``scan_en``. Each tile has eight chains, in on its
 west edge and out on its east edge, chained through the row in tile order.
 The top has one chain for ``clk`` and one for ``reg_clk``, so that no lockup
 latch is needed.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is tall and narrow, 66.636 x 195.75 um (1:2.94). Its outline comes
+from the synthesized cell area at ``TERMS`` = 6 (5,561 um2), with room for
+the scan flops, buffering and the clock tree, at 54% of the core once those
+are in. Placement without the tree fills 48% of it. The 12 phases lie in
+horizontal stripes in phase order, the input registers at the west edge,
+the alignment and kernel registers in a column beside them and the DAC
+registers along the south edge. Each phase draws its window from its own
+stripe and its neighbours'.
+
+=========================  ===============================================
+pins                       edge
+=========================  ===============================================
+``sym_in``, ``kern_in``,   west, north to south in bus order
+``ctl_in``, ``rst_n_in``,
+``scan_in``, ``scan_en``,
+``tile_index``
+``sym_out``, ``kern_out``  east, each bit level with the same bit on the
+``ctl_out``,               west edge, so a hop crosses the channel straight
+``rst_n_out``,
+``scan_out``
+``dac_code``               south, phase 0 at the west
+``clk``                    north, at the middle
+=========================  ===============================================
+
+Signals route on M1 to M6, and the supplies come out on M6.
+
+How the tile size was set, and why ``TERMS`` is 6, is recorded in the runs
+(Tile sizing and the choice of TERMS). At 43,621 cells the tile is 82% over
+the estimate of 24,000, because the first phase register must hold the
+carry-save rows of the whole term select at 889 ps.
+
+Top
+~~~
+
+The top is one east-west row of 669.276 x 200.61 um. The tile sets its
+height: two rows of margin, a strip of six rows under the tiles for the 768
+DAC port buffers, the tile, eight rows of clock feed above it, and margin.
+From the west edge the row holds the pin zone (6.48 um), pattern bank A
+with its pins facing east, the read column (8.64 um), bank B with its pins
+facing west, the two kernel SRAMs with their pins facing east, the sequencer
+column (17.28 um) and then the eight tiles. The tiles stand on a pitch of
+70.848 um, so the channels are 4.212 um wide against the limit of 8 um. A
+strip as wide as a channel east of tile 7 holds the buffers of the tile-chain
+scan outputs. The columns are sized by their wiring: the read column takes
+the 417 pins of each bank and the 192-bit bank select, and the sequencer
+column the 2 x 521 kernel SRAM pins and the wires in front of them.
+
+The top routes signals to M7. Its grid uses M8 and M9 over the whole die,
+M5 straps over the SRAMs' M4 supply pins, and M6 and M7 straps over the
+pattern banks. It is fed at VDD and VSS bump sites on M9 on a 40 um grid.
+
+Budgets
+-------
+
+Tile-to-tile hop
+~~~~~~~~~~~~~~~~
+
+A hop runs from a register in one tile to a register in the next, across a
+channel of at most 8 um (10 ps). Neighbouring tiles are clocked up to 40 ps
+apart: 15 ps of mismatch in the top's tree and about 25 ps of OCV on each
+tile's own tree. With the setup uncertainty counted once, both tiles share
+what is left of the period equally, so each tile sees the other's half plus
+the channel and the skew outside its edge::
+
+    hop = (889 - 27 + 10 + 40) / 2 = 456 ps
+
+Every hop input and output of the tile carries 456 ps of outside delay in
+``func``. For hold, an input may change 40 ps before the tile's own mean
+clock (input delay -40 ps), so hold repair puts its buffers at the west
+inputs. An output only has to hold past its own clock edge.
+
+DAC codes
+~~~~~~~~~
+
+The codes leave through a top buffer and the top's south port with 310 ps of
+output delay. The buffer and its wire take 40 ps and the tile's mean clock
+may sit 40 ps from the top's, so the tile sees 390 ps outside.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The 3% per rail is shared as 0.5% inside the tile and 2.5% at the top,
+because the drops add and the six pattern SRAMs draw 24 mW in about 43 x 126
+um (4.4 W/mm2), while a tile's own drop is a few tenths of a percent.
+
+Threshold voltage and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cell is LVT unless timing repair needs SLVT, which may reach 35% of
+cells. Hold buffers stay under 8% of the tile's cell area. About 280 west
+inputs with two or three buffers each come to roughly 50 um2, about 1% of
+the tile.

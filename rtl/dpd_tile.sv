@@ -27,6 +27,7 @@ module dpd_tile
   logic [CONTROL_BITS-1:0] control;
   logic clock_enable;
   logic [HOLD_BITS-1:0] hold_count;
+  logic [TILE_INDEX_BITS-1:0] index;
   logic [WINDOW_POSITIONS*SYMBOL_BITS-1:0] window;
   logic [WINDOW_POSITIONS*SYMBOL_BITS-1:0] aligned_window;
   logic aligned_valid;
@@ -54,12 +55,17 @@ module dpd_tile
   assign rst_n = rst_n_out;
   assign control = ctl_out;
 
+  // Register the tied tile index, so that its port needs no timing exception
+  always_ff @(posedge clk) begin
+    index <= tile_index;
+  end
+
   // Hold the clock until the last row has drained to mute codes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count <= '0;
     end else if (control[CONTROL_WAKE]) begin
-      hold_count <= HOLD_BITS'(HOLD_BASE) - HOLD_BITS'(tile_index);
+      hold_count <= HOLD_BITS'(HOLD_BASE) - HOLD_BITS'(index);
     end else if (hold_count != '0) begin
       hold_count <= hold_count - 1'b1;
     end
@@ -83,7 +89,7 @@ module dpd_tile
   dpd_tile_align u_align (
     .clk           (gated_clk),
     .rst_n         (rst_n),
-    .tile_index    (tile_index),
+    .tile_index    (index),
     .window_in     (window),
     .row_valid_in  (control[CONTROL_ROW_VALID]),
     .swap_in       (control[CONTROL_SWAP]),
