@@ -15,6 +15,7 @@ package dpd_pkg;
   localparam int EAST_POSITIONS = 92;
   localparam int EAST_OFFSET = BUS_POSITIONS - EAST_POSITIONS;
   localparam int WINDOW_POSITIONS = PHASES + TAPS - 1;
+  localparam int PAIR_WINDOW_BITS = (TAPS + 1) * SYMBOL_BITS;
   localparam int CODE_BITS = 8;
   localparam int SCAN_CHAINS = 8;
 

@@ -1,0 +1,57 @@
+Mutants and coverage
+====================
+
+``signoff run --only bench,coverage,mutants`` at both levels, after the bench
+gained the checks below. Both levels pass their bars.
+
+=========  ============  ===========  ===================  ===================
+level      all mutants   control      lines                branches
+=========  ============  ===========  ===================  ===================
+dpd_top    30 of 30      17 of 20     97.6% (414 of 424)   97.5% (196 of 201)
+dpd_tile   29 of 30      19 of 20     100% (71 of 71)      100% (40 of 40)
+=========  ============  ===========  ===================  ===================
+
+Two survivors of the first draw were answered by better tests:
+
+- The register domain's immediate refusal while it sees the core reset
+  (``dpd_regs``) was only seen as a refusal, which the core also gives. The
+  bench now checks that such an access ends with no wait state, as the
+  interface document requires. A copy of ``dpd_regs`` without the immediate
+  refusal fails that check.
+- The tile's reset term in its clock enable (``dpd_tile``, survivor 92 of the
+  tile) is caught by a new step of ``test=resets``: a minimum-length core
+  reset while the tile clocks are stopped must still clear the kernel.
+
+The clock gates' test enables are set aside by the ``[[inserted]]`` entry,
+since ``scan_en`` is 0 in functional mode.
+
+Survivors
+---------
+
+These remain, each with the reason that no test at the ports can show it:
+
+==============  ==========================================================
+survivor        reason
+==============  ==========================================================
+top 92          ``request_write`` cleared on the immediate refusal. That
+                refusal sends no request, and the next core access writes
+                ``request_write`` again before it sends one.
+top 96          the launch state's reset arm. That state is only reached
+                after a register reset shorter than the specified minimum:
+                3,000 random register resets of the minimum length against
+                accesses in flight never reached it, while resets of one or
+                two ``reg_clk`` cycles did.
+top 106         the idle state's ``apb_psel`` match stuck at 1 for
+                ``request_write``. Outside the idle state it only reloads
+                ``apb_pwrite`` of the access in progress, which APB3 holds
+                through the transfer.
+tile 3, 91      the tile clock gate forced on. The enable only saves power:
+                with the clock always on, data, valid flags and kernels
+                still move together and every output is the same.
+==============  ==========================================================
+
+Top 96 can be reached by an input (a register reset shorter than the
+minimum), so it is not excluded from coverage, and it is listed here instead.
+The coverage exclusion in ``dpd_regs`` covers the core's refusal arms that
+no write reaches, because the port refuses writes of ``ID``, ``STATUS`` and
+unmapped addresses itself.
