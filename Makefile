@@ -36,14 +36,18 @@ ci-function-tile:
 	@echo "ci: dpd_tile bench, coverage and mutants"
 	@$(SIGNOFF) run signoff/dpd_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/dpd_tile_function
 
-# the tile through global placement, its constraints and floorplan
-.PHONY: ci-tile ci-top
-ci-tile: ci-tile-place
-	@echo "ci: dpd_tile early sign-off on the globally placed database"
-	@$(SIGNOFF) run signoff/dpd_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(CI_CORES) --out $(CI_OUT)/dpd_tile_early
+# the tile through global placement, its floorplan and its constraints
+.PHONY: ci-tile-flow ci-tile-early ci-top
+ci-tile-flow: ci-tile-place
 	@echo "ci: dpd_tile floorplan and scan targets"
 	@openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --db $(TILE_RESULTS)/3_3_place_gp.odb --settings flow/dpd_tile/setup.mk --chains
+
+# Two sign-off runs of one level must not overlap, so this one waits for the
+# tile's function run.
+ci-tile-early:
+	@echo "ci: dpd_tile early sign-off on the globally placed database"
+	@$(SIGNOFF) run signoff/dpd_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(CI_CORES) --out $(CI_OUT)/dpd_tile_early
 
 # the top's netlist, the tile a black box
 ci-top: ci-top-synth
@@ -52,5 +56,5 @@ ci-top: ci-top-synth
 
 # what every landing runs, as .ci/run does it side by side
 .PHONY: ci
-ci: model-test vectors-check lock ci-function-top ci-function-tile ci-tile ci-top check-floorplan-bad
+ci: model-test vectors-check lock ci-top ci-function-top ci-function-tile ci-tile-flow check-floorplan-bad ci-tile-early
 	@echo "ci: done"

@@ -66,8 +66,10 @@ set_input_delay {*}$outside -min [expr {-$neighbour_skew}] $inputs
 # In the flow scan_en is free, so that the shift paths into SI get hold
 # repair. It switches only between shift and capture, so its own paths to
 # every SE pin and to the clock gate are bounded by the shift period too.
+# The bound names the port with -through, since OpenSTA drops a -from port
+# exception once the port's input delay has a reference pin.
 if {$::dpd_tile_mode eq "flow"} {
-  set_max_delay -from [get_ports scan_en] 10000
+  set_max_delay -through [get_ports scan_en] 10000
 }
 
 # hop outputs

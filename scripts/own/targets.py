@@ -1,0 +1,172 @@
+# Physical targets of a tile or the top
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+TILE_UTILIZATION_PCT = 54.0
+MAX_CHANNEL_UM = 8.0
+MAX_SLVT_PCT = 35.0
+MAX_HOLD_PCT = 8.0
+TOP_MAX_LAYER = 7
+PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
+
+# OpenROAD's hold repair names each buffer it inserts hold<N>.
+HOLD_PREFIX = "hold"
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"own-targets: FAIL {message}", flush=True)
+
+
+def note(message):
+    print(f"own-targets: {message}", flush=True)
+
+
+def area(block, master):
+    dbu = block.getDbUnitsPerMicron()
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+def standard_cells(block):
+    return [inst for inst in block.getInsts()
+            if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(PHYSICAL_PREFIXES)]
+
+
+def check_utilization(block):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / dbu / dbu
+    cells = sum(area(block, inst.getMaster()) for inst in standard_cells(block))
+    taps = sum(area(block, inst.getMaster()) for inst in block.getInsts()
+               if inst.getMaster().getName().startswith("TAPCELL"))
+    utilization = 100 * cells / core_area
+    note(f"utilization {utilization:.1f}% ({cells:.0f} um2 of cells in {core_area:.0f} um2 of core), "
+         f"{100 * (cells + taps) / core_area:.1f}% with the {taps:.0f} um2 of taps")
+    if utilization > TILE_UTILIZATION_PCT + 0.05:
+        fail(f"utilization {utilization:.1f}% is over {TILE_UTILIZATION_PCT}%")
+
+
+def check_slvt(block):
+    cells = standard_cells(block)
+    slvt = [inst for inst in cells if inst.getMaster().getName().endswith("_SL")]
+    if not cells:
+        fail("no standard cells")
+        return
+    share = 100 * len(slvt) / len(cells)
+    note(f"SLVT {len(slvt)} of {len(cells)} cells ({share:.1f}%)")
+    if share > MAX_SLVT_PCT:
+        fail(f"SLVT share {share:.1f}% is over {MAX_SLVT_PCT}%")
+
+
+def check_hold(block, stage):
+    cells = standard_cells(block)
+    total = sum(area(block, inst.getMaster()) for inst in cells)
+    pattern = re.compile(rf"^{HOLD_PREFIX}\d+$")
+    hold = [inst for inst in cells if pattern.match(inst.getName())]
+    odd = [inst for inst in hold if not inst.getMaster().getName().startswith(("BUF", "HB"))]
+    for inst in odd[:5]:
+        fail(f"{inst.getName()} is named as a hold buffer but is a {inst.getMaster().getName()}")
+    hold_area = sum(area(block, inst.getMaster()) for inst in hold)
+    share = 100 * hold_area / total if total else 0.0
+    note(f"hold buffers ({HOLD_PREFIX}<N>) {len(hold)}, {hold_area:.1f} um2 of {total:.0f} um2 ({share:.2f}%)")
+    if not hold and stage < 4:
+        note("no hold repair has run on a database before CTS, so 0 is expected here")
+    if share >= MAX_HOLD_PCT:
+        fail(f"hold buffers take {share:.2f}% of the cell area, limit under {MAX_HOLD_PCT}%")
+
+
+def check_channels(block):
+    dbu = block.getDbUnitsPerMicron()
+    tiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == "dpd_tile"]
+    if len(tiles) != 8:
+        fail(f"{len(tiles)} dpd_tile instances, not 8")
+        return
+    if any(not inst.isPlaced() for inst in tiles):
+        fail("a tile is not placed")
+        return
+    boxes = sorted((inst.getBBox().xMin() / dbu, inst.getBBox().xMax() / dbu, inst.getName()) for inst in tiles)
+    for west, east in zip(boxes, boxes[1:]):
+        channel = east[0] - west[1]
+        note(f"channel {west[2]} to {east[2]} {channel:.3f} um")
+        if channel < 0 or channel > MAX_CHANNEL_UM:
+            fail(f"channel {west[2]} to {east[2]} is {channel:.3f} um, limit 0 to {MAX_CHANNEL_UM} um")
+
+
+def check_layers(block):
+    high = set()
+    wired = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        wired += 1
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while decoder.next() != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
+            match = re.fullmatch(r"M(\d+)", layer.getName()) if layer else None
+            if match and int(match.group(1)) > TOP_MAX_LAYER:
+                high.add(layer.getName())
+    note(f"{wired} routed signal nets")
+    if high:
+        fail(f"signal wires on {', '.join(sorted(high))}, limit M{TOP_MAX_LAYER}")
+    elif wired:
+        note(f"no signal wire above M{TOP_MAX_LAYER}")
+    else:
+        note("no signal routing yet, so the layer limit is not judged")
+
+
+def stage_of(path):
+    match = re.match(r"(\d)_", os.path.basename(path))
+    return int(match.group(1)) if match else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Measure the tile's or the top's physical targets.")
+    parser.add_argument("level", choices=("tile", "top"))
+    parser.add_argument("db")
+    args = parser.parse_args()
+
+    note(f"reading {args.db}")
+    if not os.path.isfile(args.db):
+        sys.exit(f"own-targets: FAIL missing database {args.db}")
+    db = odb.dbDatabase.create()
+    try:
+        odb.read_db(db, args.db)
+    except Exception as error:
+        sys.exit(f"own-targets: FAIL cannot read {args.db}: {error}")
+    block = db.getChip().getBlock() if db.getChip() else None
+    if block is None:
+        sys.exit(f"own-targets: FAIL {args.db} holds no block")
+    if block.getName() != f"dpd_{args.level}":
+        sys.exit(f"own-targets: FAIL {args.db} holds {block.getName()}, not dpd_{args.level}")
+
+    note("threshold voltage")
+    check_slvt(block)
+    if args.level == "tile":
+        note("utilization, taps left out of the cell area")
+        check_utilization(block)
+        note("hold buffers")
+        check_hold(block, stage_of(args.db))
+        note("layers are held to M6 by check_floorplan")
+    else:
+        note("channels")
+        check_channels(block)
+        note("layers")
+        check_layers(block)
+
+    if failures:
+        sys.exit(f"own-targets: FAIL {len(failures)} targets missed")
+    note("passed")
+
+
+main()
