@@ -53,7 +53,7 @@ A second reading of the plan added C1 and C2.
        in the alignment line.
      - high
      - The gate enable is forced on while the tile's reset is asserted and
-       held for 12 - k cycles after the last entry. The ``rst_n`` minimum
+       held for 13 - k cycles after the last entry. The ``rst_n`` minimum
        length covers the synchronizer, eight hops and the gate.
      - ``test=startstop`` (code 128 through idle), the four-state reset
        simulation, gate-level runs from random starts

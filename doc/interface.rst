@@ -265,7 +265,7 @@ Pipeline and latency
 
 The sequencer launches one row address per core cycle while it plays. The
 codes of the row whose address leaves the sequencer at edge A appear on
-``dac_code`` after edge A+15, for all 96 phases. That is the latency of 15
+``dac_code`` after edge A+16, for all 96 phases. That is the latency of 16
 cycles against the specification's 18.
 
 A pass reads rows 0 to LEN-1 of the play bank, and passes repeat until
@@ -284,7 +284,7 @@ Start
 A trigger is ``trig_in`` sampled high at a rising edge S of ``clk`` while the
 block is armed and not playing. The pre-roll address leaves at edge S+2 and
 row 0 at edge S+3, so ``trig_out`` and symbol 0 of the first pass appear
-after edge S+18. ``armed`` clears at S. A trigger at S sees the armed state held
+after edge S+19. ``armed`` clears at S. A trigger at S sees the armed state held
 before S, so an ``ARM`` performed at S is too late for it and a ``DISARM``
 performed at S does not stop it. A trigger while not armed, or while
 playing, does nothing. ``START`` performed by the core at edge P starts the
@@ -343,7 +343,7 @@ address edge plus 3.
   ended.
 - ``kernel_pending`` is set from the request until the strobe leaves the
   launch register, and ``kset`` changes at that edge. The tiles load the new
-  set at the strobe edge plus 9, so the row after the strobe row is the
+  set at the strobe edge plus 10, so the row after the strobe row is the
   first to use it.
 
 Markers and trig_out
@@ -352,7 +352,7 @@ Markers and trig_out
 ``trig_out`` is high for the cycle that carries symbol 0 of each pass, the
 first included. ``marker_out[n]`` is high for the cycle that carries row
 ``MARKn[7:0]`` of any pass while ``MARKn[31]`` is set. Both follow the row
-through the same 15 cycles as the codes, and neither fires for pre-roll or
+through the same 16 cycles as the codes, and neither fires for pre-roll or
 post-roll rows. The enable and row are the values held before the edge at
 which the row address leaves.
 

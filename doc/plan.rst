@@ -75,7 +75,7 @@ Structure
    * - tile
      - ``dpd_tile_align``
      - delays the tile's 20-symbol window and its control bits by
-       7 - ``tile_index`` cycles
+       8 - ``tile_index`` cycles
    * - tile
      - ``dpd_tile_kernel``
      - shadow and active kernel registers, coefficient multiples
@@ -117,7 +117,7 @@ Pipeline and latency
 
 Each hop between tiles is one register. Tile k's input register loads k+1
 cycles after the top's launch register, so tile k delays its window and
-control by 7 - k cycles and every phase computes in the same cycle.
+control by 8 - k cycles and every phase computes in the same cycle.
 
 =========  =================================================================
 edge       stage
@@ -127,14 +127,18 @@ edge       stage
 2          read register, after the bank select
 3          previous-row and tail registers: the launch register of the
            extended bus, with the read register holding the next row
-4 to 11    input registers of tiles 0 to 7, then alignment to edge 11
-12 to 14   window and term select, reduction tree, final add with rounding
+4 to 11    input registers of tiles 0 to 7
+12         last alignment stage, one copy for each phase
+13 to 15   window and term select, reduction tree, final add with rounding
            and saturation
-15         DAC register in the tile
+16         DAC register in the tile
 =========  =================================================================
 
-The latency is 15 cycles against the specification's 18, which leaves three
-stages for placed timing to claim without a change of the interface.
+The latency is 16 cycles against the specification's 18. The plan had 15;
+placed timing claimed one of the three spare stages for the last alignment
+stage (see the runs), so two remain. With that stage, every tile delays its
+window and control by 8 - k cycles through registers, and the phases take
+their windows from a copy of their own, with no bypass for the last tile.
 
 Kernel path
 ~~~~~~~~~~~
@@ -149,9 +153,10 @@ uses the new kernel.
 The strobe for a stream whose beat 0 leaves the launch register at edge B
 may ride on a row that leaves it at B+16 or later. Beat 7 leaves at B+7 and
 reaches tile 7's input register at B+15, and is in its shadow one edge later.
-A strobe that leaves at X is at every tile's alignment output after X+8, and
-the active kernel loads at X+9. The next stream may start at X+9, because
-tile 0 writes its beat 0 into the shadow at X+11.
+A strobe that leaves at X is at every tile's alignment output after X+9, and
+the active kernel loads at X+10. The next stream may start at X+9, because
+tile 0 writes its beat 0 into the shadow at X+11. Tile 7 needs its last beat
+in the shadow by X+9, which B+16 gives with a margin of one edge.
 
 Only the raw kernel bits run down the tile, because the coefficient
 multiples (x3, x9, x27 of each of 9 + TERMS coefficients) would take over
@@ -165,7 +170,7 @@ Clocks, resets and gating
 clock pins with matched arrivals and the SRAM clock pins from the register
 tree. Each tile gates its own root with one ICG behind ``dpd_clock_gate``.
 Its enable is registered from the control bus on the ungated clock, opens
-two cycles before data arrives and stays on for 12 - k cycles after the last
+two cycles before data arrives and stays on for 13 - k cycles after the last
 entry, so the alignment line and the phase pipeline drain to code 128 before
 the clock stops. Only the control and reset feedthrough and the enable stay
 ungated. The top gates the sequencer and the kernel store while stopped and

@@ -28,8 +28,8 @@ REGISTERS = ("CTRL", "STATUS", "BANK", "LEN_A", "LEN_B", "KSEL", "KMEM",
 
 IDLE_CODES = (IDLE_CODE,) * SYMBOLS
 
-# Rows reach the DAC register 15 edges after their address, the launch register after 3
-CODE_DELAY = 15
+# Rows reach the DAC register 16 edges after their address, the launch register after 3
+CODE_DELAY = 16
 LAUNCH_DELAY = 3
 
 # Kernel stream and swap strobe timing at the launch register

@@ -15,7 +15,7 @@ package dpd_pkg;
   localparam int EAST_POSITIONS = 92;
   localparam int EAST_OFFSET = BUS_POSITIONS - EAST_POSITIONS;
   localparam int WINDOW_POSITIONS = PHASES + TAPS - 1;
-  localparam int PAIR_WINDOW_BITS = (TAPS + 1) * SYMBOL_BITS;
+  localparam int PHASE_WINDOW_BITS = TAPS * SYMBOL_BITS;
   localparam int CODE_BITS = 8;
   localparam int SCAN_CHAINS = 8;
 
@@ -40,13 +40,13 @@ package dpd_pkg;
   localparam int CONTROL_WAKE = 6;
 
   // Row alignment and clock hold
-  localparam int ALIGN_DEPTH = TILES - 1;
+  localparam int ALIGN_DEPTH = TILES;
   localparam int TILE_INDEX_BITS = $clog2(TILES);
   localparam int HOLD_BITS = 4;
 
-  // Loading HOLD_BASE - tile_index keeps the gated clock running for 12 - tile_index
+  // Loading HOLD_BASE - tile_index keeps the gated clock running for 13 - tile_index
   // edges after the last wake cycle, enough for a mute row to reach the DAC registers
-  localparam int HOLD_BASE = 10;
+  localparam int HOLD_BASE = 11;
 
   // Coefficient multiples (x1 and x3, x9 is added as a second row)
   localparam int COEFS = TAPS + TERMS;

@@ -29,7 +29,7 @@ module dpd_tile
   logic [HOLD_BITS-1:0] hold_count;
   logic [TILE_INDEX_BITS-1:0] index;
   logic [WINDOW_POSITIONS*SYMBOL_BITS-1:0] window;
-  logic [PAIRS-1:0][PAIR_WINDOW_BITS-1:0] aligned_window;
+  logic [PHASES-1:0][PHASE_WINDOW_BITS-1:0] aligned_window;
   logic aligned_valid;
   logic aligned_swap;
   logic [COEFS-1:0][COEF_BITS-1:0] coefs;
@@ -127,7 +127,7 @@ module dpd_tile
       dpd_tile_phase u_phase (
         .clk            (gated_clk),
         .rst_n          (rst_n),
-        .window         (aligned_window[pair][member*SYMBOL_BITS +: TAPS*SYMBOL_BITS]),
+        .window         (aligned_window[PHASE]),
         .row_valid      (aligned_valid),
         .term_positions (term_positions),
         .single         (single),

@@ -9,7 +9,7 @@ module dpd_tile_align
   input  logic [WINDOW_POSITIONS*SYMBOL_BITS-1:0]    window_in,
   input  logic                                       row_valid_in,
   input  logic                                       swap_in,
-  output logic [PAIRS-1:0][PAIR_WINDOW_BITS-1:0]           window_out,
+  output logic [PHASES-1:0][PHASE_WINDOW_BITS-1:0]   window_out,
   output logic                                       row_valid_out,
   output logic                                       swap_out
 );
@@ -21,8 +21,8 @@ module dpd_tile_align
   logic [ALIGN_DEPTH-1:0] swap_line;
   logic [ALIGN_DEPTH-1:0] entry;
 
-  // Rows enter the line tile_index stages from its start and leave at its end, so the
-  // output is a register and only tile 7 bypasses the line
+  // Rows enter the line tile_index stages from its start and all leave its last
+  // stage, so the window reaches the phases straight from registers in every tile
   for (genvar stage = 0; stage < ALIGN_DEPTH; stage++) begin : g_entry
     assign entry[stage] = tile_index == TILE_INDEX_BITS'(stage);
   end
@@ -35,20 +35,18 @@ module dpd_tile_align
     end
   end
 
-  // Copy the last stage once for each pair of phases, so that every copy drives
-  // only its own two stripes. Each window bit feeds up to nine phases, and one
-  // shared register needed a 300 ps buffer chain to reach them all.
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_copy
-    (* keep *) logic [PAIR_WINDOW_BITS-1:0] window_last;
+  // Copy the last stage once for each phase, so that every copy drives only its
+  // own stripe. Each window bit feeds up to nine phases, and one shared register
+  // needed a chain of buffers 300 ps long to reach them all.
+  for (genvar phase = 0; phase < PHASES; phase++) begin : g_copy
+    (* keep *) logic [PHASE_WINDOW_BITS-1:0] window_last;
 
     always_ff @(posedge clk) begin
-      window_last <= entry[LAST] ? window_in[2*pair*SYMBOL_BITS +: PAIR_WINDOW_BITS]
-                                 : window_line[LAST-1][2*pair*SYMBOL_BITS +: PAIR_WINDOW_BITS];
+      window_last <= entry[LAST] ? window_in[phase*SYMBOL_BITS +: PHASE_WINDOW_BITS]
+                                 : window_line[LAST-1][phase*SYMBOL_BITS +: PHASE_WINDOW_BITS];
     end
 
-    // Tap the copy, or the input register in the last tile
-    assign window_out[pair] = tile_index == TILE_INDEX_BITS'(ALIGN_DEPTH) ? window_in[2*pair*SYMBOL_BITS +: PAIR_WINDOW_BITS]
-                                                                       : window_last;
+    assign window_out[phase] = window_last;
   end
 
   // Shift row flags
@@ -62,8 +60,8 @@ module dpd_tile_align
     end
   end
 
-  // Tap the line end, or the input register in the last tile
-  assign row_valid_out = tile_index == TILE_INDEX_BITS'(ALIGN_DEPTH) ? row_valid_in : row_valid_line[ALIGN_DEPTH-1];
-  assign swap_out = tile_index == TILE_INDEX_BITS'(ALIGN_DEPTH) ? swap_in : swap_line[ALIGN_DEPTH-1];
+  // Tap the line end
+  assign row_valid_out = row_valid_line[LAST];
+  assign swap_out = swap_line[LAST];
 
 endmodule

@@ -21,7 +21,7 @@ module dpd_trig (
 );
 
   // Address edge to the DAC register
-  localparam int DELAY = 15;
+  localparam int DELAY = 16;
 
   logic [1:0] mark_enable;
   logic [1:0][7:0] mark_row;

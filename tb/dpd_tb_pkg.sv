@@ -4,7 +4,7 @@
 package dpd_tb_pkg;
 
   localparam int PHASES = 96;
-  localparam int LATENCY = 15;
+  localparam int LATENCY = 16;
   localparam int RING = 64;
   localparam int HISTORY = 64;
   localparam int NEVER = -1000000;

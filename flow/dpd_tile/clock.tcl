@@ -10,7 +10,6 @@ estimate_parasitics -placement
 # whether the pin sits behind the clock gate. scan_en reaches every flop and
 # is held constant in both modes, so it marks no port register.
 proc dpd_port_register_arrivals {} {
-  set block [ord::get_db_block]
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ne "scan_en"} {
@@ -22,28 +21,21 @@ proc dpd_port_register_arrivals {} {
     [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]
   set names {}
   foreach cell $registers {
-    set name [get_full_name $cell]
-    if {[string match SDFH* [get_property $cell ref_name]] || [string match DFF* [get_property $cell ref_name]]} {
-      dict set names $name 1
-    }
+    dict set names [get_full_name $cell] 1
   }
   set found {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set inst_name [get_full_name [$pin instance]]
-    if {![dict exists $names $inst_name]} {
+    if {![dict exists $names [get_full_name [$pin instance]]]} {
       continue
     }
-    # Take the database's own instance, whose name escapes differently
-    set db_inst [sta::sta_to_db_inst [$pin instance]]
     set gated 0
-    set net [[$db_inst findITerm CLK] getNet]
+    set net [[sta::sta_to_db_pin $pin] getNet]
     while {$net ne "NULL"} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         break
       }
-      set master [[$driver getInst] getMaster]
-      if {[string match ICG* [$master getName]]} {
+      if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
         set gated 1
         break
       }
@@ -53,7 +45,7 @@ proc dpd_port_register_arrivals {} {
       }
       set net [$input getNet]
     }
-    lappend found [list [$db_inst getName] [expr {[dict get $corners slow] * 1e12}] $gated]
+    lappend found [list $pin [expr {[dict get $corners slow] * 1e12}] $gated]
   }
   return $found
 }
@@ -67,60 +59,74 @@ proc dpd_mean {values} {
 
 # Balance the free branch against the gated root. The tree builder matches
 # them only roughly, and every port register must lie within 30 ps of the
-# mean. Delay whichever side arrives early, one buffer at a time.
-set block [ord::get_db_block]
-set delay_cell BUFx2_ASAP7_75t_L
-for {set round 0} {$round < 10} {incr round} {
-  set arrivals [dpd_port_register_arrivals]
-  set all {}
-  set free {}
-  foreach entry $arrivals {
-    lassign $entry name arrival gated
-    lappend all $arrival
-    if {!$gated} {
-      lappend free $arrival
-    }
-  }
-  set mean [dpd_mean $all]
-  set gap [expr {[dpd_mean $free] - $mean}]
-  puts [format "clock: round %d, %d port registers, mean %.1f ps, free branch %+.1f ps" \
-    $round [llength $all] $mean $gap]
-  if {![llength $free] || abs($gap) < 10.0} {
-    break
-  }
-
-  if {$gap < 0} {
-    # delay the free registers, leaf net by leaf net
-    set leaves {}
+# mean. Delay whichever side arrives early, one buffer at a time, and tell
+# whether anything was inserted.
+proc dpd_balance_branches {} {
+  set block [ord::get_db_block]
+  set delay_cell BUFx2_ASAP7_75t_L
+  set inserted 0
+  for {set round 0} {$round < 10} {incr round} {
+    set arrivals [dpd_port_register_arrivals]
+    set all {}
+    set free {}
     foreach entry $arrivals {
-      lassign $entry name arrival gated
+      lassign $entry pin arrival gated
+      lappend all $arrival
       if {!$gated} {
-        set clock_pin [[$block findInst $name] findITerm CLK]
-        dict lappend leaves [[$clock_pin getNet] getName] [$clock_pin getName]
+        lappend free $arrival
       }
     }
-    set index 0
-    dict for {net pins} $leaves {
-      insert_buffer -buffer_cell $delay_cell -net [get_nets $net] -load_pins [get_pins $pins] \
-        -buffer_name "clock_free_delay_${round}_${index}" -net_name "clock_free_${round}_${index}"
-      incr index
+    set mean [dpd_mean $all]
+    set gap [expr {[dpd_mean $free] - $mean}]
+    puts [format "clock: %d port registers, mean %.1f ps, free branch %+.1f ps" \
+      [llength $all] $mean $gap]
+    if {![llength $free] || abs($gap) < 10.0} {
+      break
     }
-  } else {
-    # delay the gate's clock input, and so the whole gated tree
-    foreach inst [$block getInsts] {
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        set clock_pin [$inst findITerm CLK]
-        insert_buffer -buffer_cell $delay_cell -net [get_nets [[$clock_pin getNet] getName]] \
-          -load_pins [get_pins [$clock_pin getName]] \
-          -buffer_name "clock_gate_delay_$round" -net_name "clock_gate_$round"
+
+    if {$gap < 0} {
+      # delay the free registers, leaf net by leaf net
+      set leaves {}
+      foreach entry $arrivals {
+        lassign $entry pin arrival gated
+        if {!$gated} {
+          dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+      }
+      set index 0
+      dict for {net pins} $leaves {
+        insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $pins 0]] \
+          -load_pins $pins \
+          -buffer_name "clock_free_delay_${round}_${index}" -net_name "clock_free_${round}_${index}"
+        incr index
+      }
+    } else {
+      # delay the gate's clock input, and so the whole gated tree
+      foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+          insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $clock_pin] \
+            -load_pins $clock_pin \
+            -buffer_name "clock_gate_delay_$round" -net_name "clock_gate_$round"
+        }
       }
     }
+    set inserted 1
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
+  return $inserted
 }
 
-# repair with the budgets of the built tree
+# balance, then repair with the budgets of the built tree
+dpd_balance_branches
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+
+# Balance again, since legalization and the repair's sizing move the
+# branches by some picoseconds.
+if {[dpd_balance_branches]} {
+  detailed_placement
+}
 check_placement -verbose
 global_connect

@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Flat sta runs over the top and its tiles
-#
-# usage: flat.sh skew|timing OUT_DIR TOP TILE TOP_SPEF_DIR TILE_SPEF_DIR
-#   TOP and TILE are final netlists, or for skew also databases with a
-#   clock tree, whose parasitics are then estimated from placement.
-#   Liberty comes from OWN_SLOW_LIBS, OWN_FAST_LIBS and OWN_TYPICAL_LIBS.
 set -u -o pipefail
 
 check=${1:-}

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of dpd_top
-#
-# usage: fourstate.sh OUT_DIR rtl
-#        fourstate.sh OUT_DIR netlist NETLIST...
 set -u -o pipefail
 
 say() { echo "own-fourstate: $*"; }

@@ -109,12 +109,18 @@ def main():
         with open(args.cells) as handle:
             wanted = {line.strip() for line in handle if line.strip()}
 
-    # collect the cells
+    # collect the cells, matching braces only inside the wanted ones
     models = {}
     for path in args.liberty:
         print(f"liberty_cells: reading {path}", flush=True)
-        for name, body in groups(read_text(path), "cell"):
-            if (wanted is None or name in wanted) and name not in models:
+        text = read_text(path)
+        starts = [match for match in re.finditer(r"\bcell\s*\(\s*\"?([^)\"]*)\"?\s*\)\s*\{", text)]
+        for index, match in enumerate(starts):
+            name = match.group(1).strip()
+            if (wanted is not None and name not in wanted) or name in models:
+                continue
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            for _, body in groups(text[match.start():end], "cell"):
                 models[name] = cell_model(name, body)
 
     if wanted is not None:

@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # Idle-to-full standard-cell power ratio
-#
-# usage: power.sh OUT_DIR TOP TILE
-#   TOP and TILE are netlists or databases. Liberty of the typical corner
-#   comes from OWN_TYPICAL_LIBS.
 set -u -o pipefail
 
 say() { echo "own-power: $*"; }
@@ -13,10 +9,11 @@ DPD_ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 KIT=$FLOW_HOME/platforms/asap7
 NLDM=$KIT/lib/NLDM
+SEQ_VERILOG=$KIT/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TIMEOUT=${OWN_TIMEOUT:-3600}
 LIMIT_PCT=15
 
-[ $# -eq 3 ] || die "usage: power.sh OUT_DIR TOP TILE"
+[ $# -eq 3 ] || [ $# -eq 5 ] || die "usage: power.sh OUT_DIR TOP TILE [LOAD_SAIF IDLE_SAIF]"
 out=$1
 mkdir -p "$out" || die "cannot make $out"
 out=$(cd "$out" && pwd)
@@ -46,80 +43,95 @@ netlist "$2" top
 netlist "$3" tile
 grep -q -E '^\s*dpd_tile\s' "$out/top.v" || die "top netlist has no dpd_tile instance"
 
-# Cell models from Liberty
-cat "$out/top.v" "$out/tile.v" | grep -o -E '^\s*[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL)\s' | tr -d ' \t' | sort -u > "$out/cells.txt"
-python3 "$DPD_ROOT/scripts/own/liberty_cells.py" --out "$out/cells.v" --cells "$out/cells.txt" \
-  "$NLDM"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_TT_nldm_2*.lib.gz \
-  "$NLDM"/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_TT_nldm_220123.lib | tail -1 || die "no cell models"
-
-bench=(tb/dpd_tb_if.sv tb/dpd_tb_pkg.sv tb/dpd_tb_host.sv tb/dpd_top_tb.sv tests/own/own_power_tb.sv)
-bench=("${bench[@]/#/$DPD_ROOT/}")
-models=("$DPD_ROOT/rtl/models/fakeram7_64x256.sv" "$KIT/verilog/fakeram_256x64.v")
-
 # Find the windows on the RTL, where the bench runs in seconds
-say "workload run on the RTL for the window times"
-mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('$DPD_ROOT/designs/dpd_top.json'))['files']))") \
-  || die "cannot read designs/dpd_top.json"
-rtl=("${rtl[@]/#/$DPD_ROOT/}")
-sed -n '/^primitive altos_latch /,/^endprimitive/p' "$KIT/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/icg_cell.v"
-sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' "$KIT/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" | \
-  sed -e 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' -e 's/delayed_\(ENA\|SE\|CLK\)/\1/g' -e '/specify/,/endspecify/d' >> "$out/icg_cell.v"
-timeout "$TIMEOUT" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --threads 1 -j 4 --top-module own_power_tb -Mdir "$out/rtl_obj" -o sim \
-  "$out/icg_cell.v" "${rtl[@]}" "${models[@]}" "${bench[@]}" > "$out/rtl_build.log" 2>&1 \
-  || die "verilator build of the RTL bench failed (see $out/rtl_build.log)"
-timeout "$TIMEOUT" "$out/rtl_obj/sim" +test=workload +period_ns=0.889 > "$out/rtl.log" 2>&1 \
-  || die "RTL workload run failed (see $out/rtl.log)"
-grep -q "^BENCH PASS" "$out/rtl.log" || die "RTL workload run did not pass (see $out/rtl.log)"
-figure() {
-  local value
-  value=$(grep "^FIGURE $1 " "$out/rtl.log" | tail -1 | awk '{print $3}')
-  [[ $value =~ ^[0-9]+(\.[0-9]+)?$ ]] || die "no FIGURE $1 in the workload run"
-  echo "$value"
-}
-load_start=$(figure load_start_ns)
-load_end=$(figure load_end_ns)
-idle_start=$(figure idle_start_ns)
-idle_end=$(figure idle_end_ns)
-say "load window $load_start to $load_end ns, idle window $idle_start to $idle_end ns"
+simulate() {
+  local bench models rtl window start end status
+  bench=(tb/dpd_tb_if.sv tb/dpd_tb_pkg.sv tb/dpd_tb_host.sv tb/dpd_top_tb.sv tests/own/own_power_tb.sv)
+  bench=("${bench[@]/#/$DPD_ROOT/}")
+  models=("$DPD_ROOT/rtl/models/fakeram7_64x256.sv" "$KIT/verilog/fakeram_256x64.v")
 
-# Build the netlist bench once, and run it once for each window
-say "verilator build of the netlist bench"
-timeout "$TIMEOUT" verilator --binary --timing --timescale 1ns/1ps --trace-saif -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --threads 1 -j 4 --top-module own_power_tb -Mdir "$out/obj" -o sim \
-  "$out/cells.v" "${models[@]}" "$out/tile.v" "$out/top.v" "${bench[@]}" > "$out/build.log" 2>&1 \
-  || die "verilator build of the netlist bench failed (see $out/build.log)"
+  say "workload run on the RTL for the window times"
+  mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('$DPD_ROOT/designs/dpd_top.json'))['files']))") \
+    || die "cannot read designs/dpd_top.json"
+  rtl=("${rtl[@]/#/$DPD_ROOT/}")
+  sed -n '/^primitive altos_latch /,/^endprimitive/p' "$SEQ_VERILOG" > "$out/icg_cell.v"
+  sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' "$SEQ_VERILOG" | \
+    sed -e 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' -e 's/delayed_\(ENA\|SE\|CLK\)/\1/g' -e '/specify/,/endspecify/d' \
+    >> "$out/icg_cell.v"
+  timeout "$TIMEOUT" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --threads 1 -j 4 --top-module own_power_tb -Mdir "$out/rtl_obj" -o sim \
+    "$out/icg_cell.v" "${rtl[@]}" "${models[@]}" "${bench[@]}" > "$out/rtl_build.log" 2>&1 \
+    || die "verilator build of the RTL bench failed (see $out/rtl_build.log)"
+  timeout "$TIMEOUT" "$out/rtl_obj/sim" +test=workload +period_ns=0.889 > "$out/rtl.log" 2>&1 \
+    || die "RTL workload run failed (see $out/rtl.log)"
+  grep -q "^BENCH PASS" "$out/rtl.log" || die "RTL workload run did not pass (see $out/rtl.log)"
+  for name in load_start load_end idle_start idle_end; do
+    value=$(grep "^FIGURE ${name}_ns " "$out/rtl.log" | tail -1 | awk '{print $3}')
+    [[ $value =~ ^[0-9]+(\.[0-9]+)?$ ]] || die "no FIGURE ${name}_ns in the workload run"
+    printf -v "$name" '%s' "$value"
+  done
+  say "load window $load_start to $load_end ns, idle window $idle_start to $idle_end ns"
 
-for window in load idle; do
-  start=${window}_start
-  end=${window}_end
-  say "$window window on the netlist"
-  timeout "$TIMEOUT" "$out/obj/sim" +test=workload +period_ns=0.889 +window_start_ns=${!start} \
-    +window_end_ns=${!end} +dump=$out/$window.saif > "$out/$window.log" 2>&1
-  status=$?
-  [ $status -eq 124 ] && die "$window run timed out after $TIMEOUT s"
-  [ $status -eq 0 ] || die "$window run exited with $status (see $out/$window.log)"
-  grep -q "^power: window done" "$out/$window.log" || die "$window run stopped early (see $out/$window.log)"
-  grep -q -e "BENCH FAIL" -e "%Error" "$out/$window.log" && die "bench error in the $window run (see $out/$window.log)"
+  # Model every cell from its Liberty function
+  cat "$out/top.v" "$out/tile.v" | grep -o -E '^\s*[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL)\s' | tr -d ' \t' | sort -u \
+    > "$out/cells.txt"
+  python3 "$DPD_ROOT/scripts/own/liberty_cells.py" --out "$out/cells.v" --cells "$out/cells.txt" \
+    "$NLDM"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_TT_nldm_2*.lib.gz \
+    "$NLDM"/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_TT_nldm_220123.lib | tail -1 || die "no cell models"
 
-  # Verilator counts T0 and T1 from time 0 although toggles start with the
-  # dump. Scale both to the window, so that duty keeps the run's average.
-  python3 - "$out/$window.saif" "${!start}" "${!end}" <<'PY' || die "cannot rewrite $window.saif"
+  say "verilator build of the netlist bench"
+  timeout "$TIMEOUT" verilator --binary --timing --timescale 1ns/1ps --trace-saif -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --threads 1 -j 4 --top-module own_power_tb -Mdir "$out/obj" -o sim \
+    "$out/cells.v" "${models[@]}" "$out/tile.v" "$out/top.v" "${bench[@]}" > "$out/build.log" 2>&1 \
+    || die "verilator build of the netlist bench failed (see $out/build.log)"
+
+  # Run once for each window
+  for window in load idle; do
+    start=${window}_start
+    end=${window}_end
+    say "$window window on the netlist"
+    timeout "$TIMEOUT" "$out/obj/sim" +test=workload +period_ns=0.889 +window_start_ns=${!start} \
+      +window_end_ns=${!end} +dump=$out/$window.saif > "$out/$window.log" 2>&1
+    status=$?
+    [ $status -eq 124 ] && die "$window run timed out after $TIMEOUT s"
+    [ $status -eq 0 ] || die "$window run exited with $status (see $out/$window.log)"
+    grep -q -e "BENCH FAIL" -e "%Error" "$out/$window.log" && die "bench error in the $window run (see $out/$window.log)"
+    grep -q "^power: window done" "$out/$window.log" || die "$window run stopped early (see $out/$window.log)"
+
+    # Verilator counts T0 and T1 from time 0 although toggles start with the
+    # dump. Scale both to the window, so that duty keeps the run's average.
+    python3 - "$out/$window.saif" "${!start}" "${!end}" <<'PY' || die "cannot rewrite $window.saif"
 import re, sys
 path, start, end = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
 text = open(path).read()
 match = re.search(r"\(DURATION (\d+)\)", text)
 if not match or "(TIMESCALE 1ps)" not in text:
     sys.exit("own-power: FAIL no DURATION or a timescale other than 1ps")
-duration = int(match.group(1))
 window = round((end - start) * 1000)
-scale = window / duration
+scale = window / int(match.group(1))
 text = text.replace(match.group(0), f"(DURATION {window})", 1)
 text = re.sub(r"\(T0 (\d+)\) \(T1 (\d+)\)",
               lambda m: f"(T0 {round(int(m.group(1)) * scale)}) (T1 {round(int(m.group(2)) * scale)})", text)
 open(path, "w").write(text)
 PY
+  done
+}
 
+# Judge two given SAIF files as they are, or simulate both windows
+if [ $# -eq 5 ]; then
+  for window in load idle; do
+    saif=$4
+    [ $window = idle ] && saif=$5
+    [ -f "$saif" ] || die "missing $saif"
+    cp "$saif" "$out/$window.saif"
+    say "$window window from $saif"
+  done
+else
+  simulate
+fi
+
+# Power of each window at the typical corner
+for window in load idle; do
   OWN_LIBS="$OWN_TYPICAL_LIBS" OWN_TOP_NETLIST=$out/top.v OWN_TILE_NETLIST=$out/tile.v \
   OWN_SDC=$DPD_ROOT/constraints/dpd_top.func.sdc OWN_SAIF=$out/$window.saif OWN_WINDOW=$window \
     timeout "$TIMEOUT" sta -no_init -no_splash -threads 4 -exit "$DPD_ROOT/scripts/own/power.tcl" \
@@ -132,7 +144,7 @@ PY
 done
 
 # Compare
-ratio=$(python3 -c "print(f'{100 * $idle_power / $load_power:.2f}')" 2>/dev/null) || die "cannot form the ratio"
+ratio=$(python3 -c "print(f'{100 * $idle_power / $load_power:.2f}')") || die "cannot form the ratio"
 say "idle to full standard-cell power $ratio% (limit $LIMIT_PCT%)"
 python3 -c "import sys; sys.exit(0 if $ratio <= $LIMIT_PCT else 1)" || die "idle power is $ratio% of full load"
 say "passed"

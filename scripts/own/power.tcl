@@ -15,6 +15,7 @@ set ::dpd_top_mode func
 read_sdc $::env(OWN_SDC)
 
 read_saif -scope own_power_tb/bench/dut $::env(OWN_SAIF)
+report_activity_annotation
 report_power
 
 # Standard cells are everything but the macro group, which holds the SRAMs

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Scan shift simulation
-#
-# usage: scan.sh tile TILE_DB_OR_NETLIST OUT_DIR
-#        scan.sh top TOP_DB_OR_NETLIST TILE_DB_OR_NETLIST OUT_DIR
 set -u -o pipefail
 
 say() { echo "own-scan: $*"; }

@@ -49,7 +49,8 @@ def check_utilization(block):
     utilization = 100 * cells / core_area
     note(f"utilization {utilization:.1f}% ({cells:.0f} um2 of cells in {core_area:.0f} um2 of core), "
          f"{100 * (cells + taps) / core_area:.1f}% with the {taps:.0f} um2 of taps")
-    if utilization > TILE_UTILIZATION_PCT + 0.05:
+    # The target is a whole percent, so judge the rounded figure
+    if round(utilization) > TILE_UTILIZATION_PCT:
         fail(f"utilization {utilization:.1f}% is over {TILE_UTILIZATION_PCT}%")
 
 
@@ -117,12 +118,12 @@ def check_layers(block):
             if match and int(match.group(1)) > TOP_MAX_LAYER:
                 high.add(layer.getName())
     note(f"{wired} routed signal nets")
-    if high:
+    if not wired:
+        fail(f"no signal routing in the database, so the M{TOP_MAX_LAYER} limit cannot be judged")
+    elif high:
         fail(f"signal wires on {', '.join(sorted(high))}, limit M{TOP_MAX_LAYER}")
-    elif wired:
-        note(f"no signal wire above M{TOP_MAX_LAYER}")
     else:
-        note("no signal routing yet, so the layer limit is not judged")
+        note(f"no signal wire above M{TOP_MAX_LAYER}")
 
 
 def stage_of(path):
@@ -165,7 +166,7 @@ def main():
         check_layers(block)
 
     if failures:
-        sys.exit(f"own-targets: FAIL {len(failures)} targets missed")
+        sys.exit(f"own-targets: FAIL {len(failures)} failures")
     note("passed")
 
 

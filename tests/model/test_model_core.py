@@ -42,13 +42,13 @@ def test_periodic_pass():
     driver = Driver()
     driver.setup(random_case.rows, random_case.kernel)
     start = driver.start()
-    driver.run(18 + 4 * 5)
+    driver.run(19 + 4 * 5)
 
-    # Show code 128 until symbol 0 of the first pass, after S + 18
-    for edge in range(start, start + 18):
+    # Show code 128 until symbol 0 of the first pass, after S + 19
+    for edge in range(start, start + 19):
         assert driver.codes(edge) == IDLE_CODES
-    for edge in range(start + 18, start + 38):
-        row = (edge - start - 18) % 4
+    for edge in range(start + 19, start + 39):
+        row = (edge - start - 19) % 4
         assert codes_word(driver.codes(edge)) == expected[row]
         assert driver.output(edge).trig_out == (row == 0)
 
@@ -63,13 +63,13 @@ def test_preroll_postroll_muted():
     driver.write("MARK1", 0x8000_0000)
     start = driver.start()
     driver.at(start + 4, Access.write("CTRL", STOP))
-    driver.run(40)
+    driver.run(41)
 
-    # Pre-roll after S + 17, one pass, post-roll after S + 21
-    assert driver.output(start + 17).codes == IDLE_CODES
-    assert [driver.codes(start + 18 + r)[0] for r in range(3)] == [129, 127, 131]
-    assert [driver.output(start + 18 + r).marker_out for r in range(3)] == [2, 0, 1]
-    for edge in list(range(start, start + 18)) + list(range(start + 21, start + 45)):
+    # Pre-roll after S + 18, one pass, post-roll after S + 22
+    assert driver.output(start + 18).codes == IDLE_CODES
+    assert [driver.codes(start + 19 + r)[0] for r in range(3)] == [129, 127, 131]
+    assert [driver.output(start + 19 + r).marker_out for r in range(3)] == [2, 0, 1]
+    for edge in list(range(start, start + 19)) + list(range(start + 22, start + 46)):
         output = driver.output(edge)
         assert (output.codes, output.trig_out, output.marker_out) == (IDLE_CODES, 0, 0)
 
@@ -77,7 +77,7 @@ def test_preroll_postroll_muted():
     both = PLAYING | STOP_PENDING
     assert driver.output(start + 6).status & both == both
     assert driver.output(start + 7).status & both == 0
-    assert trig_edges(driver) == [start + 18]
+    assert trig_edges(driver) == [start + 19]
 
 
 def test_stop_two_edges_ahead():
@@ -123,17 +123,17 @@ def test_bank_change_lengths_2_and_3():
     assert driver.status() & (BANK | BANK_PENDING) == BANK_PENDING
     driver.run(40)
 
-    # Show A0 A1 A0 A1, then B0 B1 B2 B0 B1 B2 from S + 18
-    stream = [codes_word(driver.codes(start + 18 + i)) for i in range(10)]
+    # Show A0 A1 A0 A1, then B0 B1 B2 B0 B1 B2 from S + 19
+    stream = [codes_word(driver.codes(start + 19 + i)) for i in range(10)]
     assert stream[2:7] == expected
     periodic_a = [codes_word(c) for c in periodic_codes(old.rows, old.kernel, TERMS)]
     periodic_b = [codes_word(c) for c in periodic_codes(new.rows, new.kernel, TERMS)]
     assert stream[:2] == periodic_a and stream[7:10] == periodic_b
-    assert trig_edges(driver)[:5] == [start + 18 + i for i in (0, 2, 4, 7, 10)]
+    assert trig_edges(driver)[:5] == [start + 19 + i for i in (0, 2, 4, 7, 10)]
 
     # Check the eight straddling outputs against the formula and the periodic codes
-    last_a = driver.codes(start + 21)
-    first_b = driver.codes(start + 22)
+    last_a = driver.codes(start + 22)
+    first_b = driver.codes(start + 23)
     a0, a1, b0, b1 = old.rows + new.rows[:2]
     assert last_a[92:] == row_codes(a0, a1, b0, old.kernel, TERMS)[92:]
     assert first_b[:4] == row_codes(a1, b0, b1, old.kernel, TERMS)[:4]
@@ -188,7 +188,7 @@ def test_kernel_load_while_stopped():
     # The first pass after the load uses the new set
     start = driver.start()
     driver.run(20)
-    assert driver.codes(start + 18) == (130,) * 96
+    assert driver.codes(start + 19) == (130,) * 96
 
 
 def test_back_to_back_len_1():
@@ -204,9 +204,9 @@ def test_back_to_back_len_1():
     assert driver.core.stream_starts[-2:] == [(request + 4, 1), (request + 29, 2)]
     assert driver.core.strobes[-2:] == [(request + 20, 1), (request + 45, 2)]
 
-    # Rows after the strobe at the launch register reach the DAC 12 edges later
-    for edge in range(start + 18, request + 80):
-        gain = 1 if edge <= request + 32 else 2 if edge <= request + 57 else 3
+    # Rows after the strobe at the launch register reach the DAC 13 edges later
+    for edge in range(start + 19, request + 80):
+        gain = 1 if edge <= request + 33 else 2 if edge <= request + 58 else 3
         assert driver.codes(edge) == (128 + gain,) * 96, edge
     assert driver.output(request + 44).status & KERNEL_PENDING
     assert driver.output(request + 45).status == PLAYING | 1 << 6 | 2 << KSET_SHIFT
@@ -227,10 +227,10 @@ def test_back_to_back_len_256():
     assert driver.core.stream_starts[-1] == (start + 270, 2)
 
     # Pass 0 shows the old set, pass 1 set 1, pass 2 set 2
-    for edge, gain in ((start + 18, 1), (start + 273, 1), (start + 274, 2),
-                       (start + 529, 2), (start + 530, 3)):
+    for edge, gain in ((start + 19, 1), (start + 274, 1), (start + 275, 2),
+                       (start + 530, 2), (start + 531, 3)):
         assert driver.codes(edge) == (128 + gain,) * 96, edge
-    assert trig_edges(driver) == [start + 18, start + 274, start + 530]
+    assert trig_edges(driver) == [start + 19, start + 275, start + 531]
 
 
 def test_newer_request_replaces_waiting():
@@ -286,7 +286,7 @@ def test_load_across_last_boundary():
     restart = driver.start()
     assert restart == start + 33
     driver.run(20)
-    assert driver.codes(restart + 18) == (130,) * 96
+    assert driver.codes(restart + 19) == (130,) * 96
 
 
 def test_load_finished_before_last_boundary():
@@ -351,8 +351,8 @@ def test_trigger():
     assert driver.status() & (ARMED | PLAYING) == PLAYING
     driver.run(3, trig_in=1)
     driver.run(30)
-    assert trig_edges(driver)[:4] == [trigger + 18 + 2 * k for k in range(4)]
-    assert driver.codes(trigger + 17) == IDLE_CODES
+    assert trig_edges(driver)[:4] == [trigger + 19 + 2 * k for k in range(4)]
+    assert driver.codes(trigger + 18) == IDLE_CODES
 
 
 def test_markers():
@@ -364,10 +364,10 @@ def test_markers():
 
     # Enable MARK1 at the edge row 1 of pass 1 leaves, so it fires from pass 2
     driver.at(start + 8, Access.write("MARK1", 0x8000_0001))
-    driver.run(40)
+    driver.run(41)
     marks = {e.number - start: e.marker_out for e in driver.edges if e.marker_out}
-    expected = {20 + 4 * k: 1 for k in range(8)}
-    expected.update({27 + 4 * k: 2 for k in range(6)})
+    expected = {21 + 4 * k: 1 for k in range(8)}
+    expected.update({28 + 4 * k: 2 for k in range(6)})
     assert marks == expected
 
 
@@ -400,10 +400,10 @@ def test_core_reset():
         assert driver.read(name) == 0, name
     restart = driver.start()
     driver.run(20)
-    assert driver.codes(restart + 18) == IDLE_CODES
-    assert driver.output(restart + 18).trig_out == 1
-    assert driver.output(restart + 18).marker_out == 0
-    assert not driver.output(restart + 18).unknown
+    assert driver.codes(restart + 19) == IDLE_CODES
+    assert driver.output(restart + 19).trig_out == 1
+    assert driver.output(restart + 19).marker_out == 0
+    assert not driver.output(restart + 19).unknown
 
 
 def test_unwritten_rows_flagged():
@@ -413,7 +413,7 @@ def test_unwritten_rows_flagged():
     driver.write("LEN_A", 1)
     start = driver.start()
     driver.run(20)
-    row_0, row_1 = driver.codes(start + 18), driver.codes(start + 19)
+    row_0, row_1 = driver.codes(start + 19), driver.codes(start + 20)
     assert row_0[:4] == (None,) * 4 and row_0[92:] == (None,) * 4
     assert set(row_0[4:92]) == {129}
     assert set(row_1) == {None}
@@ -429,5 +429,5 @@ def test_unwritten_kernel_flagged():
     driver.run(30)
     start = driver.start()
     driver.run(20)
-    assert set(driver.codes(start + 18)) == {None}
+    assert set(driver.codes(start + 19)) == {None}
     assert any("kernel set 4" in note.text for note in driver.core.notes)

@@ -64,7 +64,8 @@ module own_scan_top_tb;
     #1;
     total = 0;
     foreach (lengths[chain])
-      total += lengths[chain];
+      if (lengths[chain] > 0)
+        total += lengths[chain];
     $display("scan: %0d flops on the chains, %0d scan flops in the netlist", total, flops);
     if (&passed && total == flops)
       $display("scan: PASS");

@@ -3,7 +3,7 @@
 snowfinch-dpd is the PAM4 Volterra predistorter of one stress channel of a
 BERT pattern-generator ASIC, on ASAP7 at 1.125 GHz. Every core cycle it
 reads 96 PAM4 symbols from a pattern SRAM and drives 96 unsigned 8-bit DAC
-codes (108 GBd) on a registered bus with a fixed latency of 15 cycles. Eight
+codes (108 GBd) on a registered bus with a fixed latency of 16 cycles. Eight
 hardened filter tiles (`dpd_tile`, 12 phases each) stand in one east-west
 row, and the top (`dpd_top`) holds six pattern SRAMs, two kernel SRAMs, the
 sequencer, the kernel store, the triggers and markers and an APB3 register
@@ -19,7 +19,7 @@ size. Clock trees, routing, GDS and the full `signoff` run are open.
 | target | specification | result | from |
 |---|---|---|---|
 | throughput | 96 symbols per cycle | 96 | `signoff run --only bench`, workload run |
-| latency | at most 18 cycles | 15 | same run |
+| latency | at most 18 cycles | 16 | same run |
 | every other target | see `doc/plan.rst` | not measured yet | |
 
 ## Using the repository
