@@ -39,8 +39,10 @@ module dpd_tile_align
   // own stripe. Each window bit feeds up to nine phases, and one shared register
   // needed a chain of buffers 300 ps long to reach them all.
   for (genvar phase = 0; phase < PHASES; phase++) begin : g_copy
-    (* keep *) logic [PHASE_WINDOW_BITS-1:0] window_last;
+    logic [PHASE_WINDOW_BITS-1:0] window_last;
 
+    // Keep each copy, which synthesis would otherwise merge with its equals
+    (* keep *)
     always_ff @(posedge clk) begin
       window_last <= entry[LAST] ? window_in[phase*SYMBOL_BITS +: PHASE_WINDOW_BITS]
                                  : window_line[LAST-1][phase*SYMBOL_BITS +: PHASE_WINDOW_BITS];
