@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 include flow/dpd_top/top.mk
+include scripts/own/own.mk
 -include tb/bench.mk
 
 # reference model

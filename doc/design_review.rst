@@ -114,3 +114,12 @@ A second reading of the plan added C1 and C2.
        while armed, so a trigger always starts at the fixed delay.
      - model test, ``test=registers`` (``ARM`` refused during a load,
        ``KSEL`` refused while armed), ``test=triggers``
+   * - L1
+     - Placed, the last tile's alignment bypass and the shared window
+       registers drove every phase through long buffer chains: stage 1 at
+       -478 ps from the registered ``tile_index``.
+     - high
+     - An eighth alignment stage, which every tile passes, copied once per
+       phase. The latency grows from 15 to 16 cycles, within the 18 of the
+       specification, and the kernel and gate timing move with it.
+     - runs t5 and t6, ``test=workload`` (latency 16), the model tests

@@ -75,3 +75,36 @@ that decided something has a record beside this table.
      - 977 (own cells)
      - 7,674
      - tile views from t4, no tree
+   * - t5
+     - tile
+     - detailed placement with repair, last alignment stage per phase
+     - -28.2
+     - -0.37
+     - 
+     - 
+     - 
+     - 6,051 (48%)
+     - 43,906
+     - 5,598 um2 synthesized, -130.8 ps before repair, see ``tile_place.rst``
+   * - t6
+     - tile
+     - clock tree and repair on t5
+     - -9.0 (propagated)
+     - -0.07
+     - +13.0 (SS)
+     - 
+     - 
+     - 6,197 before hold repair (50%)
+     - 
+     - 2,464 hold buffers (2.9% of area), see ``tile_clock.rst``
+   * - ci
+     - both
+     - ``.ci/run`` on a clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 1,209 s

@@ -1,15 +1,16 @@
 Mutants and coverage
 ====================
 
-``signoff run --only bench,coverage,mutants`` at both levels, after the bench
-gained the checks below. Both levels pass their bars.
+``signoff run --only bench,coverage,mutants`` at both levels on commit
+``da84774`` (latency 16), after the bench gained the checks below. Both
+levels pass their bars.
 
-=========  ============  ===========  ===================  ===================
-level      all mutants   control      lines                branches
-=========  ============  ===========  ===================  ===================
-dpd_top    30 of 30      17 of 20     97.6% (414 of 424)   97.5% (196 of 201)
-dpd_tile   29 of 30      19 of 20     100% (71 of 71)      100% (40 of 40)
-=========  ============  ===========  ===================  ===================
+=========  ============  ===========  ===========  ===========
+level      all mutants   control      lines        branches
+=========  ============  ===========  ===========  ===========
+dpd_top    29 of 30      17 of 20     97.7%        97.5%
+dpd_tile   29 of 30      19 of 20     100%         100%
+=========  ============  ===========  ===========  ===========
 
 Two survivors of the first draw were answered by better tests:
 
@@ -45,7 +46,11 @@ top 106         the idle state's ``apb_psel`` match stuck at 1 for
                 ``request_write``. Outside the idle state it only reloads
                 ``apb_pwrite`` of the access in progress, which APB3 holds
                 through the transfer.
-tile 3, 91      the tile clock gate forced on. The enable only saves power:
+top 1           bit 1 of the hold count decrement inverted in tile 3.
+                From its load value of 8 the count runs 8, 5, 6, 7, 4, 1, 2,
+                3, 0, so it is nonzero in exactly the same cycles as 8 down
+                to 0, and the clock enable never differs.
+tile 2, 91      the tile clock gate forced on. The enable only saves power:
                 with the clock always on, data, valid flags and kernels
                 still move together and every output is the same.
 ==============  ==========================================================

@@ -32,8 +32,45 @@ its buffers in a chain 300 ps long instead of a tree. The sign of each
 negated operand drives 15 XOR gates through a minimum inverter, which only
 timing repair resizes, and the flow runs that repair after the clock tree.
 
-Fixes that follow: timing repair after the tree (which rebuffers and sizes),
-and, if that leaves stage 1 short, a copy of the alignment output register
-for each pair of phases, so that each copy drives two stripes only.
+A first fix copied the alignment output once per pair of phases. Placed
+again, stage 1 was worse (-495 ps before repair), and the worst path now
+started at the registered ``tile_index``::
 
-Not run here: the clock tree, timing repair after it, and global routing.
+    index[2]$_DFF_P_/QN                   80.8
+    u_align bypass select, three BUFx24   283.5
+    u_align/_1180_ (OA21x2, 12 loads)     465.0
+    six buffers in a chain                762.4
+    phase logic to the 3:2 level          1303.2   slack -477.8
+
+The last tile takes its window straight from its input register, so every
+window bit passed a bypass multiplexer whose select fans out across the
+tile, and each multiplexer output still drove two stripes through a chain of
+buffers. While ``tile_index`` was a port with a relaxed bound this path was
+hidden.
+
+The fix removes the bypass. The alignment line gained its eighth stage, which
+every tile passes (8 - k cycles in tile k), and that last stage is copied once
+for each phase, so a copy drives only its own stripe and comes straight from
+a register. This takes one of the three spare pipeline stages: the latency is
+16 cycles against the specification's 18. It adds 216 flops less the 40 of
+the old last stage.
+
+Placed again (run t5), with a repair of the worst fifth of the endpoints
+after placement:
+
+=======================  ============  ===========
+figure                   t4            t5
+=======================  ============  ===========
+WNS before repair        -252 ps       -130.8 ps
+WNS after placement      -252 ps       -28.2 ps
+TNS after placement      -116.4 ns     -0.37 ns
+failing endpoints        2,026         54
+synthesized cells        43,621        43,906
+=======================  ============  ===========
+
+Stage 1 is now within the goal of about 5% of the period (45 ps) at the
+slow corner with ideal clocks. The netlist of t5 still held only 40 of the
+216 copy flops, because synthesis merged copies with equal inputs, and the
+worst path ran from the copy of phase 7 into phase 11. The copies now carry
+a keep attribute, which a Yosys run of the alignment unit alone shows to
+hold all 216 flops (496 with the line, against 320 without it).

@@ -137,6 +137,10 @@ for window in load idle; do
     timeout "$TIMEOUT" sta -no_init -no_splash -threads 4 -exit "$DPD_ROOT/scripts/own/power.tcl" \
     > "$out/${window}_power.log" 2>&1 || die "sta power of the $window window failed (see $out/${window}_power.log)"
   grep "^own-power:" "$out/${window}_power.log"
+  annotated=$(awk '$1 == "saif" {print $2}' "$out/${window}_power.log")
+  unannotated=$(awk '$1 == "unannotated" {print $2}' "$out/${window}_power.log")
+  [ -n "$annotated" ] && [ -n "$unannotated" ] || die "no activity annotation report for the $window window"
+  say "$window: $annotated pins annotated from the SAIF, $unannotated left to propagation"
   grep -q "^own-power: FAIL" "$out/${window}_power.log" && die "$window power"
   value=$(grep "^POWER " "$out/${window}_power.log" | awk '{print $2}')
   [[ $value =~ ^[0-9.eE+-]+$ ]] || die "no power figure for the $window window"

@@ -12,15 +12,34 @@ port at the west end.
 ![placed dpd_top](runs/layout_top.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size. Clock trees, routing, GDS and the full `signoff` run are open.
+size, and the bench, coverage and mutants pass at both levels. The tile's clock tree is
+built. The top's tree, routing, GDS and the full `signoff` run are open, so
+no target below is signed off.
 
 ## Targets against results
 
-| target | specification | result | from |
+Slow-corner slack after placement is with ideal clocks and estimated wires.
+Each figure names its run (see `runs/README.rst`) and the commit it came
+from.
+
+| target | specification | result | run, commit |
 |---|---|---|---|
-| throughput | 96 symbols per cycle | 96 | `signoff run --only bench`, workload run |
-| latency | at most 18 cycles | 16 | same run |
-| every other target | see `doc/plan.rst` | not measured yet | |
+| throughput | 96 symbols per cycle | 96 | bench workload run, `da84774` |
+| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run, `da84774` |
+| core clock, tile | 889 ps at SS with OCV | WNS -9.0 ps, hold +13.0 ps after the clock tree, placement parasitics | t6, `da84774` |
+| core clock, top | 889 ps at SS with OCV | WNS +118.1 ps, hold +40.7 ps after placement, no tree | p1, `ee4c8a3` |
+| tile utilization | 54% | 48% after placement, before tree and repair | t5, `da84774` |
+| channels between tiles | at most 8 um | 4.212 um | p1 floorplan, `ee4c8a3` |
+| tile size | 24,000 cells planned, TERMS 6 to 14 | 43,906 cells at TERMS = 6 | t5, `da84774` |
+| top size | 12,000 cells planned | 6,755 cells of its own | p1, `ee4c8a3` |
+| layers | tile M6, top M7 | tile has nothing above M6 after placement | t5 floorplan check |
+| hold buffers | under 8% of tile cell area | 2.9% | t6, `da84774` |
+| SLVT share | at most 35% of cells | 0% at both levels after placement | own checks, t5 and p1 |
+| setup and hold with extracted parasitics in both modes, array skew, idle power, IR drop | see `doc/plan.rst` | not measured yet | |
+
+The tile is 82% over its cell estimate even at the smallest accepted
+`TERMS`, because the first phase register must hold the carry-save rows of
+the whole term select at 889 ps (`runs/tile_sizing.rst`).
 
 ## Using the repository
 
@@ -31,12 +50,14 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model tests, vectors, `signoff lock`, `signoff run --only lock,design,bench` at both levels, the tile through global placement with its constraint gate, `signoff run --early` at both levels, and the floorplan check |
+| `make ci` | the landing checks: model tests, vectors, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile through global placement with its constraint gate and floorplan check, and `signoff run --early` at both levels (`.ci/run` runs the same groups side by side) |
 | `make bench` | every run of the testbench in Verilator |
 | `make tile-place`, `make top-place` | a level through detailed placement |
+| `make tile-cts`, `make top-cts` | a level through the clock tree |
 | `python3 -m model` | rewrites the test vectors in `tests/cases` |
 
-CI runs `.ci/run`, which installs its packages and calls `make ci`.
+CI runs `.ci/run`, which installs its packages and runs the groups of
+`make ci`. It takes about 20 minutes on 15 cores.
 
 ## Documents
 
@@ -45,6 +66,18 @@ CI runs `.ci/run`, which installs its packages and calls `make ci`.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `runs/`: the runs table and a record of each run that decided something.
 
-## Open items
+## Closed and open
 
-Clock trees, routing, GDS, the full `signoff` run and the project's own checks of skew, power, utilization and hold buffers are open.
+Closed: the specification and review, the reference model, the RTL of both
+levels at full size, the testbench (12 runs, all passing, with coverage and
+mutants at both levels), the constraints of both modes, and both levels
+through placement.
+
+Open, in the order they will be taken:
+
+- Clock trees of both levels, routing, GDS and the hand-off views.
+- The full `signoff` run at both levels and `make signoff`.
+- The project's own checks of scan shift, four-state reset, flat timing,
+  array skew, SLVT share, hold buffers and idle power on the final layouts.
+- Mutant survivors that no port sequence can show are listed with their
+  reasons in `runs/mutants.rst`.
