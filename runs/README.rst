@@ -97,6 +97,39 @@ that decided something has a record beside this table.
      - 6,197 before hold repair (50%)
      - 
      - 2,464 hold buffers (2.9% of area), see ``tile_clock.rst``
+   * - t7
+     - tile
+     - detailed placement with repair, window copies kept apart
+     - -4.0
+     - -0.015
+     - 
+     - 
+     - 
+     - 6,082 (49%)
+     - 43,893
+     - 5,628 um2 synthesized, 216 copy flops kept, -51.7 ps before repair
+   * - t8
+     - tile
+     - clock tree and repair on t7
+     - -0.7 (propagated)
+     - -0.001
+     - +12.5 (SS)
+     - 
+     - 
+     - 
+     - 
+     - 2,481 hold buffers (2.9%), free branch 7.7 ps from the mean
+   * - p2
+     - top
+     - detailed placement, latency 16 RTL
+     - +134.1
+     - 0
+     - +40.9
+     - 
+     - 
+     - 
+     - 
+     - tile views from t5. Hop slack +581 ps, DAC ports +205 ps, ``trig_in`` +134 ps
    * - ci
      - both
      - ``.ci/run`` on a clean clone

@@ -34,6 +34,20 @@ The largest skew that OpenSTA reports (209 ps) is the clock gate's own
 enable check, from the ungated enable register to the gate at the root of
 the tree, and is not a data path.
 
-Not run: the fast corner in this session, routing, and the run on the
-netlist whose window copies are kept apart (t5 and t6 still had them
-merged).
+The netlist with its window copies kept apart (run t7) went through the
+same stage as run t8::
+
+    clock: 387 port registers, mean 289.5 ps, free branch -7.7 ps
+
+=====================  ==========  ==========
+figure                 t6          t8
+=====================  ==========  ==========
+setup WNS              -8.96 ps    -0.72 ps
+setup TNS              -66.3 ps    -1.16 ps
+hold WNS (slow)        +13.0 ps    +12.5 ps
+minimum period         898 ps      889.7 ps
+hold buffers           2,464       2,481
+=====================  ==========  ==========
+
+Not run: the fast corner in this session, and routing with extracted
+parasitics, which sign-off times.

@@ -74,3 +74,7 @@ slow corner with ideal clocks. The netlist of t5 still held only 40 of the
 worst path ran from the copy of phase 7 into phase 11. The copies now carry
 a keep attribute, which a Yosys run of the alignment unit alone shows to
 hold all 216 flops (496 with the line, against 320 without it).
+
+With the copies kept (run t7) the placed tile reaches WNS -4.0 ps and TNS
+-14.9 ps after the placement repair, against -51.7 ps before it, at 43,893
+cells and 49% utilization.

@@ -26,14 +26,14 @@ from.
 |---|---|---|---|
 | throughput | 96 symbols per cycle | 96 | bench workload run, `da84774` |
 | latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run, `da84774` |
-| core clock, tile | 889 ps at SS with OCV | WNS -9.0 ps, hold +13.0 ps after the clock tree, placement parasitics | t6, `da84774` |
-| core clock, top | 889 ps at SS with OCV | WNS +118.1 ps, hold +40.7 ps after placement, no tree | p1, `ee4c8a3` |
-| tile utilization | 54% | 48% after placement, before tree and repair | t5, `da84774` |
+| core clock, tile | 889 ps at SS with OCV | WNS -0.7 ps, hold +12.5 ps after the clock tree, slow corner, placement parasitics | t8, `8dd825f` |
+| core clock, top | 889 ps at SS with OCV | WNS +134.1 ps, hold +40.9 ps after placement, no tree | p2, `da84774` |
+| tile utilization | 54% | 49% after placement, before tree | t7, `8dd825f` |
 | channels between tiles | at most 8 um | 4.212 um | p1 floorplan, `ee4c8a3` |
-| tile size | 24,000 cells planned, TERMS 6 to 14 | 43,906 cells at TERMS = 6 | t5, `da84774` |
+| tile size | 24,000 cells planned, TERMS 6 to 14 | 43,893 cells at TERMS = 6 | t7, `8dd825f` |
 | top size | 12,000 cells planned | 6,755 cells of its own | p1, `ee4c8a3` |
 | layers | tile M6, top M7 | tile has nothing above M6 after placement | t5 floorplan check |
-| hold buffers | under 8% of tile cell area | 2.9% | t6, `da84774` |
+| hold buffers | under 8% of tile cell area | 2.9% | t8, `8dd825f` |
 | SLVT share | at most 35% of cells | 0% at both levels after placement | own checks, t5 and p1 |
 | setup and hold with extracted parasitics in both modes, array skew, idle power, IR drop | see `doc/plan.rst` | not measured yet | |
 
