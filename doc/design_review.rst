@@ -90,7 +90,8 @@ A second reading of the plan added C1 and C2.
      - medium
      - Raw kernel bits run down the tile and the multiples are formed once
        per pair of phases.
-     - the tile's first global route and its congestion map
+     - the tile's first global route (run t9): no overflow, M3 at 40%
+       and M5 at 7%
    * - R10
      - The six pattern SRAMs draw 24 mW in about 43 x 126 um, more than a
        2.0% top share of the drop allows.

@@ -119,6 +119,17 @@ that decided something has a record beside this table.
      - 
      - 
      - 2,481 hold buffers (2.9%), free branch 7.7 ps from the mean
+   * - t9
+     - tile
+     - global route on t8
+     - +0.5 (flow estimate)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - M3 40%, M5 7% used, see ``tile_grt.rst``
    * - p2
      - top
      - detailed placement, latency 16 RTL

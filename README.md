@@ -12,9 +12,9 @@ port at the west end.
 ![placed dpd_top](runs/layout_top.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size, and the bench, coverage and mutants pass at both levels. The tile's clock tree is
-built. The top's tree, routing, GDS and the full `signoff` run are open, so
-no target below is signed off.
+size, and the bench, coverage and mutants pass at both levels. The tile is
+through its clock tree and global route. The top's tree, detailed routing,
+GDS and the full `signoff` run are open, so no target below is signed off.
 
 ## Targets against results
 
@@ -32,7 +32,7 @@ from.
 | channels between tiles | at most 8 um | 4.212 um | p1 floorplan, `ee4c8a3` |
 | tile size | 24,000 cells planned, TERMS 6 to 14 | 43,893 cells at TERMS = 6 | t7, `8dd825f` |
 | top size | 12,000 cells planned | 6,755 cells of its own | p1, `ee4c8a3` |
-| layers | tile M6, top M7 | tile has nothing above M6 after placement | t5 floorplan check |
+| layers | tile M6, top M7 | tile globally routed on M2 to M6 with no overflow | t9, `8dd825f` |
 | hold buffers | under 8% of tile cell area | 2.9% | t8, `8dd825f` |
 | SLVT share | at most 35% of cells | 0% at both levels after placement | own checks, t5 and p1 |
 | setup and hold with extracted parasitics in both modes, array skew, idle power, IR drop | see `doc/plan.rst` | not measured yet | |
