@@ -9,7 +9,7 @@ row, and the top (`dpd_top`) holds six pattern SRAMs, two kernel SRAMs, the
 sequencer, the kernel store, the triggers and markers and an APB3 register
 port at the west end.
 
-![placed dpd_top](runs/layout_top.png)
+![placed dpd_top, run p1: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
 size, and the bench, coverage and mutants pass at both levels. The tile is
@@ -54,6 +54,8 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `make bench` | every run of the testbench in Verilator |
 | `make tile-place`, `make top-place` | a level through detailed placement |
 | `make tile-cts`, `make top-cts` | a level through the clock tree |
+| `make own-fourstate`, `own-scan`, `own-targets-tile`, `own-targets-top`, `own-skew`, `own-flat-timing`, `own-power` | the project's own checks of what `signoff` does not measure (`scripts/own/README.rst`) |
+| `make own-bad` | each own check on its bad input, which must fail |
 | `python3 -m model` | rewrites the test vectors in `tests/cases` |
 
 CI runs `.ci/run`, which installs its packages and runs the groups of
@@ -64,6 +66,7 @@ CI runs `.ci/run`, which installs its packages and runs the groups of
 - `doc/plan.rst`: the plan, with structure, floorplan, clocking and budgets.
 - `doc/interface.rst`: ports, registers and behaviour, enough to verify from.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
+- `doc/integration.rst`: notes for placing the block in the chip.
 - `runs/`: the runs table and a record of each run that decided something.
 
 ## Closed and open
@@ -75,9 +78,12 @@ through placement.
 
 Open, in the order they will be taken:
 
-- Clock trees of both levels, routing, GDS and the hand-off views.
+- The top's clock tree, detailed routing of both levels, GDS and the
+  hand-off views.
 - The full `signoff` run at both levels and `make signoff`.
-- The project's own checks of scan shift, four-state reset, flat timing,
-  array skew, SLVT share, hold buffers and idle power on the final layouts.
+- The project's own checks on the final layouts. Four-state reset, scan
+  shift, SLVT share and hold buffers pass on the placed databases
+  (`runs/own_checks.rst`). Array skew, flat timing and the idle-to-full power
+  ratio need the routed levels and have not run.
 - Mutant survivors that no port sequence can show are listed with their
   reasons in `runs/mutants.rst`.
