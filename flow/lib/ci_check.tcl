@@ -52,7 +52,7 @@ if {[llength $::dpd_sdc_warnings]} {
 # its endpoints are left to sign-off.
 set setup_report [file join $::env(DPD_REPORT) check_setup.rpt]
 if {[info exists ::env(DPD_SKIP_SETUP)] && $::env(DPD_SKIP_SETUP)} {
-  puts "check: check_setup NOT RUN for [file tail $::env(DPD_SDC)], the gated registers are unclocked in OpenSTA"
+  puts "check: check_setup NOT RUN for [file tail $::env(DPD_SDC)]: with scan_en held at 1 OpenSTA passes no edge through the clock gate, so shift-mode endpoints are judged by signoff --early (constrained, every mode) instead"
 } else {
   check_setup -verbose > $setup_report
   if {[file size $setup_report] > 0} {

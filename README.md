@@ -59,7 +59,11 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `python3 -m model` | rewrites the test vectors in `tests/cases` |
 
 CI runs `.ci/run`, which installs its packages and runs the groups of
-`make ci`. It takes about 20 minutes on 15 cores.
+`make ci`. It takes about 20 minutes on 15 cores. The flow's own
+`check_setup` gate does not run in `shift` mode, because OpenSTA passes no
+clock edge through a gate whose test enable is held at 1. It prints NOT RUN
+there, and the `constrained` check of `signoff run --early`, which covers
+every mode, stands in for it.
 
 ## Documents
 
