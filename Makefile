@@ -55,6 +55,29 @@ ci-top: ci-top-synth
 	@echo "ci: dpd_top early sign-off on the synthesized netlist"
 	@$(SIGNOFF) run signoff/dpd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) --out $(CI_OUT)/dpd_top_early
 
+# Sign-off of both levels from a clean checkout: the tile to GDS, its full
+# sign-off run (the top's levels check reads it), its views, the top to GDS,
+# the top's run, then the project's own scripts on the final data. Every
+# step runs, and the target fails at the end if any one failed.
+SIGNOFF_CORES ?= 8
+OWN_FINAL = own-fourstate own-scan own-targets-tile own-targets-top own-skew own-flat-timing own-power own-bad
+
+.PHONY: signoff signoff-tile signoff-top
+signoff-tile: tile-final
+	@$(SIGNOFF) run signoff/dpd_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-top: top-final
+	@$(SIGNOFF) run signoff/dpd_top.toml -j $(SIGNOFF_CORES)
+
+signoff:
+	@failed=""; \
+	for step in signoff-tile signoff-top $(OWN_FINAL); do \
+	  echo "signoff: make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed or stands open on its pending list"
+
 # what every landing runs, as .ci/run does it side by side
 .PHONY: ci
 ci: model-test vectors-check lock ci-top ci-function-top ci-function-tile ci-tile-flow check-floorplan-bad ci-tile-early

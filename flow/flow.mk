@@ -35,6 +35,11 @@ TILE_PLACE_INPUTS = $(TILE_STAMPS)/gplace.sha $(DPD_ROOT)/flow/lib/place_repair.
 TILE_CTS_INPUTS = $(TILE_STAMPS)/place.sha $(DPD_ROOT)/flow/dpd_tile/cts_setup.tcl \
   $(DPD_ROOT)/flow/dpd_tile/clock.tcl \
   $(DPD_ROOT)/constraints/dpd_tile.sdc
+TILE_GRT_INPUTS = $(TILE_STAMPS)/cts.sha
+TILE_ROUTE_INPUTS = $(TILE_STAMPS)/grt.sha
+TILE_ECO_INPUTS = $(TILE_STAMPS)/route.sha $(DPD_ROOT)/flow/lib/eco.tcl $(DPD_ROOT)/flow/lib/eco.sh \
+  $(DPD_ROOT)/constraints/dpd_tile.sdc
+TILE_FINAL_INPUTS = $(TILE_STAMPS)/eco.sha
 
 # Stage commands are hashed with the project root taken out, so that a new
 # checkout elsewhere keeps the build. The thread count goes in through the
@@ -42,7 +47,7 @@ TILE_CTS_INPUTS = $(TILE_STAMPS)/place.sha $(DPD_ROOT)/flow/dpd_tile/cts_setup.t
 export NUM_CORES
 tile_stage = cd $(DPD_ROOT) && $(TILE_STAGE) $(1) $(TILE_RESULTS)/$(2) "$(subst $(DPD_ROOT),.,$(3))" --
 
-.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-cts
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-cts tile-grt tile-route tile-eco tile-final
 # Yosys reads the clock period from the settings alone, so the SDC joins at
 # the floorplan, where the netlist and the SDC are loaded together.
 tile-synth:
@@ -60,6 +65,35 @@ tile-place: tile-gplace
 
 tile-cts: tile-place
 	@$(call tile_stage,cts,4_cts.odb,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-cts) $(TILE_CTS_INPUTS)
+
+tile-grt: tile-cts
+	@$(call tile_stage,grt,5_1_grt.odb,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_1_grt) $(TILE_GRT_INPUTS)
+
+tile-route: tile-grt
+	@$(call tile_stage,route,5_3_fillcell.odb,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_2_route do-5_3_fillcell do-5_route.sdc) $(TILE_ROUTE_INPUTS)
+	@$(call route_violations,$(TILE_BUILD)/logs/asap7/dpd_tile/base/5_2_route.log)
+
+# The flow's detailed route ends without an error whatever its violations,
+# so the stage's log is read: the last count must be 0.
+route_violations = count=$$(grep "Number of violations" $(1) | tail -1 | awk '{print $$NF}' | tr -d .); \
+  if [ "$$count" != "0" ]; then echo "route: FAIL detailed route ends with '$$count' violations ($(1))"; exit 1; fi; \
+  echo "route: detailed route ends with no violation"
+
+# One ECO round on the routed block, from its extracted wires: slew,
+# capacitance, setup and hold, then the changed nets routed again. The
+# flow's repairs before routing see only estimated wires.
+eco_session = DPD_DB_IN=$(1)/5_3_fillcell.odb DPD_DB_OUT=$(1)/5_route.odb DPD_SDC=$(2) \
+  DPD_SLOW_LIBS='$(3)' DPD_FAST_LIBS='$(4)' DPD_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  DPD_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DPD_FILL_CELLS='$(5)' DPD_DONT_USE='$(DONT_USE_BASE)' \
+  DPD_REPORT=$(6) DPD_SETUP_MARGIN=5 DPD_HOLD_MARGIN=10 $(DPD_ROOT)/flow/lib/eco.sh $(6).log
+TILE_FILL_CELLS = $(call tile_lib_list,FILL_CELLS)
+
+tile-eco: tile-route
+	@$(call tile_stage,eco,5_route.odb,$(call eco_session,$(TILE_RESULTS),$(DPD_ROOT)/constraints/dpd_tile.sdc,$(TILE_SLOW_LIBS),$(TILE_FAST_LIBS),$(TILE_FILL_CELLS),$(TILE_BUILD)/eco)) $(TILE_ECO_INPUTS)
+
+# fill, final report with extracted parasitics, and the GDS
+tile-final: tile-eco
+	@$(call tile_stage,final,6_final.gds,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-finish do-gds) $(TILE_FINAL_INPUTS)
 
 # checks
 TILE_SDCS = $(DPD_ROOT)/constraints/dpd_tile.sdc $(DPD_ROOT)/constraints/dpd_tile.func.sdc \

@@ -1,6 +1,9 @@
 # dpd_top sign-off configuration
 include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.power.toml"]
 design = "designs/dpd_top.json"
+# The top holds eight hardened tiles of 45,000 cells each in its GDS, so its
+# decks and flat reads take longer than the tools' default time-outs allow.
+patience = 3
 
 [files]
 synth = "build/dpd_top/results/asap7/dpd_top/base/1_2_yosys.v"

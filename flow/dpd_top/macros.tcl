@@ -9,9 +9,14 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 
 # Macros sit on a 2.16 um grid in y, a whole number of rows and of M4
 # tracks, so that their side pins meet the top's tracks. The SRAMs of a
-# stack abut, because the power grid can't reach a strip of rows between
-# them (PDN-0179).
+# stack stand 0.144 um (three M4 tracks) apart: abutting, the pin of each
+# SRAM's lowest read bit (rd_out[0], 0.048 um above its edge on M4) broke
+# the M4 spacing to the SRAM below, six violations that the detailed router
+# could not remove in a trial top. The gap holds no row, so the power grid
+# meets no strip of rows between them (PDN-0179), and it keeps every side
+# pin on a track.
 set row_grid 2.16
+set stack_gap 0.144
 
 proc dpd_instances {master_name} {
   set found {}
@@ -141,20 +146,20 @@ puts [format "macros: sequencer column %.3f um" $sequencer_column]
 
 # Stand the banks level with tile 0's symbol pins, which take the rows, slice
 # 0 (row bits 63:0, the earliest symbols) at the north.
-set stack_height [expr {3 * $pattern_height}]
+set stack_height [expr {3 * $pattern_height + 2 * $stack_gap}]
 set middle [expr {$tile_y + [dpd_tile_bus_middle sym_in]}]
 set y [dpd_stack_bottom $middle $stack_height $core_bottom $core_top $row_grid]
 foreach a [lreverse $bank_a] b [lreverse $bank_b] {
   dpd_place $a $bank_a_x $y MY
   dpd_place $b $bank_b_x $y R0
-  set y [expr {$y + $pattern_height}]
+  set y [expr {$y + $pattern_height + $stack_gap}]
 }
 
 # Stand the kernel SRAMs level with tile 0's kernel pins.
-set stack_height [expr {2 * $kernel_height}]
+set stack_height [expr {2 * $kernel_height + $stack_gap}]
 set middle [expr {$tile_y + [dpd_tile_bus_middle kern_in]}]
 set y [dpd_stack_bottom $middle $stack_height $core_bottom $core_top $row_grid]
 foreach memory [lreverse $kernel] {
   dpd_place $memory $kernel_x $y MY
-  set y [expr {$y + $kernel_height}]
+  set y [expr {$y + $kernel_height + $stack_gap}]
 }

@@ -103,6 +103,8 @@ export ADDITIONAL_LEFS += $(TOP_VIEWS)/dpd_tile.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_VIEWS)/dpd_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_VIEWS)/dpd_tile_fast.lib
 export CORNERS = slow fast
+# The GDS merge takes the routed tile's GDS.
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # layers
 export MIN_ROUTING_LAYER = M2
@@ -140,6 +142,22 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DPD_FLOW)/dpd_top/clock.tcl
 export DPD_TOP_SDC = $(SDC_FILE)
+
+# global route
+#
+# The trial global route (tile views from its clock tree) used under 11% of
+# any layer and left 4 units of overflow, all in the gcell column just
+# inside tile 1's east edge, on two pairs of its hop pins (sym_out 36/37 and
+# 125/126). Gcells are 0.57 um wide from the die origin, and that edge lies
+# 0.036 um past a gcell boundary, so the gcell that holds those pins is
+# wholly inside the tile's obstruction, with one track of access capacity
+# for two routes. No tile's edge is alike, and no grid origin keeps all 16
+# tile edges clear of a boundary (the widest margin is 0.024 um). A lower
+# layer adjustment changed nothing there (same 4 units). The detailed router
+# works on the real pin shapes, where each hop leaves its pin straight east
+# on M4, so the global route may end with this overflow; the top's detailed
+# route must then end with no violation, which the route stage reports.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(DPD_FLOW)/dpd_top/layer_rc.tcl

@@ -3,10 +3,11 @@
 TOP_BUILD ?= $(DPD_ROOT)/build/dpd_top
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_STUB = $(TOP_BUILD)/dpd_tile_stub.v
-TILE_VIEW_SOURCE ?= 3_place
+TILE_VIEW_SOURCE ?= 6_final
 
 TOP_ORFS_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(TOP_BUILD) \
-  NUM_CORES=$(NUM_CORES) TOP_RTL=$(TILE_RTL) TILE_STUB=$(TOP_STUB) TOP_VIEWS=$(TOP_VIEWS)
+  NUM_CORES=$(NUM_CORES) TOP_RTL=$(TILE_RTL) TILE_STUB=$(TOP_STUB) TOP_VIEWS=$(TOP_VIEWS) \
+  TILE_GDS=$(TILE_RESULTS)/6_final.gds
 TOP_SYNTH_ORFS = $(MAKE) $(TOP_ORFS_ARGS) DESIGN_CONFIG=$(DPD_ROOT)/flow/dpd_top/synth.mk
 TOP_ORFS = $(MAKE) $(TOP_ORFS_ARGS) DESIGN_CONFIG=$(DPD_ROOT)/flow/dpd_top/setup.mk
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/dpd_top/base
@@ -31,6 +32,10 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha $(TOP_STAMPS)/views.sha $(TOP_FLO
   $(DPD_ROOT)/flow/lib/dont_use.tcl $(DPD_ROOT)/flow/lib/pins.tcl $(DPD_ROOT)/flow/lib/scan_replace.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha $(TOP_FLOW)/cts_setup.tcl $(TOP_FLOW)/clock.tcl \
   $(DPD_ROOT)/constraints/dpd_top.sdc
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha
+# The GDS merges the tile's own GDS, so a new tile GDS makes a new top GDS.
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha $(TOP_FLOW)/layer_rc.tcl $(TILE_RESULTS)/6_final.gds
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/port_buffers.tcl \
   $(TOP_FLOW)/supply.tcl
 
@@ -61,7 +66,7 @@ top_stage = cd $(DPD_ROOT) && $(TOP_STAGE) $(1) $(2) "$(call top_command,$(3))" 
 TOP_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
   do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: top-stub top-synth top-views top-floorplan top-place top-cts
+.PHONY: top-stub top-synth top-views top-floorplan top-place top-cts top-grt top-route top-final
 top-stub:
 	@$(call top_stage,stub,$(TOP_STUB),TILE_STUB=$(TOP_STUB) TILE_STUB_LIB=$(SEQ_LIB) \
 	  TILE_STUB_SOURCES='$(TILE_SOURCES)' TMPDIR=/tmp yosys -q -c $(TOP_FLOW)/tile_stub.tcl) $(TOP_STUB_INPUTS)
@@ -89,6 +94,26 @@ top-place: top-floorplan
 top-cts: top-place
 	@$(call top_stage,cts,$(TOP_RESULTS)/4_cts.odb,TMPDIR=/tmp $(TOP_ORFS) \
 	  DONT_USE_CELLS='$(DONT_USE_BASE)' do-cts) $(TOP_CTS_INPUTS)
+
+top-grt: top-cts
+	@$(call top_stage,grt,$(TOP_RESULTS)/5_1_grt.odb,TMPDIR=/tmp $(TOP_ORFS) \
+	  DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_1_grt) $(TOP_GRT_INPUTS)
+	@grep -A12 "Final congestion report" $(TOP_BUILD)/logs/asap7/dpd_top/base/5_1_grt.log | grep "^Total" \
+	  | awk '{print "grt: total overflow " $$NF " (the tile-edge gcells of setup.mk allow 4)"; if ($$NF > 4) exit 1}'
+
+top-route: top-grt
+	@$(call top_stage,route,$(TOP_RESULTS)/5_route.odb,TMPDIR=/tmp $(TOP_ORFS) \
+	  DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) $(TOP_ROUTE_INPUTS)
+	@$(call route_violations,$(TOP_BUILD)/logs/asap7/dpd_top/base/5_2_route.log)
+
+# The top has no ECO round yet. Its slack after placement is over 100 ps,
+# and a round takes up and routes every wire again (flow/lib/eco.tcl), so
+# the top's sign-off run decides whether it needs one.
+
+# fill, final report with extracted parasitics, and the GDS with the tile's
+top-final: top-route
+	@$(call top_stage,final,$(TOP_RESULTS)/6_final.gds,TMPDIR=/tmp $(TOP_ORFS) \
+	  DONT_USE_CELLS='$(DONT_USE_BASE)' do-finish do-gds) $(TOP_FINAL_INPUTS)
 
 # checks
 .PHONY: ci-top-synth top-place-report top-check-floorplan top-image

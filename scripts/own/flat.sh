@@ -48,9 +48,15 @@ TCL
       ;;
     *.v)
       cp "$input" "$out/$level.v"
+      # signoff names its extractions by corner (SS, FF); the bad cases use
+      # slow and fast
       for corner in slow fast; do
-        [ -f "$spef_dir/$corner.spef" ] || die "missing $spef_dir/$corner.spef, which does not exist before extraction"
-        ln -sf "$(cd "$spef_dir" && pwd)/$corner.spef" "$out/${level}_$corner.spef"
+        local spef=$spef_dir/$corner.spef
+        [ $corner = slow ] && [ -f "$spef_dir/SS.spef" ] && spef=$spef_dir/SS.spef
+        [ $corner = fast ] && [ -f "$spef_dir/FF.spef" ] && spef=$spef_dir/FF.spef
+        [ -f "$spef" ] || die "missing $spef, which does not exist before extraction"
+        say "$level: $corner corner parasitics from $spef"
+        ln -sf "$(cd "$(dirname "$spef")" && pwd)/$(basename "$spef")" "$out/${level}_$corner.spef"
       done
       ;;
     *) die "$input is neither a database nor a netlist" ;;

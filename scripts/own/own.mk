@@ -8,10 +8,10 @@ SIGNOFF_BUILD ?= $(DPD_ROOT)/build/signoff
 # inputs, the final views by default
 OWN_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
 OWN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-OWN_TILE_NETLIST ?= $(SIGNOFF_BUILD)/dpd_tile/OUT/layout/final.v
-OWN_TOP_NETLIST ?= $(SIGNOFF_BUILD)/dpd_top/OUT/layout/final.v
-OWN_TILE_SPEF_DIR ?= $(SIGNOFF_BUILD)/dpd_tile/OUT/parasitics
-OWN_TOP_SPEF_DIR ?= $(SIGNOFF_BUILD)/dpd_top/OUT/parasitics
+OWN_TILE_NETLIST ?= $(SIGNOFF_BUILD)/dpd_tile/layout/final.v
+OWN_TOP_NETLIST ?= $(SIGNOFF_BUILD)/dpd_top/layout/final.v
+OWN_TILE_SPEF_DIR ?= $(SIGNOFF_BUILD)/dpd_tile/parasitics
+OWN_TOP_SPEF_DIR ?= $(SIGNOFF_BUILD)/dpd_top/parasitics
 
 # Liberty of the flat design: kit cells and SRAMs, never the tile's views
 own_libs = $(filter-out $(TOP_VIEWS)/%,$(shell $(TOP_ORFS) print-$(1) | sed 's/^$(1): //'))

@@ -78,11 +78,14 @@ simulate() {
   python3 "$DPD_ROOT/scripts/own/liberty_cells.py" --out "$out/cells.v" --cells "$out/cells.txt" \
     "$NLDM"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_TT_nldm_2*.lib.gz \
     "$NLDM"/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_TT_nldm_220123.lib | tail -1 || die "no cell models"
+  # Only the netlists' own nets go into the SAIF: each is a cell's output, and
+  # the cells' inner signals would multiply the trace code about fivefold.
+  { echo "/*verilator tracing_off*/"; cat "$out/cells.v"; } > "$out/cells_untraced.v"
 
   say "verilator build of the netlist bench"
   timeout "$TIMEOUT" verilator --binary --timing --timescale 1ns/1ps --trace-saif -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --threads 1 -j 4 --top-module own_power_tb -Mdir "$out/obj" -o sim \
-    "$out/cells.v" "${models[@]}" "$out/tile.v" "$out/top.v" "${bench[@]}" > "$out/build.log" 2>&1 \
+    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --threads 1 -j "${OWN_JOBS:-4}" --top-module own_power_tb -Mdir "$out/obj" -o sim \
+    "$out/cells_untraced.v" "${models[@]}" "$out/tile.v" "$out/top.v" "${bench[@]}" > "$out/build.log" 2>&1 \
     || die "verilator build of the netlist bench failed (see $out/build.log)"
 
   # Run once for each window
