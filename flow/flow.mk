@@ -39,7 +39,7 @@ TILE_GRT_INPUTS = $(TILE_STAMPS)/cts.sha
 TILE_ROUTE_INPUTS = $(TILE_STAMPS)/grt.sha
 TILE_ECO_INPUTS = $(TILE_STAMPS)/route.sha $(DPD_ROOT)/flow/lib/eco.tcl $(DPD_ROOT)/flow/lib/eco.sh \
   $(DPD_ROOT)/constraints/dpd_tile.sdc
-TILE_FINAL_INPUTS = $(TILE_STAMPS)/eco.sha
+TILE_FINAL_INPUTS = $(TILE_STAMPS)/route.sha
 
 # Stage commands are hashed with the project root taken out, so that a new
 # checkout elsewhere keeps the build. The thread count goes in through the
@@ -70,7 +70,7 @@ tile-grt: tile-cts
 	@$(call tile_stage,grt,5_1_grt.odb,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_1_grt) $(TILE_GRT_INPUTS)
 
 tile-route: tile-grt
-	@$(call tile_stage,route,5_3_fillcell.odb,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_2_route do-5_3_fillcell do-5_route.sdc) $(TILE_ROUTE_INPUTS)
+	@$(call tile_stage,route,5_route.odb,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) $(TILE_ROUTE_INPUTS)
 	@$(call route_violations,$(TILE_BUILD)/logs/asap7/dpd_tile/base/5_2_route.log)
 
 # The flow's detailed route ends without an error whatever its violations,
@@ -80,19 +80,22 @@ route_violations = count=$$(grep "Number of violations" $(1) | tail -1 | awk '{p
   echo "route: detailed route ends with no violation"
 
 # One ECO round on the routed block, from its extracted wires: slew,
-# capacitance, setup and hold, then the changed nets routed again. The
-# flow's repairs before routing see only estimated wires.
-eco_session = DPD_DB_IN=$(1)/5_3_fillcell.odb DPD_DB_OUT=$(1)/5_route.odb DPD_SDC=$(2) \
+# capacitance, setup and hold, then the block routed again. The flow's
+# repairs before routing see only estimated wires. The round is not part of
+# the chain to the GDS: its detailed route left no minimum-area patches
+# (sign-off found 11,918 M2 minimum-area violations where the flow's own
+# route had none), which is open. It writes 5_4_eco.odb beside the route.
+eco_session = DPD_DB_IN=$(1)/5_3_fillcell.odb DPD_DB_OUT=$(1)/5_4_eco.odb DPD_SDC=$(2) \
   DPD_SLOW_LIBS='$(3)' DPD_FAST_LIBS='$(4)' DPD_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
   DPD_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DPD_FILL_CELLS='$(5)' DPD_DONT_USE='$(DONT_USE_BASE)' \
   DPD_REPORT=$(6) DPD_SETUP_MARGIN=5 DPD_HOLD_MARGIN=10 $(DPD_ROOT)/flow/lib/eco.sh $(6).log
 TILE_FILL_CELLS = $(call tile_lib_list,FILL_CELLS)
 
 tile-eco: tile-route
-	@$(call tile_stage,eco,5_route.odb,$(call eco_session,$(TILE_RESULTS),$(DPD_ROOT)/constraints/dpd_tile.sdc,$(TILE_SLOW_LIBS),$(TILE_FAST_LIBS),$(TILE_FILL_CELLS),$(TILE_BUILD)/eco)) $(TILE_ECO_INPUTS)
+	@$(call tile_stage,eco,5_4_eco.odb,$(call eco_session,$(TILE_RESULTS),$(DPD_ROOT)/constraints/dpd_tile.sdc,$(TILE_SLOW_LIBS),$(TILE_FAST_LIBS),$(TILE_FILL_CELLS),$(TILE_BUILD)/eco)) $(TILE_ECO_INPUTS)
 
 # fill, final report with extracted parasitics, and the GDS
-tile-final: tile-eco
+tile-final: tile-route
 	@$(call tile_stage,final,6_final.gds,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-finish do-gds) $(TILE_FINAL_INPUTS)
 
 # checks
