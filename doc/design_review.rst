@@ -124,3 +124,22 @@ A second reading of the plan added C1 and C2.
        phase. The latency grows from 15 to 16 cycles, within the 18 of the
        specification, and the kernel and gate timing move with it.
      - runs t5 and t6, ``test=workload`` (latency 16), the model tests
+   * - L2
+     - Routed, scan stitching had joined each chain's last flop to its
+       ``scan_out`` port, so four ports hung on functional nets with no
+       buffer, and the others only by chance behind a repair buffer.
+     - medium
+     - The tile's ECO stage gives every output port a buffer of its own
+       and moves the cell pins to a new net, so that the port keeps its
+       name; it checks that no other net bears a port's name.
+     - run s1 (``electrical``), the ECO's port check
+   * - L3
+     - Routed, the kernel's active term positions reached the far phase
+       pairs through five load buffers in series across the tile: setup
+       -12.3 ps after routing, -15.7 ps after an ECO round.
+     - high
+     - Open. A copy of the active positions in each phase pair, swapped in
+       with the kernel's set, took the routed tile from -12.3 to -4.1 ps
+       (trial run k1); it is the next change of the tile.
+     - runs t10, t11 and k1
+

@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow or of a trial synthesis, in the order they
-were made. Slack is at the slow corner in ``func`` with ideal clocks unless
+were made. ``runs/signoff.csv`` holds the tile's main sign-off figures as
+``signoff run --record`` wrote them (run s4); ``signoff`` compares later
+runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
 the stage says otherwise. Area is standard-cell area without macros. A run
 that decided something has a record beside this table.
 
@@ -141,9 +143,97 @@ that decided something has a record beside this table.
      - 
      - 
      - tile views from t5. Hop slack +581 ps, DAC ports +205 ps, ``trig_in`` +134 ps
+   * - t10
+     - tile
+     - detailed route, fill, GDS on t9
+     - -12.3 (sign-off, SS)
+     - -0.164
+     - -11.8 (SS)
+     - 0
+     - 0
+     - 6,363
+     - 45,258
+     - flow's own route, 42 min at 8 threads; the committed tile. See ``tile_route.rst``
+   * - s1
+     - tile
+     - ``signoff run`` on t10
+     - -12.3
+     - -0.164
+     - -11.8
+     - 
+     - pass
+     - 
+     - 
+     - 24 checks pass; slack, electrical (85 slew pins, 4 unbuffered ``scan_out``) and record fail
+   * - s4
+     - tile
+     - ``signoff run --record`` on t10
+     - -12.3
+     - -0.164
+     - -11.8
+     - 
+     - pass
+     - 6,363
+     - 
+     - wrote ``runs/signoff.csv``; FAIL, since it started before ``signoff/pending`` was written
+   * - s5
+     - tile
+     - ``signoff run`` on t10
+     - -12.3
+     - -0.164
+     - -11.8
+     - 
+     - pass
+     - 6,363
+     - 
+     - OPEN: slack and electrical fail as listed in ``signoff/pending``, every other check passes; power 11.85 mW
+   * - t11
+     - tile
+     - ECO round on t10, routed again
+     - -8.8 (sign-off, SS)
+     - -0.081
+     - +8.9 (flow)
+     - 
+     - 0 (router)
+     - 
+     - 
+     - not used: sign-off run s3 found 11,918 M2 minimum-area markers, the route has no patches. See ``tile_route.rst``
+   * - k1
+     - tile
+     - trial through detailed route, a copy of the term positions in each pair
+     - -4.1 (extracted, own session)
+     - -0.045
+     - -26.0
+     - 0
+     - 0 (router)
+     - 6,647 at global route (53%)
+     - 46,210 (synthesis)
+     - RTL not committed; +3.8 ps at global route against +0.5. See ``kernel_copy.rst``
+   * - p3
+     - top
+     - detailed route, tile views from t10, stopped in its fourth pass
+     - 
+     - 
+     - 
+     - 4 (allowed)
+     - 6
+     - 
+     - 
+     - the 6 are M4 spacing at each SRAM's ``rd_out[0]`` over the SRAM below; stacks now 0.144 um apart. See ``top_route.rst``
+   * - p4
+     - top
+     - global route, tile views from t10, SRAM stacks apart; stopped in hold repair
+     - -43.8 (flow, after repair)
+     - 
+     - -191.2 (flow)
+     - 2 (allowed)
+     - 
+     - 
+     - 
+     - placed -109.3 ps (kernel SRAM read mux), +1.7 ps after the tree; register and sequencer clock branches 265 ps apart. See ``top_route.rst``
    * - ci
      - both
-     - ``.ci/run`` on a clean clone
+     - ``.ci/run`` on a clean clone of ``1d1cacb``
      - 
      - 
      - 
@@ -151,4 +241,4 @@ that decided something has a record beside this table.
      - 
      - 
      - 
-     - every group passed in 1,209 s
+     - every group passed in 1,218 s, with flows running beside it

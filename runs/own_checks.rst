@@ -32,3 +32,27 @@ The tile's clock tree of an earlier run (with the alignment bypass) held
 2,441 hold buffers, 178 um2 or 2.8% of the tile's cell area, against the
 limit of 8%. The checks that could not run stay open until the layouts are
 routed.
+
+On the routed tile (run t10)
+----------------------------
+
+=====================  ==================  ==========================================
+check                  input               result
+=====================  ==================  ==========================================
+tile targets           6_final.odb         pass: utilization 51.0% (6,363 um2 of
+                                           cells in 12,482 um2 of core, taps left
+                                           out), SLVT 0 of 45,258 cells, hold
+                                           buffers 2,497, 182 um2 or 2.86%
+scan shift, tile       6_final.odb         pass: 8 chains of 536 to 537 flops,
+                                           665 to 666 bits checked on each
+=====================  ==================  ==========================================
+
+Two checks that the flow itself makes were seen to fail once:
+
+- The route stage's violation count (``route_violations`` in
+  ``flow/flow.mk``) failed on the top's stopped detailed route of run p3
+  (``route: FAIL detailed route ends with '6' violations``) and on a missing
+  log, and passed on the tile's route of run t10.
+- The ECO round's port check failed on the database of its second attempt,
+  where an old net kept a port's name (``eco: FAIL net scan_out[0] has the
+  name of port scan_out[0], which is on port_net_0``), and passed on t10.

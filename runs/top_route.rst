@@ -1,0 +1,87 @@
+Top clock tree and route (runs p3, p4)
+======================================
+
+Global route
+------------
+
+A first global route of the top (tile views from the tile's clock tree)
+ended with 4 units of overflow and stopped the flow (GRT-0116)::
+
+    M4              588707         46833            7.96%             1 /  0 /  2
+    M5              597451         46881            7.85%             0 /  1 /  2
+    Total          3435928        258053            7.51%             1 /  1 /  4
+
+All four were in the gcell column at x = 238.83 to 239.40 um, just inside
+tile 1's east edge, on hop nets ``sym_east[956]``, ``[957]``, ``[1045]`` and
+``[1046]`` (``u_tile1/sym_out[36]``, ``[37]``, ``[125]``, ``[126]`` to tile 2).
+The tile's hop pins are 0.2 um long on M4 at its edge. Gcells are 0.57 um
+wide from the die's origin, and tile 1's east edge (239.436 um) lies 0.036 um
+past a gcell boundary, so the gcell holding those pins lies wholly inside the
+tile's obstruction, with one track of access for two routes. No other tile
+edge is so placed. No grid origin keeps all 16 tile edges clear of a gcell
+boundary (the widest margin found is 0.024 um), and a layer adjustment of
+0.10 in place of the platform's 0.25 gave the same 4 units. The top's global
+route therefore runs with ``-allow_congestion``, the stage prints its total
+overflow and fails above 4, and the route stage fails unless the detailed
+route ends with no violation.
+
+Detailed route (p3)
+-------------------
+
+With views from the routed tile (t10), the top's detailed route fell to 6
+violations by its second pass and stayed there through the fourth, when it
+was stopped. All six are M4 spacing between a pattern or kernel SRAM's
+``rd_out[0]`` pin, 0.048 um above the SRAM's lower edge, and the SRAM
+abutting below it::
+
+    violation type: Metal Spacing
+        srcs: inst:u_pattern_a2.u_ram net:u_pattern_a1.read_data\[0\]
+        bbox = (23.7160, 100.3200) - (23.7400, 100.3680) on Layer M4
+
+The SRAMs of a stack now stand 0.144 um apart (three M4 tracks), a strip
+that holds no row, so the power grid meets no strip of rows between them.
+A floorplan with the gap built its grid without error.
+
+Clock tree
+----------
+
+The top's tree hangs the SRAMs' clock pins on the register tree after the
+tree is built and delays early tiles' clock pins one buffer a round until
+the eight tile pins lie within 15 ps. In the trial with views from the
+tile's clock tree the pins came to 539.2 to 552.5 ps after three rounds,
+and the tree's hold repair added 669 buffers.
+
+Run p4: tile views from t10, SRAM stacks apart
+----------------------------------------------
+
+``make top-final`` with the views of the routed tile (t10) and the stack
+gap. It was stopped in the global route's hold repair.
+
+- Placement (slow corner, ideal clocks): setup -109.3 ps, TNS -452 ps,
+  where run p2 and the first run with the t10 views had read +134 and
+  +132 ps. The worst paths run from ``u_kstore.kernel_memory``, the select
+  of the two kernel SRAMs, through its 256-way buffer tree and two wire
+  buffers of 60 to 70 ps each into ``u_kstore.kernel_read``. The SRAMs moved
+  by 0.144 um; the rest of the change is the placer's. Hops +443 ps, DAC
+  ports +165 ps, ``trig_in`` +95 ps, hold +41 ps.
+- Clock tree: the tile clock pins came to 538.9 to 553.9 ps after six
+  rounds of delay buffers; the repair after the tree took setup to
+  +1.7 ps and added 710 hold buffers (flow estimate, M5 clock wires).
+- Global route: overflow 2 (the allowed tile-edge kind). Its repair left
+  setup at -43.8 ps (``u_trig.armed``) and found 250 hold endpoints, the
+  worst -226.8 ps at ``u_pattern_b0.u_ram/addr_in[4]``; after 210 rounds of
+  hold buffers it still read -191.2 ps and was stopped.
+
+The hold misses are a clock skew of the top's own tree. Read on the tree's
+database with placement parasitics and the platform's clock-wire estimate
+(fast corner), the path into ``addr_in[4]`` launches from
+``u_regs.pattern_write[1]`` on the ungated register branch at 444.9 ps and
+is captured by the SRAM on the gated sequencer branch at 709.4 ps; hold
+reads -107.0 ps there. The gated branch passes three wire buffers that the
+repair put on the root's clock net (21, 70 and 84 ps) before the sequencer's
+clock gate at 566.7 ps, and the clock port's own net passes three more (70,
+55 and 111 ps into the root buffer). The tile has a step that balances its
+free branch against its gated root (``flow/dpd_tile/clock.tcl``); the top's
+clock step matches only the tile pins, so its register and sequencer
+branches lie 265 ps apart. Balancing them, and a root buffer placed near the
+clock port, are the next changes of the top's clock step.
