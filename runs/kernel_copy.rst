@@ -60,6 +60,6 @@ pins over the slew limit                85               46
 The worst setup endpoints of k1 are the copies of pair 5, the farthest from
 the kernel column, loaded from the shadow set
 (``g_pair[5].u_pair/term_positions[49]`` and others): one register to one
-register, the kind of path that a repair on extracted wires or a register
-placed halfway mends. The hold path of k1 was not read. k1 has had no
-``signoff`` run.
+register with only wire and buffers between. Its worst hold endpoints are
+again the ``tile_index`` inputs into ``index`` (``index[2]`` -26.0 ps,
+``index[1]`` -13.2 ps), as in t10. k1 has had no ``signoff`` run.
