@@ -33,7 +33,7 @@ module dpd_tile
   logic aligned_valid;
   logic aligned_swap;
   logic [COEFS-1:0][COEF_BITS-1:0] coefs;
-  logic [TERMS-1:0][FACTORS-1:0][POSITION_BITS-1:0] term_positions;
+  logic [TERMS-1:0][FACTORS-1:0][POSITION_BITS-1:0] shadow_positions;
 
   assign scan_out = '0;
 
@@ -100,25 +100,31 @@ module dpd_tile
 
   // Kernel registers
   dpd_tile_kernel u_kernel (
-    .clk            (gated_clk),
-    .rst_n          (rst_n),
-    .beat_data      (kern_out),
-    .beat_valid     (control[CONTROL_BEAT_VALID]),
-    .beat_index     (control[CONTROL_BEAT +: BEAT_INDEX_BITS]),
-    .swap           (aligned_swap),
-    .coefs          (coefs),
-    .term_positions (term_positions)
+    .clk              (gated_clk),
+    .rst_n            (rst_n),
+    .beat_data        (kern_out),
+    .beat_valid       (control[CONTROL_BEAT_VALID]),
+    .beat_index       (control[CONTROL_BEAT +: BEAT_INDEX_BITS]),
+    .swap             (aligned_swap),
+    .coefs            (coefs),
+    .shadow_positions (shadow_positions)
   );
 
   // Phase pairs
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     logic [COEFS-1:0][MULTIPLE_BITS-1:0] single;
     logic [COEFS-1:0][MULTIPLE_BITS-1:0] triple;
+    logic [TERMS-1:0][FACTORS-1:0][POSITION_BITS-1:0] term_positions;
 
     dpd_tile_pair u_pair (
-      .coefs  (coefs),
-      .single (single),
-      .triple (triple)
+      .clk              (gated_clk),
+      .rst_n            (rst_n),
+      .swap             (aligned_swap),
+      .shadow_positions (shadow_positions),
+      .coefs            (coefs),
+      .single           (single),
+      .triple           (triple),
+      .term_positions   (term_positions)
     );
 
     for (genvar member = 0; member < 2; member++) begin : g_phase

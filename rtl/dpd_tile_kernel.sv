@@ -10,7 +10,7 @@ module dpd_tile_kernel
   input  logic [BEAT_INDEX_BITS-1:0]                         beat_index,
   input  logic                                               swap,
   output logic [COEFS-1:0][COEF_BITS-1:0]                    coefs,
-  output logic [TERMS-1:0][FACTORS-1:0][POSITION_BITS-1:0]   term_positions
+  output logic [TERMS-1:0][FACTORS-1:0][POSITION_BITS-1:0]   shadow_positions
 );
 
   logic [KERNEL_BITS-1:0] shadow;
@@ -36,7 +36,9 @@ module dpd_tile_kernel
     end
   end
 
-  // Unpack coefficients and positions, taps first
+  // Unpack the active coefficients, taps first, and the loaded positions. Each phase pair
+  // keeps its own active copy of the positions (dpd_tile_pair), so the position bits of
+  // the active set here have no load.
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
     assign coefs[tap] = active[tap*COEF_BITS +: COEF_BITS];
   end
@@ -47,7 +49,7 @@ module dpd_tile_kernel
     assign coefs[TAPS+term] = active[BASE +: COEF_BITS];
 
     for (genvar factor = 0; factor < FACTORS; factor++) begin : g_factor
-      assign term_positions[term][factor] = active[BASE + COEF_BITS + factor*POSITION_BITS +: POSITION_BITS];
+      assign shadow_positions[term][factor] = shadow[BASE + COEF_BITS + factor*POSITION_BITS +: POSITION_BITS];
     end
   end
 

@@ -12,6 +12,13 @@ dpd_top    29 of 30      17 of 20     97.7%        97.5%
 dpd_tile   29 of 30      19 of 20     100%         100%
 =========  ============  ===========  ===========  ===========
 
+With the per-pair copy of the term positions (``runs/kernel_copy.rst``)
+the tile's RTL changed and its draw with it: ``signoff run --only
+lock,design,bench,coverage,mutants`` on that RTL caught 28 of 30 mutants
+(one set aside by ``signoff``'s rule) and 19 of 20 control mutants, with
+100% of lines (78) and branches (39). Its survivors are tile 1, 3 and 91
+below.
+
 Two survivors of the first draw were answered by better tests:
 
 - The register domain's immediate refusal while it sees the core reset
@@ -53,6 +60,15 @@ top 1           bit 1 of the hold count decrement inverted in tile 3.
 tile 2, 91      the tile clock gate forced on. The enable only saves power:
                 with the clock always on, data, valid flags and kernels
                 still move together and every output is the same.
+tile 3          (draw on the kernel copy) bit 3 of the hold count stuck at
+                1: the count never reaches zero, so the tile clock stays
+                enabled, the same as the gate forced on above.
+tile 1          (draw on the kernel copy) one bit of a phase pair's reset
+                term positions inverted. The kernel's active coefficients
+                reset to zero at the same time, so every term is multiplied
+                by zero whatever samples its positions select, and the
+                positions change only with the coefficients, at the next
+                kernel swap.
 ==============  ==========================================================
 
 Top 96 can be reached by an input (a register reset shorter than the
