@@ -39,7 +39,7 @@ TILE_GRT_INPUTS = $(TILE_STAMPS)/cts.sha
 TILE_ROUTE_INPUTS = $(TILE_STAMPS)/grt.sha
 TILE_ECO_INPUTS = $(TILE_STAMPS)/route.sha $(DPD_ROOT)/flow/lib/eco.tcl $(DPD_ROOT)/flow/lib/eco.sh \
   $(DPD_ROOT)/constraints/dpd_tile.sdc
-TILE_FINAL_INPUTS = $(TILE_STAMPS)/route.sha
+TILE_FINAL_INPUTS = $(TILE_STAMPS)/eco.sha
 
 # Stage commands are hashed with the project root taken out, so that a new
 # checkout elsewhere keeps the build. The thread count goes in through the
@@ -79,24 +79,26 @@ route_violations = count=$$(grep "Number of violations" $(1) | tail -1 | awk '{p
   if [ "$$count" != "0" ]; then echo "route: FAIL detailed route ends with '$$count' violations ($(1))"; exit 1; fi; \
   echo "route: detailed route ends with no violation"
 
-# One ECO round on the routed block, from its extracted wires: slew,
-# capacitance, setup and hold, then the block routed again. The flow's
-# repairs before routing see only estimated wires. The round is not part of
-# the chain to the GDS: its detailed route left no minimum-area patches
-# (sign-off found 11,918 M2 minimum-area violations where the flow's own
-# route had none), which is open. It writes 5_4_eco.odb beside the route.
+# One ECO round on the routed block, from its extracted wires: output port
+# buffers, slew, capacitance, setup and hold, then the block routed again
+# (flow/lib/eco.tcl). The flow's repairs before routing see only estimated
+# wires. It writes 5_4_eco.odb beside the route.
 eco_session = DPD_DB_IN=$(1)/5_3_fillcell.odb DPD_DB_OUT=$(1)/5_4_eco.odb DPD_SDC=$(2) \
   DPD_SLOW_LIBS='$(3)' DPD_FAST_LIBS='$(4)' DPD_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
   DPD_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DPD_FILL_CELLS='$(5)' DPD_DONT_USE='$(DONT_USE_BASE)' \
-  DPD_REPORT=$(6) DPD_SETUP_MARGIN=5 DPD_HOLD_MARGIN=10 $(DPD_ROOT)/flow/lib/eco.sh $(6).log
+  DPD_REPORT=$(6) DPD_SETUP_MARGIN=5 DPD_HOLD_MARGIN=10 DPD_SLEW_MARGIN=10 $(DPD_ROOT)/flow/lib/eco.sh $(6).log
 TILE_FILL_CELLS = $(call tile_lib_list,FILL_CELLS)
 
 tile-eco: tile-route
 	@$(call tile_stage,eco,5_4_eco.odb,$(call eco_session,$(TILE_RESULTS),$(DPD_ROOT)/constraints/dpd_tile.sdc,$(TILE_SLOW_LIBS),$(TILE_FAST_LIBS),$(TILE_FILL_CELLS),$(TILE_BUILD)/eco)) $(TILE_ECO_INPUTS)
 
-# fill, final report with extracted parasitics, and the GDS
-tile-final: tile-route
-	@$(call tile_stage,final,6_final.gds,$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-finish do-gds) $(TILE_FINAL_INPUTS)
+# The ECO's block goes in where the flow's density fill would write, which on
+# this platform only copies 5_route.odb; then the final report, with
+# extracted parasitics, and the GDS.
+eco_to_final = cp $(1)/5_4_eco.odb $(1)/6_1_fill.odb && cp $(1)/5_route.sdc $(1)/6_1_fill.sdc && \
+  cp $(1)/5_route.sdc $(1)/6_final.sdc
+tile-final: tile-eco
+	@$(call tile_stage,final,6_final.gds,$(call eco_to_final,$(TILE_RESULTS)) && $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-6_report do-gds) $(TILE_FINAL_INPUTS)
 
 # checks
 TILE_SDCS = $(DPD_ROOT)/constraints/dpd_tile.sdc $(DPD_ROOT)/constraints/dpd_tile.func.sdc \

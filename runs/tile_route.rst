@@ -115,3 +115,22 @@ s5, with the pending list, ended OPEN: ``slack`` and ``electrical`` fail on
 exactly the rows listed, and every other check passes, among them routing,
 drc, lvs, grid, ir, power (11.85 mW on the bench's workload), gatesim,
 equiv, rtl, crossings, mutants and coverage. The figures are those of s1.
+
+The missing patches: cause
+--------------------------
+
+The patches are lost to ``extract_parasitics``, not to the detailed route.
+Read with odb's wire decoder, the flow's routed tile (``5_2_route.odb`` of
+t10) holds 72,425 patch rectangles in its wires (53,113 on M2, 15,964 on
+M3, 3,101 on M4 and 247 on M5), and the round's ``5_4_eco.odb`` none. The
+same count on t10's ``5_2_route.odb`` read, extracted with
+``extract_parasitics`` and written again gives none: the extraction rewrites
+each net's wire in memory without its rectangles, and the round wrote its
+database after its closing extraction. The round now writes its database
+before that extraction; it takes up every signal wire after the opening
+extraction anyway, and with nothing to repair it copies its input rather
+than writing the extracted one. The 6 M2 end segments of 3 nm that its GDS
+lost are taken to have the same cause, which the next round's ``lvs`` will
+show. With that, the round is in the chain to the GDS: ``tile-final`` takes
+its database (``5_4_eco.odb``) in place of the flow's density fill, which on
+this platform only copies the routed block.

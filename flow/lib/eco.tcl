@@ -2,15 +2,23 @@
 #
 # One round on the detailed-routed block: extract the routed wires, repair
 # slew and capacitance, then setup and hold, move only the new and resized
-# cells, re-route only the nets whose pins changed, fill again, and report
-# the figures before and after from a fresh extraction. Every step prints
-# an "eco:" line, and the round fails on a routing violation, an unrouted
-# net or an illegal placement.
+# cells, route the block again, fill, write it, and report the figures
+# before and after from a fresh extraction. Every step prints an "eco:"
+# line, and the round fails on a routing violation, an unrouted net or an
+# illegal placement.
+#
+# extract_parasitics rewrites every net's wire in memory without its patch
+# rectangles (the detailed router's minimum-area patches): the flow's routed
+# tile had 72,425 of them on M2 to M5, and after extract_parasitics none
+# (read with odb's wire decoder). A database written after an extraction
+# therefore breaks the minimum-area rule wherever a patch stood. So the round
+# writes its database before the closing extraction, takes up every wire that
+# the opening extraction touched, and with nothing to repair copies its input.
 
 # inputs
 foreach name {DPD_DB_IN DPD_DB_OUT DPD_SDC DPD_SLOW_LIBS DPD_FAST_LIBS DPD_RCX_RULES
               DPD_PLATFORM_DIR DPD_FILL_CELLS DPD_DONT_USE DPD_REPORT
-              DPD_SETUP_MARGIN DPD_HOLD_MARGIN} {
+              DPD_SETUP_MARGIN DPD_HOLD_MARGIN DPD_SLEW_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "eco: FAIL $name is not set"
     exit 1
@@ -152,7 +160,7 @@ foreach bterm [$block getBTerms] {
 puts "eco: $buffered_ports output ports given a buffer of their own"
 
 # repairs: slew and capacitance first, then setup, then hold
-repair_design -verbose
+repair_design -slew_margin $::env(DPD_SLEW_MARGIN) -cap_margin $::env(DPD_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(DPD_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(DPD_HOLD_MARGIN) -verbose
 
@@ -201,16 +209,17 @@ proc dpd_finish {} {
     exit 1
   }
   dpd_check_ports
-  dpd_extract after
-  dpd_report after
   write_db $::env(DPD_DB_OUT)
   puts "eco: wrote [file tail $::env(DPD_DB_OUT)]"
+  dpd_extract after
+  dpd_report after
 }
 
-# With nothing changed the routed wires stand.
+# With nothing changed the routed block stands as it was read: its wires in
+# memory have lost their patches to the opening extraction.
 if {$changed_insts == 0} {
-  puts "eco: nothing to repair, so the routing is kept as it is"
-  dpd_finish
+  file copy -force $::env(DPD_DB_IN) $::env(DPD_DB_OUT)
+  puts "eco: nothing to repair, so [file tail $::env(DPD_DB_IN)] is copied to [file tail $::env(DPD_DB_OUT)]"
   exit 0
 }
 
