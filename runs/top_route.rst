@@ -85,3 +85,49 @@ free branch against its gated root (``flow/dpd_tile/clock.tcl``); the top's
 clock step matches only the tile pins, so its register and sequencer
 branches lie 265 ps apart. Balancing them, and a root buffer placed near the
 clock port, are the next changes of the top's clock step.
+
+The top's clock step, rebuilt (trials p5)
+-----------------------------------------
+
+Trials on run p4's placement (tile views of t10), each judged on the tree's
+database with placement parasitics (M5 clock wires) and again after a
+global route of its own with ``estimate_parasitics -global_routing``, at
+the slow and the fast corner:
+
+1. The tree of p4, read again: at the slow corner the ungated registers sat
+   at 800 ps behind 28 delay buffers that the tree builder had added to meet
+   the tiles' insertion delay, the gated registers at 704 ps, the SRAMs at
+   747 ps and the tile pins at 590 ps. After a global route, at the fast
+   corner, the gated branch moved from 469 to 710 ps and the ICG from 352 to
+   566 ps, while the ungated branch stayed at 488 ps: the gated branch
+   passes six wire buffers on nets that span the die, from a root at its
+   middle, and those wires read far slower routed than estimated. The worst
+   hold was -334 ps into a pattern SRAM, whose clock pin lay 203 ps of wire
+   from its leaf driver.
+2. The tiles on a net of their own behind a root buffer: the registers'
+   tree stayed by the port and its two branches met within 4 ps, but the
+   builder's tree for eight pins in a row ran down the channels between
+   tiles and back, reached the pins 157 ps apart, and at global route read
+   150 ps slower than estimated.
+3. The root buffer at the west end of the north strip: the tiles' tree then
+   stayed in the strip and its pins read within 22 ps of the estimate at
+   global route; a buffer of its own for each SRAM was placed on the wrong
+   side of the mirrored ones and reached its pin around the SRAM (179 ps).
+4. The step as committed: the tiles taken off the tree, and a balanced
+   binary tree built along the north strip (a buffer between each pair of
+   pins, one between each pair of those, a root between the halves, and a
+   trunk from a buffer by the clock port); each SRAM on a buffer of its own
+   beside its pin edge; the ungated and gated registers balanced; the tile
+   pins matched; then the tiles' registers (pin plus the view's own tree,
+   236.8 ps) aligned with the top's within 25 ps by delay buffers at the
+   early side's root. Tile pins came within 1.6 ps of each other without a
+   delay buffer. After a global route the registers' branches and the SRAMs
+   agreed within 25 ps at both corners; the tiles' registers read 60 ps
+   after the top's at the fast corner, the side that the tile's own input
+   budget of 40 ps and the hold repair cover.
+5. The late registers that remained after the global route of trial 4 all
+   hung below one buffer that the legalizer had put into the 1.08 um strip
+   under the kernel stack; its net took 322 um of global route for a
+   bounding box of 42 x 32 um, and its registers read 160 ps late at the
+   slow corner. The rows are now cut in slivers under 3 um between an SRAM
+   and the core edge or another SRAM (``flow/dpd_top/macros.tcl``).

@@ -1,6 +1,12 @@
 # dpd_top clock tree follow-up
+#
+# After the tree builder: each SRAM on a buffer of its own, the ungated
+# registers balanced against the sequencer's gated branch, the eight tile
+# clock pins matched within 15 ps, and the tiles' branch aligned with the
+# top's registers; then the repair with the budgets of the built tree.
 
 set block [ord::get_db_block]
+set ::dpd_delay_cell BUFx2_ASAP7_75t_L
 
 # Nets of a clock tree below a root net that drive register clock pins.
 proc dpd_leaf_nets {root} {
@@ -31,17 +37,22 @@ proc dpd_leaf_nets {root} {
   return $leaves
 }
 
-# Hang each SRAM on the register leaf whose driver is nearest to its clock
-# pin, so that it sees about the arrival of the flops that feed it.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the
+# net that feeds the register leaf buffer nearest to that pin, so that it
+# is clocked as that leaf's flops are. Hung on the leaf net itself, an SRAM
+# pin lay up to 200 ps of wire from its driver at global route (run p4).
+set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
 foreach {name driver_name driver_pin} $::dpd_sram_clocks {
   set root [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
-  set clock_pin [[$block findInst $name] findITerm clk]
+  set sram [$block findInst $name]
+  set clock_pin [$sram findITerm clk]
   lassign [$clock_pin getAvgXY] found x y
   set best NULL
   set best_distance 0
   foreach net [dpd_leaf_nets $root] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
@@ -52,12 +63,89 @@ foreach {name driver_name driver_pin} $::dpd_sram_clocks {
     }
   }
   if {$best eq "NULL"} {
-    utl::error FLW 971 "clock: no leaf of [$root getName] for $name"
+    utl::error FLW 971 "clock: no buffered leaf of [$root getName] for $name"
   }
-  $clock_pin connect $best
-  puts [format "clock: %s on %s, %.1f um from its driver" $name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_master "${name}_clock_buffer"]
+  regsub -all {[^A-Za-z0-9_]} $name _ net_name
+  set net [odb::dbNet_create $block "${net_name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  # outside the SRAM's pin edge, which is the east edge of a mirrored one,
+  # at the pin's height; legalized below
+  set box [$sram getBBox]
+  if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+    set buffer_x [expr {[$box xMax] + $dbu}]
+  } else {
+    set buffer_x [expr {max([[$block getCoreArea] xMin], [$box xMin] - 2 * $dbu)}]
+  }
+  $buffer setLocation $buffer_x [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s on a buffer fed from %s, beside leaf %s" $name [$feed getName] [$best getName]]
 }
+detailed_placement
+estimate_parasitics -placement
+
+# The tiles' tree, a balanced binary tree along the north strip, level with
+# the tile clock pins: a buffer between each pair of pins, one between each
+# pair of those, a root between the halves, and a trunk from the clock port
+# along the strip to the root. Every pin then sees the same wire length.
+proc dpd_clock_buffer {name master_name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set pins {}
+set north 0
+foreach name $::dpd_tile_clocks {
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  lappend pins [list $x $name]
+  set north [expr {max($north, [[$inst getBBox] yMax])}]
+}
+set pins [lsort -real -index 0 $pins]
+set strip [expr {$north + $dbu / 2}]
+set port_net [[$block findBTerm clk] getNet]
+set core [$block getCoreArea]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set net [dpd_clock_buffer tile_clock_root BUFx12f_ASAP7_75t_L [expr {[$core xMin] + 2 * $dbu}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2}] $port_net]
+set west [lindex $pins 0 0]
+set east [lindex $pins end 0]
+set centre [expr {($west + $east) / 2.0}]
+set start [expr {[$core xMin] + 2 * $dbu}]
+set span [expr {$centre - $start}]
+set trunk [expr {int(ceil($span / (140.0 * $dbu)))}]
+for {set index 0} {$index < $trunk} {incr index} {
+  set net [dpd_clock_buffer tile_clock_trunk_$index BUFx12f_ASAP7_75t_L \
+    [expr {$start + $index * $span / $trunk}] $strip $net]
+}
+set root [dpd_clock_buffer tile_clock_tree BUFx16f_ASAP7_75t_L $centre $strip $net]
+for {set half 0} {$half < 2} {incr half} {
+  set quarter_pins [lrange $pins [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set x [expr {([lindex $quarter_pins 0 0] + [lindex $quarter_pins end 0]) / 2.0}]
+  set half_net [dpd_clock_buffer tile_clock_half_$half BUFx12f_ASAP7_75t_L $x $strip $root]
+  for {set pair 0} {$pair < 2} {incr pair} {
+    set pair_pins [lrange $quarter_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+    set x [expr {([lindex $pair_pins 0 0] + [lindex $pair_pins 1 0]) / 2.0}]
+    set index [expr {2 * $half + $pair}]
+    set pair_net [dpd_clock_buffer tile_clock_pair_$index BUFx8_ASAP7_75t_L $x $strip $half_net]
+    foreach entry $pair_pins {
+      [[$block findInst [lindex $entry 1]] findITerm clk] connect $pair_net
+    }
+  }
+}
+puts [format "clock: tile tree along the strip at y %.2f um, root at x %.1f um, %d trunk buffers" \
+  [expr {double($strip) / $dbu}] [expr {$centre / $dbu}] $trunk]
+detailed_placement
 estimate_parasitics -placement
 
 # Port budgets count from the registers' mean arrival on the built tree, so
@@ -66,15 +154,117 @@ set ::clock_tree_built 1
 read_sdc $::env(DPD_TOP_SDC)
 estimate_parasitics -placement
 
-# Arrival at each tile's clock pin, in ps at the slow corner.
+# Arrival of a pin's rising clock edge, in ps at the slow corner.
+proc dpd_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+proc dpd_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Whether an instance's clock pin lies behind a clock gate
+proc dpd_gated {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Arrivals of the clk registers, {pin arrival gated} each
+proc dpd_registers {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match fakeram* $master] || [string match ICG* $master] || $master eq "dpd_tile"} {
+      continue
+    }
+    lappend found [list $pin [dpd_arrival $pin] [dpd_gated [sta::sta_to_db_pin $pin]]]
+  }
+  return $found
+}
+
+# Balance the ungated registers against the gated branch: delay whichever
+# arrives early, one buffer at a time. Both lie beside the port, so their
+# delay is mostly cells and holds its balance across corners.
+proc dpd_balance_branches {} {
+  set delay_cell $::dpd_delay_cell
+  set block [ord::get_db_block]
+  set inserted 0
+  for {set round 0} {$round < 20} {incr round} {
+    set arrivals [dpd_registers]
+    set free {}
+    set gated {}
+    foreach entry $arrivals {
+      lassign $entry pin arrival is_gated
+      if {$is_gated} {
+        lappend gated $arrival
+      } else {
+        lappend free $arrival
+      }
+    }
+    if {![llength $free] || ![llength $gated]} {
+      break
+    }
+    set gap [expr {[dpd_mean $free] - [dpd_mean $gated]}]
+    puts [format "clock: %d ungated registers at %.1f ps, %d gated at %.1f ps" \
+      [llength $free] [dpd_mean $free] [llength $gated] [dpd_mean $gated]]
+    if {abs($gap) < 10.0} {
+      break
+    }
+    if {$gap < 0} {
+      set leaves {}
+      foreach entry $arrivals {
+        lassign $entry pin arrival is_gated
+        if {!$is_gated} {
+          dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+      }
+      set index 0
+      dict for {net pins} $leaves {
+        insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $pins 0]] \
+          -load_pins $pins \
+          -buffer_name "clock_free_delay_${round}_${index}" -net_name "clock_free_${round}_${index}"
+        incr index
+      }
+    } else {
+      foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+          insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $clock_pin] \
+            -load_pins $clock_pin \
+            -buffer_name "clock_gate_delay_$round" -net_name "clock_gate_$round"
+        }
+      }
+    }
+    set inserted 1
+    estimate_parasitics -placement
+  }
+  return $inserted
+}
+
+# Arrival at each tile's clock pin, in ps at the slow corner
 proc dpd_tile_arrivals {} {
   sta::worst_slack_cmd max
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "dpd_tile"} {
-      set pin [get_pins [$inst getName]/clk]
-      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      dict set arrivals [$inst getName] [expr {[dict get $times clk slow] * 1e12}]
+      dict set arrivals [$inst getName] [dpd_arrival [get_pins [$inst getName]/clk]]
     }
   }
   return $arrivals
@@ -83,30 +273,103 @@ proc dpd_tile_arrivals {} {
 # Match the tiles within 15 ps. Hops and the DAC bus are timed from each
 # tile's own pin, so the early tiles are delayed towards the latest, one
 # buffer a round.
-set delay_cell BUFx2_ASAP7_75t_L
-for {set round 0} {$round < 10} {incr round} {
-  set arrivals [dpd_tile_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-  puts [format "clock: round %d, tile clock pins %.1f to %.1f ps" $round $earliest $latest]
-  if {$latest - $earliest <= 15.0} {
-    break
-  }
-  dict for {name arrival} $arrivals {
-    if {$latest - $arrival > 15.0} {
-      set clock_pin [[$block findInst $name] findITerm clk]
-      insert_buffer -buffer_cell $delay_cell -net [get_nets [[$clock_pin getNet] getName]] \
-        -load_pins [get_pins $name/clk] \
-        -buffer_name "${name}_clock_delay_$round" -net_name "${name}_clock_$round"
+proc dpd_match_tiles {} {
+  set delay_cell $::dpd_delay_cell
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 10} {incr round} {
+    set arrivals [dpd_tile_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    puts [format "clock: round %d, tile clock pins %.1f to %.1f ps" $round $earliest $latest]
+    if {$latest - $earliest <= 15.0} {
+      break
     }
+    dict for {name arrival} $arrivals {
+      if {$latest - $arrival > 15.0} {
+        set clock_pin [[$block findInst $name] findITerm clk]
+        insert_buffer -buffer_cell $delay_cell -net [get_nets [[$clock_pin getNet] getName]] \
+          -load_pins [get_pins $name/clk] \
+          -buffer_name "${name}_clock_delay_$round" -net_name "${name}_clock_$round"
+      }
+    }
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
 }
+
+# The tile's own tree, midway between the early and late clock tree paths
+# of its slow view, in ps
+proc dpd_tile_latency {} {
+  set view [file join $::env(DPD_TILE_VIEWS) dpd_tile_slow.lib]
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text]
+    if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      utl::error FLW 973 "clock: no rising $kind in $view"
+    }
+    lappend values $value
+  }
+  return [dpd_mean $values]
+}
+
+# Align the tiles' registers with the top's: the tiles' mean clock pin plus
+# their own tree against the top registers' mean, within 25 ps. The early
+# side is delayed at its root: the tile branch at tile_clock_root, the
+# register tree at the port net's other loads.
+proc dpd_align_tiles {} {
+  set delay_cell $::dpd_delay_cell
+  set block [ord::get_db_block]
+  set latency [dpd_tile_latency]
+  for {set round 0} {$round < 30} {incr round} {
+    set registers {}
+    foreach entry [dpd_registers] {
+      lappend registers [lindex $entry 1]
+    }
+    set top [dpd_mean $registers]
+    set tiles [expr {[dpd_mean [dict values [dpd_tile_arrivals]]] + $latency}]
+    set gap [expr {$tiles - $top}]
+    puts [format "clock: tile registers at %.1f ps (pins + %.1f), top registers at %.1f ps" \
+      $tiles $latency $top]
+    if {abs($gap) <= 25.0} {
+      return
+    }
+    set port_net [[$block findBTerm clk] getNet]
+    set root_input [[$block findInst tile_clock_root] findITerm A]
+    if {$gap < 0} {
+      set port_net [$root_input getNet]
+      set loads [list [get_pins tile_clock_root/A]]
+    } else {
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $root_input} {
+          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [$port_net getName]] -load_pins $loads \
+      -buffer_name "clock_align_delay_$round" -net_name "clock_align_$round"
+    estimate_parasitics -placement
+  }
+  utl::warn FLW 974 "clock: tiles and top registers still apart after 30 rounds"
+}
+
+dpd_balance_branches
+dpd_match_tiles
+dpd_align_tiles
 
 # repair with the budgets of the built tree
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+
+# Balance again, since legalization and the repair's sizing move the
+# branches by some picoseconds.
+if {[dpd_balance_branches]} {
+  detailed_placement
+}
 check_placement -verbose
 
-# supply pins of the tree and repair buffers
+# supply pins of the tree, SRAM and repair buffers
 global_connect

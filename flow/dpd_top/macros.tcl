@@ -163,3 +163,64 @@ foreach memory [lreverse $kernel] {
   dpd_place $memory $kernel_x $y MY
   set y [expr {$y + $kernel_height + $stack_gap}]
 }
+
+# Keep cells out of the slivers under 3 um wide between an SRAM and the core
+# edge or another SRAM: cells there reach the rest only around the SRAM. In
+# a trial tree (run p5) a clock buffer legalized into the 1.08 um strip
+# under the kernel stack, and its net took 322 um of global route for 74 um
+# of bounding box (+160 ps at the slow corner). The rows are cut there
+# before the tap step, so that no cell, tap or end cap stands in a sliver.
+set sliver [expr {3.0 * $dbu}]
+set srams [concat $bank_a $bank_b $kernel]
+set slivers {}
+foreach memory $srams {
+  set box [$memory getBBox]
+  if {[$box yMin] - [$core yMin] < $sliver} {
+    lappend slivers [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+  }
+  if {[$core yMax] - [$box yMax] < $sliver} {
+    lappend slivers [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
+  }
+  if {[$box xMin] - [$core xMin] < $sliver} {
+    lappend slivers [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  foreach other $srams {
+    set next [$other getBBox]
+    set gap [expr {[$next xMin] - [$box xMax]}]
+    if {$gap > 0 && $gap < $sliver} {
+      lappend slivers [list [$box xMax] [expr {max([$box yMin], [$next yMin])}] \
+        [$next xMin] [expr {min([$box yMax], [$next yMax])}]]
+    }
+  }
+}
+set cuts 0
+foreach area $slivers {
+  lassign $area x0 y0 x1 y1
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    continue
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set count [$row getSiteCount]
+    set west [expr {max(0, ($x0 - $origin_x) / $width)}]
+    set east [expr {min($count, ($x1 - $origin_x + $width - 1) / $width)}]
+    odb::dbRow_destroy $row
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west $width
+    }
+    if {$east < $count} {
+      odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east * $width}] $origin_y \
+        $orient HORIZONTAL [expr {$count - $east}] $width
+    }
+    incr cuts
+  }
+}
+puts "macros: [llength $slivers] slivers beside the SRAMs, $cuts row cuts"

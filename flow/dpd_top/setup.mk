@@ -142,6 +142,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DPD_FLOW)/dpd_top/clock.tcl
 export DPD_TOP_SDC = $(SDC_FILE)
+export DPD_TILE_VIEWS = $(TOP_VIEWS)
 
 # global route
 #

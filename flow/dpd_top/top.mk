@@ -66,7 +66,7 @@ top_stage = cd $(DPD_ROOT) && $(TOP_STAGE) $(1) $(2) "$(call top_command,$(3))" 
 TOP_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
   do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: top-stub top-synth top-views top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-stub top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-final
 top-stub:
 	@$(call top_stage,stub,$(TOP_STUB),TILE_STUB=$(TOP_STUB) TILE_STUB_LIB=$(SEQ_LIB) \
 	  TILE_STUB_SOURCES='$(TILE_SOURCES)' TMPDIR=/tmp yosys -q -c $(TOP_FLOW)/tile_stub.tcl) $(TOP_STUB_INPUTS)
@@ -106,9 +106,15 @@ top-route: top-grt
 	  DONT_USE_CELLS='$(DONT_USE_BASE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) $(TOP_ROUTE_INPUTS)
 	@$(call route_violations,$(TOP_BUILD)/logs/asap7/dpd_top/base/5_2_route.log)
 
-# The top has no ECO round yet. Its slack after placement is over 100 ps,
-# and a round takes up and routes every wire again (flow/lib/eco.tcl), so
-# the top's sign-off run decides whether it needs one.
+# One ECO round on the routed top (flow/lib/eco.tcl), as at the tile. It is
+# not yet in the chain to the GDS: the round routes the whole top again
+# (about 45 minutes at 8 threads), and the top's first sign-off run decides
+# what it must repair. It writes 5_4_eco.odb beside the route.
+top_lib_list = $(shell $(TOP_ORFS) print-$(1) | sed 's/^$(1): //')
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(DPD_ROOT)/flow/lib/eco.tcl $(DPD_ROOT)/flow/lib/eco.sh \
+  $(DPD_ROOT)/constraints/dpd_top.sdc
+top-eco: top-route
+	@$(call top_stage,eco,$(TOP_RESULTS)/5_4_eco.odb,$(call eco_session,$(TOP_RESULTS),$(DPD_ROOT)/constraints/dpd_top.sdc,$(call top_lib_list,SLOW_LIB_FILES),$(call top_lib_list,FAST_LIB_FILES),$(call top_lib_list,FILL_CELLS),$(TOP_BUILD)/eco)) $(TOP_ECO_INPUTS)
 
 # fill, final report with extracted parasitics, and the GDS with the tile's
 top-final: top-route
