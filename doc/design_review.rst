@@ -132,14 +132,15 @@ A second reading of the plan added C1 and C2.
      - The tile's ECO stage gives every output port a buffer of its own
        and moves the cell pins to a new net, so that the port keeps its
        name; it checks that no other net bears a port's name.
-     - run s1 (``electrical``), the ECO's port check
+     - run s1 (``electrical``), the ECO's port check, run s6
+       (``electrical``, ``equiv``)
    * - L3
      - Routed, the kernel's active term positions reached the far phase
        pairs through five load buffers in series across the tile: setup
        -12.3 ps after routing, -15.7 ps after an ECO round.
      - high
-     - Open. A copy of the active positions in each phase pair, swapped in
-       with the kernel's set, took the routed tile from -12.3 to -4.1 ps
-       (trial run k1); it is the next change of the tile.
-     - runs t10, t11 and k1
+     - Each phase pair keeps its own copy of the active positions, swapped
+       in with the kernel's set: the routed tile read -4.1 ps, and +1.4 ps
+       after the ECO round in its chain to the GDS.
+     - runs t10, k1 and t12, sign-off run s6 (``slack``), the bench
 

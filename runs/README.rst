@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow or of a trial synthesis, in the order they
 were made. ``runs/signoff.csv`` holds the tile's main sign-off figures as
-``signoff run --record`` wrote them (run s4); ``signoff`` compares later
+``signoff run --record`` wrote them (run s7); ``signoff`` compares later
 runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
 the stage says otherwise. Area is standard-cell area without macros. A run
 that decided something has a record beside this table.
@@ -231,6 +231,50 @@ that decided something has a record beside this table.
      - 
      - 
      - placed -109.3 ps (kernel SRAM read mux), +1.7 ps after the tree; register and sequencer clock branches 265 ps apart. See ``top_route.rst``
+   * - p5
+     - top
+     - clock-step trials on p4's placement, tree and global route of their own
+     - 
+     - 
+     - +10.7 (SS), -2.4 (FF) at global route, no repair
+     - 
+     - 
+     - 
+     - 
+     - tiles on a tree of their own along the north strip, SRAM buffers, branch balance, rows cut beside the SRAMs. See ``top_route.rst``
+   * - t12
+     - tile
+     - routed with the per-pair position copies, ECO round, GDS
+     - +1.42 (after ECO, own extraction)
+     - 0.0
+     - +8.69
+     - 0
+     - 0
+     - 6,603
+     - 46,210 synthesized
+     - before the ECO -4.09 ps, hold -26.0 ps, 46 slew pins, as k1. See ``tile_route.rst``
+   * - s6
+     - tile
+     - ``signoff run`` on t12
+     - +1.4
+     - 0.0
+     - +10.1
+     - 
+     - 0
+     - 6,603
+     - 
+     - 26 checks passed; ``record`` failed on figures of t10's RTL
+   * - s7
+     - tile
+     - ``signoff run --record`` on t12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SIGNOFF PASS: 26 checks passed, ``record`` wrote t12's figures to ``signoff.csv``
    * - ci
      - both
      - ``.ci/run`` on a clean clone of ``1d1cacb``

@@ -63,3 +63,15 @@ the kernel column, loaded from the shadow set
 register with only wire and buffers between. Its worst hold endpoints are
 again the ``tile_index`` inputs into ``index`` (``index[2]`` -26.0 ps,
 ``index[1]`` -13.2 ps), as in t10. k1 has had no ``signoff`` run.
+
+Adopted (run t12)
+-----------------
+
+The copy is now the tile's RTL (commit ``9a79964``). Run t12 took it
+through the flow at 8 threads: 46,210 cells synthesized, global route with
+no overflow and +1.7 ps after repair, and a detailed route with no
+violation whose figures, read by the ECO round before it repairs anything,
+equal k1's (setup -4.09 ps, TNS -45.2 ps, hold -26.0 ps, 46 slew pins): the
+flow repeats exactly at a fixed thread count. The ECO round then repaired
+them (``tile_route.rst``), and the tile's ``signoff`` run passed every check
+but ``record``, whose figures stood for t10's RTL.

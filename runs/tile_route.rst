@@ -134,3 +134,44 @@ lost are taken to have the same cause, which the next round's ``lvs`` will
 show. With that, the round is in the chain to the GDS: ``tile-final`` takes
 its database (``5_4_eco.odb``) in place of the flow's density fill, which on
 this platform only copies the routed block.
+
+Run t12: the kernel copy, routed, with the ECO round in the chain
+-----------------------------------------------------------------
+
+``make tile-final`` at 8 threads on the RTL with the per-pair position
+copies (``kernel_copy.rst``): synthesis to detailed route as in k1 (46 min
+of detailed route, no violation), then the ECO round (44 min, most of it
+the detailed route of the whole tile again), then the final report and the
+GDS (4 min). The round's lines::
+
+    eco: before: setup WNS -4.09 ps, TNS -45.2 ps, hold WNS -26.00 ps, 46 slew and 0 capacitance violations
+    eco: 8 output ports given a buffer of their own
+    eco: 192 instances added, 8 resized or moved
+    eco: detailed route ends with 0 violations
+    eco: every port has its own net, and every output port one driver
+    eco: wrote 5_4_eco.odb
+    eco: after: setup WNS 1.42 ps, TNS 0.0 ps, hold WNS 8.69 ps, 0 slew and 0 capacitance violations
+
+Its database holds 75,805 patch rectangles (54,970 on M2), as a route of
+the flow's own does.
+
+Sign-off run s6 (``signoff run signoff/dpd_tile.toml -j 6``, 1,424 s, with
+the flow's top route beside it) passed 26 checks and failed one:
+
+- passed: lock, placement, size, structure, design, crossings, grid,
+  equiv, lvs, parasitics, electrical (13 of 13), slack (30 of 30: setup
+  +1.4 ps, hold +10.1 ps), corners, rtl, exceptions, constrained, clocks,
+  sdc, coverage, routing, bench, power (12.34 mW), gatesim, ir, drc and
+  mutants;
+- failed: ``record``, whose six figures (cell area 6,603 against 6,363 um2,
+  hold, power, synthesized cells 46,210 against 43,893, timed endpoints and
+  wire length) stood for t10 and its RTL. Run s7 is the same run with
+  ``--record``, which writes the new figures to ``runs/signoff.csv``.
+
+Run s7 (``--record``, 1,459 s) ended **SIGNOFF PASS dpd_tile**: the same 26
+checks passed, and ``record`` wrote the 18 figures rather than comparing
+them (``runs/signoff_tile_s7.txt``).
+
+``lvs`` found none of the 3 nm end segments that the first round's GDS had
+lost, and ``routing`` no minimum-area marker. ``signoff/pending`` holds no
+tile row.
