@@ -275,6 +275,50 @@ that decided something has a record beside this table.
      - 
      - 
      - SIGNOFF PASS: 26 checks passed, ``record`` wrote t12's figures to ``signoff.csv``
+   * - p6
+     - top
+     - GDS, views from t12, rebuilt clock step
+     - +131.9 placed; +6.4 after global route repair
+     - 0.0
+     - +10.0 (flow, global route)
+     - 0
+     - 0
+     - 1,085
+     - 6,772 synthesized, 8,793 placed
+     - 65 min of detailed route. See ``top_route.rst``
+   * - s8
+     - top
+     - ``signoff run --only`` all but drc and record, on p6
+     - +51.8
+     - 
+     - +5.0 (FF)
+     - 
+     - not run
+     - 
+     - 
+     - structure, crossings, parasitics, power, ir unreadable or unlisted; see ``top_route.rst``
+   * - s9
+     - top
+     - as s8, port buffer names without brackets
+     - +51.8
+     - 0.0
+     - +5.0 (FF)
+     - 
+     - not run
+     - 1,085
+     - 340,878 at all levels
+     - 25 checks passed; electrical (54 slew pins), clocks (clock slew 174 ps), routing (18 rail shorts at tile edges), ir (6.59%) failed, in ``signoff/pending``
+   * - p7
+     - top
+     - trial: rows 0.324 um short of macro sides, detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0 in the 5th iteration
+     - 
+     - 
+     - not committed; p6 kept two violations to its 20th iteration
    * - ci
      - both
      - ``.ci/run`` on a clean clone of ``1d1cacb``

@@ -131,3 +131,70 @@ the slow and the fast corner:
    bounding box of 42 x 32 um, and its registers read 160 ps late at the
    slow corner. The rows are now cut in slivers under 3 um between an SRAM
    and the core edge or another SRAM (``flow/dpd_top/macros.tcl``).
+
+Run p6: the top to GDS with the t12 tile's views
+-------------------------------------------------
+
+``make top-final`` at 8 threads with the rebuilt clock step (commit
+``492ac58``) and views of the signed-off tile (t12):
+
+- Placement (slow corner, ideal clocks): setup +131.9 ps, hold +34.9 ps
+  (p4 read -109.3 ps).
+- Clock tree: tile pins within 1.6 ps, tiles' registers aligned with the
+  top's by 20 delay buffers at the register tree's root, no setup
+  violation after the tree's repair, 716 hold buffers. The second balance,
+  after the repair, stepped back and forth four times with its 10 ps
+  tolerance and delayed both branches by about 40 ps.
+- Global route: no overflow; two setup endpoints repaired (to +6.4 ps) and
+  85 hold endpoints with 92 buffers.
+- Detailed route: 65 minutes. Two M2 spacing violations between wires and
+  the pin edges of ``u_kernel0`` and ``u_pattern_a1`` stood from the 10th
+  to about the 20th iteration, then cleared; the route ends with none.
+- Final: the top's GDS with the tile's merged.
+
+Sign-off runs s8 and s9 (``signoff run signoff/dpd_top.toml --only`` every
+check but ``drc`` and ``record``, ``-j 12``, own out folder). ``drc`` is left
+out: on the tile it took 20 minutes for 34 windows, and the top's die is ten
+times the tile's, so a whole run needs some three hours; it is the first
+thing of the next run. ``record`` needs the whole run. s8 failed
+``structure`` (14 read data bits tied low and ``apb_penable`` unread, not
+listed), ``crossings`` (no ``[[crossing]]`` entry yet), and ``parasitics``,
+``power`` and ``ir``, which could not find the pins of four scan port buffers
+named after their ports with brackets (``scan_out[8]_port_buffer``). The
+final stage now renames those instances and nets before it writes the
+netlist, DEF, SPEF and GDS (``flow/dpd_top/layer_rc.tcl``), and
+``signoff/dpd_top.toml`` lists the constant bits, the unread input and the
+register port's crossings with their reasons.
+
+Run s9, on the renamed final data, passed 25 checks: lock, rebuilt,
+placement, size, structure, design, equiv, parasitics, slack (setup
++51.8 ps at SS, hold +5.0 ps at FF, both modes), crossings (6 of 6),
+corners, grid, constrained, exceptions, sdc, bench, macros, gatesim,
+coverage, power (146.3 mW, of which 143.6 mW in the tiles and SRAMs), rtl,
+lvs, mutants, levels and goals. It failed four, each now in
+``signoff/pending``:
+
+=============  ==============================================================
+check          finding
+=============  ==============================================================
+electrical     54 pins over the 320 ps slew limit at SS (68 at FF), worst
+               338 ps
+clocks         clock slew 174 ps at TT on 18 of 1,198 clock pins (limit
+               60 ps): the sequencer tree's branch buffer for the column east
+               of the kernel SRAMs stands 95 um north of its twelve leaf
+               buffers, with one register on the branch net itself
+routing        18 shorts between the VDD follow-pin rails and the tiles'
+               obstructions along the tiles' north and south edges: the
+               strip rows abut the tiles, so the rail on the shared row edge
+               lies 9 nm inside each tile's abstract
+ir             drop 6.59% on VDD and 2.80% on VSS against 2.5%, worst at the
+               pattern SRAM stacks
+=============  ==============================================================
+
+Run p7 (trial, not the chain's): rows stopped 0.324 um short of each
+macro's east and west edges, and the post-repair balance at 20 ps. Its
+detailed route reached no violation in its 5th iteration and ended after
+35 minutes at 8 threads (at low priority, beside sign-off runs), where p6
+kept two violations to about its 20th iteration and took 65 minutes. The tapcell and clock changes are not committed with
+this record; the row halo at the tiles' north and south edges, which the
+``routing`` shorts call for, goes with them into the next run.

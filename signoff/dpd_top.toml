@@ -77,3 +77,49 @@ built = "build/dpd_top/power_sources.toml"
 module = "dpd_regs"
 text = ["default: begin", "end else if (request_write && request_kernel != '0) begin"]
 reason = "the port refuses writes to ID, STATUS and unmapped addresses itself, so no such write is sent to the core"
+
+# Read data bits that every register holds at 0: reserved bits, the zero bits
+# of ID (0x4450_01NN), and the memory windows, which read 0 (interface
+# document, register map and memory windows). Synthesis ties them low.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]",
+         "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]",
+         "apb_prdata[25]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]"]
+reason = "bits that read 0 in every register and window: reserved bits, the zero bits of ID, and the windows, which read 0"
+
+# The port takes each transfer's setup phase from apb_psel in its idle state
+# and ends the access phase with its registered apb_pready; in APB3 the
+# access phase always follows the setup phase, so apb_penable adds nothing
+# that the port needs. The bench's APB driver drives it as the protocol does.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the port's state machine tracks the setup and access phases from apb_psel and its own apb_pready"
+
+# Clock-domain crossings of the register port: a request toggle into the core
+# and an answer toggle back, each through a two-flop synchroniser, with the
+# request and the answer held while the other side reads them (plan,
+# clocking; interface document, register port).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle", "u_regs.answer_toggle"]
+reason = "the register port's request and answer toggles, each into a two-flop synchroniser of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.kernel_data", "u_regs.request_address", "u_regs.request_data", "u_regs.request_write"]
+reason = "held by the register domain from its request toggle until the answer; the core uses them only while its synchronised request toggle differs from its answer toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_data", "u_regs.answer_error"]
+reason = "held by the core from its answer toggle until the next request; the port reads them when the synchronised answer toggle meets its request toggle"
+
+# Each raw reset enters only two-flop synchronisers, one in each domain,
+# whose outputs are the synchronous resets of that domain.
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n", "rst_n"]
+modes = ["func"]
+reason = "reg_rst_n and rst_n enter only the reset synchronisers of both domains"

@@ -9,51 +9,53 @@ row, and the top (`dpd_top`) holds six pattern SRAMs, two kernel SRAMs, the
 sequencer, the kernel store, the triggers and markers and an APB3 register
 port at the west end.
 
-![placed dpd_top, run p1: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top.png)
+![routed dpd_top, run p6: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top_p6.png)
 
-The routed tile of run t10 (66.6 x 195.8 um, north up) is in
-`runs/layout_tile_t10.png`: the column of M5 wires at the west carries the
+The routed tile of run t12 (66.6 x 195.8 um, north up) is in
+`runs/layout_tile_t12.png`: the column of M5 wires at the west carries the
 window and kernel bits from the input column to the twelve phase stripes.
 
-**Status: not signed off.** The tile is routed and streamed to GDS, and its
-full `signoff` run (s5) ends OPEN: setup, hold, slew and four scan ports
-miss, each listed in `signoff/pending` with its figure. The top has reached
-global route with the routed tile's views; there its own clock tree holds
-265 ps of skew between its register and sequencer branches (hold down to
--227 ps at the pattern SRAMs), so it is not routed and has no `signoff`
-run yet. No target below is signed off.
+**Status: the tile is signed off; the top is not.** The tile (run t12, RTL
+of `9a79964`) ends its full `signoff` run with **SIGNOFF PASS** (run s7).
+The top is routed and streamed to GDS with the tile's views (run p6), and
+its `signoff` run without `drc` (run s9, about three hours of deck at the
+top's size, left for the next run) passes 25 checks and fails four, each
+listed in `signoff/pending`: slew on 54 pins, clock slew on 18 clock pins,
+18 supply-rail shorts against the tiles' abstracts at their edges, and IR
+drop at the pattern SRAMs.
 
 ## Targets against results
 
 Each figure names its run (see `runs/README.rst`) and the commit it came
-from. Tile figures from run t10 come from the RTL of `8dd825f`, unchanged
-since, and the flow of `1d1cacb`; sign-off figures are at the slow corner
-(SS) with extracted parasitics unless stated.
+from. Tile figures come from run t12 (RTL of `9a79964`, flow of `75575ce`),
+top figures from run p6 (flow of `492ac58`, final names of this commit);
+sign-off figures are at the slow corner (SS) with extracted parasitics
+unless stated.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| throughput | 96 symbols per cycle | 96 | bench workload run, `da84774` |
-| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run, `da84774` |
-| core clock, tile, setup | 889 ps at SS with OCV | **missed**: WNS -12.3 ps, 34 of 8,585 endpoints (kernel broadcast) | s4 on t10, `1d1cacb` |
-| core clock, tile, hold | no violation at any corner | **missed**: -11.8 ps at SS, -9.3 ps at FF, three `tile_index` inputs | s4 on t10, `1d1cacb` |
-| slew, tile | Liberty limit, 320 ps | **missed**: 85 pins, worst 453 ps | s4 on t10, `1d1cacb` |
-| core clock, top | 889 ps at SS with OCV | after its tree +1.7 ps (flow estimate); at global route setup -43.8 ps and hold -191 ps after repair (clock branch skew) | p4, `1d1cacb` |
-| tile utilization | 54% | 51.0% routed | own targets on t10, `1d1cacb` |
-| channels between tiles | at most 8 um | 4.212 um | p1 floorplan, `ee4c8a3` |
-| tile size | 24,000 cells planned, TERMS 6 to 14 | 43,893 cells synthesized at TERMS = 6, 45,258 routed | t10, `1d1cacb` |
-| top size | 12,000 cells planned | 6,755 cells of its own | p1, `ee4c8a3` |
-| layers | tile M6, top M7 | tile routed on M2 to M6, no violation; top not routed yet | t10, `1d1cacb` |
-| hold buffers | under 8% of tile cell area | 2.86% | own targets on t10, `1d1cacb` |
-| SLVT share | at most 35% of cells | 0% | own targets on t10 and p1 |
-| IR drop inside the tile | at most 0.5% | passes `ir` | s4 on t10, `1d1cacb` |
-| array skew, flat timing, idle power | see `doc/plan.rst` | not measured yet: need the routed top | |
+| throughput | 96 symbols per cycle | 96 | bench workload run in s7 and s9 |
+| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run in s7 and s9 |
+| core clock, tile, setup | 889 ps at SS with OCV | met: +1.4 ps | s7 on t12 |
+| core clock, tile, hold | no violation at any corner | met: +10.1 ps | s7 on t12 |
+| slew, tile | Liberty limit, 320 ps | met | s7 on t12 |
+| core clock, top, setup and hold | 889 ps at SS with OCV; no hold violation | met: setup +51.8 ps, hold +5.0 ps (FF), both modes | s9 on p6 |
+| slew, top | 320 ps; clock pins 60 ps | **missed**: 54 pins, worst 338 ps; clock slew 174 ps at TT on 18 pins | s9 on p6 |
+| IR drop | top 2.5%, tile 0.5% | tile passes `ir`; top **missed**: 6.59% on VDD at the pattern SRAMs | s7, s9 |
+| tile utilization | 54% | 52.9% routed | own targets on t12 |
+| channels between tiles | at most 8 um | 4.212 um | own targets on p6 |
+| tile size | 24,000 cells planned, TERMS 6 to 14 | 46,210 cells synthesized at TERMS = 6, 47,557 routed | t12 |
+| top size | 12,000 cells planned | 6,772 cells of its own synthesized, 8,793 placed; 340,878 at all levels | s9 on p6 |
+| layers | tile M6, top M7 | tile routed on M2 to M6, top on M2 to M7, no router violation | t12, p6 |
+| hold buffers | under 8% of tile cell area | 3.05% | own targets on t12 |
+| SLVT share | at most 35% of cells | 0% at both levels | own targets on t12 and p6 |
+| power | see `doc/plan.rst` | tile 12.34 mW, top 146.3 mW on the bench's workload | s7, s9 |
+| array skew, flat timing, idle power | see `doc/plan.rst` | see `runs/own_checks.rst` | own checks on s7 and s9 |
 
-The tile is 82% over its cell estimate even at the smallest accepted
+The tile is 93% over its cell estimate even at the smallest accepted
 `TERMS`, because the first phase register must hold the carry-save rows of
-the whole term select at 889 ps (`runs/tile_sizing.rst`). The tile's setup
-misses all start at the kernel's active term positions, broadcast to the
-far phase pairs; a copy of them in each pair took the routed tile from
--12.3 to -4.1 ps in a trial (`runs/kernel_copy.rst`) and is the next change.
+the whole term select at 889 ps (`runs/tile_sizing.rst`), and each phase
+pair keeps its own copy of the active term positions (`runs/kernel_copy.rst`).
 
 ## Using the repository
 
@@ -68,12 +70,13 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `make bench` | every run of the testbench in Verilator |
 | `make tile-place`, `make top-place` | a level through detailed placement |
 | `make tile-cts`, `make top-cts` | a level through the clock tree |
-| `make tile-final`, `make top-final` | a level through detailed routing, fill, its final report and GDS |
-| `make tile-eco` | one ECO round on the routed tile, written beside the route (`5_4_eco.odb`); not in the chain to the GDS, see `runs/tile_route.rst` |
+| `make tile-final`, `make top-final` | a level through detailed routing, fill, its final report and GDS; the tile's passes through its ECO round |
+| `make tile-eco`, `make top-eco` | one ECO round on the routed level (`flow/lib/eco.tcl`): output port buffers, slew, setup and hold repair from extracted wires, and the level routed again; the tile's is in its chain, the top's not yet |
 | `make signoff` | every level to GDS, `signoff run` at the tile and the top, then the own checks; fails at the end if any step failed |
 | `make own-fourstate`, `own-scan`, `own-targets-tile`, `own-targets-top`, `own-skew`, `own-flat-timing`, `own-power` | the project's own checks of what `signoff` does not measure (`scripts/own/README.rst`) |
 | `make own-bad` | each own check on its bad input, which must fail |
 | `python3 -m model` | rewrites the test vectors in `tests/cases` |
+| `scripts/layout_image.tcl` | writes the layout pictures in `runs/` from a final database |
 
 CI runs `.ci/run`, which installs its packages and runs the groups of
 `make ci`. It takes about 20 minutes on 15 cores. The flow's own
@@ -94,23 +97,22 @@ every mode, stands in for it.
 
 Closed: the specification and review, the reference model, the RTL of both
 levels at full size, the testbench (12 runs, all passing, with coverage and
-mutants at both levels), the constraints of both modes, both levels through
-placement, the tile through routing and GDS with its full `signoff` run, and
-the own checks that need only the tile (targets, scan shift).
+mutants at both levels), the constraints of both modes, the tile through
+routing, its ECO round and GDS with a full `signoff` run that passes, the
+top through routing and GDS with its clock step rebuilt, and the own checks
+on both levels' final data (`runs/own_checks.rst`).
 
 Open, in the order they will be taken:
 
-- The top's clock step: balance its ungated register branch against the
-  gated sequencer branch (265 ps apart in run p4), and place its root near
-  the clock port; then the top through routing and GDS, its full `signoff`
-  run, and the own checks that need it (array skew, flat timing, four-state
-  and scan on the final netlists, idle-to-full power).
-- The tile's misses in `signoff/pending`: setup (kernel broadcast; the
-  per-pair copy of `runs/kernel_copy.rst`), hold on `tile_index`, slew, and
-  the unbuffered `scan_out` ports. The ECO round (`make tile-eco`) repairs
-  the last three, but its detailed route leaves no minimum-area patches, so
-  it is not used yet (`runs/tile_route.rst`).
-- The RTL is not yet in the state to freeze: the kernel copy changes the
-  tile.
+- The top's four misses in `signoff/pending`: slew (the top's ECO round,
+  `make top-eco`, into its chain), clock slew east of the kernel SRAMs,
+  the rail shorts at the tiles' edges (a row halo there; a halo at the
+  macros' east and west edges, tried in run p7, took the top's detailed
+  route from some 20 iterations to 5), and IR drop at the pattern SRAMs.
+- The top's `drc` and `record`: a whole `signoff` run of the top, about
+  three hours of deck, has not been run.
+- The scan port buffers of the top are named with brackets by the scan
+  stitching and renamed at the final stage; the stitching should name them
+  so.
 - Mutant survivors that no port sequence can show are listed with their
   reasons in `runs/mutants.rst`.
