@@ -56,3 +56,55 @@ Two checks that the flow itself makes were seen to fail once:
 - The ECO round's port check failed on the database of its second attempt,
   where an old net kept a port's name (``eco: FAIL net scan_out[0] has the
   name of port scan_out[0], which is on port_net_0``), and passed on t10.
+
+On the final data of both levels (t12 and p6)
+---------------------------------------------
+
+The tile's final database and sign-off netlist and parasitics of run s7,
+and the top's of run p6 with the netlist and parasitics that sign-off run
+s9 extracted:
+
+=====================  ==================  ==========================================
+check                  input               result
+=====================  ==================  ==========================================
+tile targets           t12 6_final.odb     pass: utilization 52.9% (6,603 um2 of
+                                           cells in 12,482 um2, taps left out),
+                                           SLVT 0 of 47,557 cells, 2,763 hold
+                                           buffers, 201.5 um2 or 3.05%
+scan shift, tile       t12 6_final.odb     pass: 8 chains of 581 to 582 flops,
+                                           through the ECO's port buffers
+top targets            p6 6_final.odb      pass: channels 4.212 um, SLVT 0 of
+                                           8,793 cells, no signal wire above M7
+scan shift, top        p6 and t12          pass: chains 0 to 7 of 4,648 to 4,656
+                                           flops through the eight tiles, chain 8
+                                           of 900, chain 9 of 298 (12 minutes)
+four-state reset       RTL; s9 and s7      pass on both: 18 samples, no X or Z on
+                       final netlists      any control output, every DAC code 128
+array skew             s9 and s7 netlists  pass: spread over the 37,216 tile
+                       and parasitics      registers 49.1 ps at SS and 39.5 ps at
+                                           FF; neighbour hops 17.0 to 35.7 ps
+flat timing            s9 and s7 netlists  pass (second run): setup +1.4 ps and
+                       and parasitics      hold +8.0 ps at SS in ``func``, setup
+                                           +139.2 ps and hold +0.2 ps at FF; shift
+                                           hold +15.0 ps (SS) and +6.2 ps (FF);
+                                           every hop over +95 ps
+idle-to-full power     s9 and s7 netlists  not measured: the netlist bench built and
+                                           ran both windows, but sta stopped on the
+                                           SAIF it wrote (line 557, where a second
+                                           top instance, the bench's package,
+                                           begins)
+=====================  ==================  ==========================================
+
+The first flat timing run failed by about 500 ps at the output ports and
+600 ps at ``trig_in``: ``flat_load.tcl`` read the SDC without telling it
+that the tree was built, so the port budgets counted from an ideal clock
+against data launched through 700 ps of tree. It now sets
+``::clock_tree_built`` before ``read_sdc``, as the flow's clock steps do;
+its bad input (``tests/cases/flat_timing_bad``) still fails with ``FAIL slow
+func slack`` (setup -876.9 ps at its one planted path), and ``make own-bad``
+had passed on every bad input earlier in this run.
+
+The tile clock pins, within 1.6 ps of each other on the tree's placement
+estimate, read 20 to 30 ps apart once routed: tiles 0 to 3 at 677 ps and
+tiles 6 and 7 at 648 ps (SS), so the 15 ps target between tiles holds for
+neighbours but not across the row. The skew limit of 100 ps passes.

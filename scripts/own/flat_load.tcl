@@ -56,7 +56,12 @@ foreach tile $tiles {
 }
 say "parasitics read for the top and [llength $tiles] tile copies"
 
-# Constraints of one mode, with the clocks through the built trees
+# Constraints of one mode, with the clocks through the built trees. The
+# port budgets count from the registers' mean arrival on the built tree, which
+# the SDC measures only when it is told that the tree is built; without it,
+# the first flat run (on p6) read the ports against an ideal clock and failed
+# them by the tree's 700 ps.
 set ::dpd_top_mode $::env(OWN_MODE)
+set ::clock_tree_built 1
 read_sdc $::env(OWN_SDC)
 set_propagated_clock [all_clocks]

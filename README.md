@@ -50,7 +50,9 @@ unless stated.
 | hold buffers | under 8% of tile cell area | 3.05% | own targets on t12 |
 | SLVT share | at most 35% of cells | 0% at both levels | own targets on t12 and p6 |
 | power | see `doc/plan.rst` | tile 12.34 mW, top 146.3 mW on the bench's workload | s7, s9 |
-| array skew, flat timing, idle power | see `doc/plan.rst` | see `runs/own_checks.rst` | own checks on s7 and s9 |
+| array skew | at most 100 ps | 49.1 ps over the 37,216 tile registers (SS) | own skew on s7 and s9 |
+| flat timing across the hierarchy | no violation | setup +1.4 ps, hold +0.2 ps (FF), both modes | own flat timing on s7 and s9 |
+| idle-to-full power | at most 15% | **not measured**: sta cannot read the netlist bench's SAIF | own power on s7 and s9 |
 
 The tile is 93% over its cell estimate even at the smallest accepted
 `TERMS`, because the first phase register must hold the carry-save rows of
@@ -100,7 +102,13 @@ levels at full size, the testbench (12 runs, all passing, with coverage and
 mutants at both levels), the constraints of both modes, the tile through
 routing, its ECO round and GDS with a full `signoff` run that passes, the
 top through routing and GDS with its clock step rebuilt, and the own checks
-on both levels' final data (`runs/own_checks.rst`).
+on both levels' final data but idle-to-full power (`runs/own_checks.rst`).
+
+The RTL is in the state to freeze at `9a79964`. At the 54% placed
+utilization its tile (6,281 um2 placed, run t12) gives a tile die of
+62.262 x 195.75 um, a tile pitch of 66.528 um (channel 4.266 um) and a top
+die of 634.716 x 200.61 um; the layouts of this record still use the
+66.636 x 195.75 um tile and the 669.276 x 200.61 um top.
 
 Open, in the order they will be taken:
 
@@ -111,6 +119,11 @@ Open, in the order they will be taken:
   route from some 20 iterations to 5), and IR drop at the pattern SRAMs.
 - The top's `drc` and `record`: a whole `signoff` run of the top, about
   three hours of deck, has not been run.
+- The idle-to-full power check: its netlist bench now runs, and its SAIF
+  must be written without the bench package's instance.
+- The tile clock pins read 20 to 30 ps apart across the row once routed
+  (15 ps is the target between tiles); the top's clock step matches them on
+  the placement estimate only.
 - The scan port buffers of the top are named with brackets by the scan
   stitching and renamed at the final stage; the stitching should name them
   so.
