@@ -330,3 +330,14 @@ that decided something has a record beside this table.
      - 
      - 
      - every group passed in 1,218 s, with flows running beside it
+   * - ci
+     - both
+     - ``.ci/run`` on a clean clone of ``7a82212``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 1,098 s, with sign-off and own checks running beside it
