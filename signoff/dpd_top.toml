@@ -5,10 +5,14 @@ design = "designs/dpd_top.json"
 # decks and flat reads take longer than the tools' default time-outs allow.
 patience = 3
 
+# The top's build folder; a trial layout is judged with -D top_build=FOLDER.
+[vars]
+top_build = "build/dpd_top"
+
 [files]
-synth = "build/dpd_top/results/asap7/dpd_top/base/1_2_yosys.v"
-odb = "build/dpd_top/results/asap7/dpd_top/base/6_final.odb"
-gds = "build/dpd_top/results/asap7/dpd_top/base/6_final.gds"
+synth = "$top_build/results/asap7/dpd_top/base/1_2_yosys.v"
+odb = "$top_build/results/asap7/dpd_top/base/6_final.odb"
+gds = "$top_build/results/asap7/dpd_top/base/6_final.gds"
 
 # pattern SRAMs
 [[macro]]
@@ -22,9 +26,9 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 # filter tiles, as written by the top's view step
 [[macro]]
 name = "dpd_tile"
-lef = "build/dpd_top/views/dpd_tile.lef"
+lef = "$top_build/views/dpd_tile.lef"
 gds = "build/dpd_tile/results/asap7/dpd_tile/base/6_final.gds"
-lib = { slow = "build/dpd_top/views/dpd_tile_slow.lib", typical = "build/dpd_top/views/dpd_tile_typical.lib", fast = "build/dpd_top/views/dpd_tile_fast.lib" }
+lib = { slow = "$top_build/views/dpd_tile_slow.lib", typical = "$top_build/views/dpd_tile_typical.lib", fast = "$top_build/views/dpd_tile_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -70,7 +74,7 @@ reason = "scan flops and chains are inserted in placement, and scan_en is 0 in f
 # bump sites, written by the flow from the top's grid
 [[rebuilt]]
 committed = "signoff/dpd_top.power.toml"
-built = "build/dpd_top/power_sources.toml"
+built = "$top_build/power_sources.toml"
 
 # core refusal arms that no write reaches
 [[coverage.exclude]]
