@@ -88,12 +88,24 @@ flat timing            s9 and s7 netlists  pass (second run): setup +1.4 ps and
                                            +139.2 ps and hold +0.2 ps at FF; shift
                                            hold +15.0 ps (SS) and +6.2 ps (FF);
                                            every hop over +95 ps
-idle-to-full power     s9 and s7 netlists  not measured: the netlist bench built and
-                                           ran both windows, but sta stopped on the
-                                           SAIF it wrote (line 557, where a second
-                                           top instance, the bench's package,
-                                           begins)
+idle-to-full power     s10 and s7          pass (second run): standard cells
+                       netlists            2.568 mW idle against 230.114 mW in the
+                                           load window, 1.12% (SRAMs 2.106 and
+                                           25.215 mW, left out of the ratio)
 =====================  ==================  ==========================================
+
+The first power run read the SAIF that the netlist bench wrote and failed:
+sta stopped at its second top instance (the bench's package, line 557),
+then at names with '/' in them (the tile's flattened nets), and, with both
+mended, annotated 2,758 pins (the ports of the top and the tiles) and
+propagated the rest, which gave the idle window more power than the load
+window. sta reads a SAIF's activity for pins only, so ``saif_pins.py`` now
+writes each cell's pins with the durations of their nets (98.9% of 1,324,446
+cell pins), and the script takes the time before the window off ``T0``
+instead of scaling ``T0`` and ``T1`` (Verilator counts ``T1`` from the dump's
+start). The run above used the netlists of sign-off run s10 (the same layout
+as s9). Its bad input still fails with ``idle power is 100.00% of full
+load``.
 
 The first flat timing run failed by about 500 ps at the output ports and
 600 ps at ``trig_in``: ``flat_load.tcl`` read the SDC without telling it

@@ -37,7 +37,15 @@ netlist() {
     *.v) cp "$input" "$out/${level}_raw.v" ;;
     *) die "$input is neither a database nor a netlist" ;;
   esac
-  grep -v -E '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* ' "$out/${level}_raw.v" > "$out/$level.v"
+  # Escaped names that hold the divider (the tile's flattened nets, such as
+  # \g_pair[3].g_phase[0].u_phase/net7682) take '_' for it: sta's SAIF reader
+  # ends a name at '/'. The count of distinct names must stay the same.
+  grep -v -E '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* ' "$out/${level}_raw.v" | \
+    perl -pe 's{(\\\S+)}{(my $name = $1) =~ tr{/}{_}; $name}ge' > "$out/$level.v" \
+    || die "cannot write the $level netlist"
+  before=$(grep -o -E '\\\S+' "$out/${level}_raw.v" | sort -u | wc -l)
+  after=$(grep -o -E '\\\S+' "$out/$level.v" | sort -u | wc -l)
+  [ "$before" -eq "$after" ] || die "renaming the $level netlist's names merged some ($before to $after)"
 }
 netlist "$2" top
 netlist "$3" tile
@@ -101,8 +109,10 @@ simulate() {
     grep -q -e "BENCH FAIL" -e "%Error" "$out/$window.log" && die "bench error in the $window run (see $out/$window.log)"
     grep -q "^power: window done" "$out/$window.log" || die "$window run stopped early (see $out/$window.log)"
 
-    # Verilator counts T0 and T1 from time 0 although toggles start with the
-    # dump. Scale both to the window, so that duty keeps the run's average.
+    # Verilator's SAIF counts T0 from time 0 and T1 from the dump's start
+    # (run p6's idle window: rst_n, high throughout, read T1 = 801 of 5,021
+    # ns; clk read 400.5). So T1 is the window's own, and T0 is the window's
+    # plus the time before it, which is taken off here.
     python3 - "$out/$window.saif" "${!start}" "${!end}" <<'PY' || die "cannot rewrite $window.saif"
 import re, sys
 path, start, end = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
@@ -111,16 +121,60 @@ match = re.search(r"\(DURATION (\d+)\)", text)
 if not match or "(TIMESCALE 1ps)" not in text:
     sys.exit("own-power: FAIL no DURATION or a timescale other than 1ps")
 window = round((end - start) * 1000)
-scale = window / int(match.group(1))
+before = int(match.group(1)) - window
+if before < 0:
+    sys.exit("own-power: FAIL the SAIF is shorter than its window")
 text = text.replace(match.group(0), f"(DURATION {window})", 1)
-text = re.sub(r"\(T0 (\d+)\) \(T1 (\d+)\)",
-              lambda m: f"(T0 {round(int(m.group(1)) * scale)}) (T1 {round(int(m.group(2)) * scale)})", text)
+def shift(m):
+    t0, t1 = int(m.group(1)) - before, int(m.group(2))
+    if t0 < 0 or abs(t0 + t1 - window) > 1000:
+        sys.exit(f"own-power: FAIL T0 {m.group(1)} and T1 {m.group(2)} do not fit a window of {window} ps after {before} ps")
+    return f"(T0 {t0}) (T1 {t1})"
+text = re.sub(r"\(T0 (\d+)\) \(T1 (\d+)\)", shift, text)
 open(path, "w").write(text)
 PY
   done
 }
 
-# Judge two given SAIF files as they are, or simulate both windows
+# Verilator writes each package of the bench as an instance of its own beside
+# the bench, and sta reads one top instance only (error 169 at the second).
+# Keep the bench's; the packages hold no net of the design.
+keep_bench_instance() {
+  python3 - "$1" <<'PY' || die "cannot keep the bench instance of $1"
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+kept, depth, index, block_start, block_name, found = [], 0, 0, None, None, False
+for match in re.finditer(r"\(INSTANCE\s+(\S+)|[()]", text):
+    token = match.group(0)
+    if token.startswith("(INSTANCE"):
+        if depth == 1:
+            block_start, block_name = match.start(), match.group(1)
+        depth += 1
+    elif token == "(":
+        depth += 1
+    else:
+        depth -= 1
+        if depth == 1 and block_start is not None:
+            if block_name == "own_power_tb":
+                found = True
+            else:
+                kept.append(text[index:block_start])
+                index = match.end()
+            block_start = None
+kept.append(text[index:])
+if depth != 0 or not found:
+    sys.exit("own-power: FAIL the SAIF's brackets do not close, or it has no own_power_tb instance")
+# A net or instance name that holds the divider, as the tile's flattened
+# ones did before the netlists took '_' for it, takes '_' here too (sta's
+# lexer ends a name at '/', error 169).
+text = re.sub(r"(?m)^(\s*\((?:INSTANCE\s+)?)([^\s()]+)(\s+\(T0 |\s*$)",
+              lambda m: m.group(1) + m.group(2).replace("/", "_") + m.group(3), "".join(kept))
+open(path, "w").write(text)
+PY
+}
+
+# Judge two given SAIF files, or simulate both windows
 if [ $# -eq 5 ]; then
   for window in load idle; do
     saif=$4
@@ -132,11 +186,19 @@ if [ $# -eq 5 ]; then
 else
   simulate
 fi
+for window in load idle; do
+  keep_bench_instance "$out/$window.saif"
+  # sta reads a pin's activity, never a net's: each cell pin takes its net's
+  python3 "$DPD_ROOT/scripts/own/saif_pins.py" "$out/$window.saif" "$out/${window}_pins.saif" \
+    own_power_tb/bench/dut "$out/top.v" dpd_top "$out/tile.v" dpd_tile | tee "$out/${window}_pins.log"
+  grep -q "^saif_pins: [0-9]* of [0-9]* cell pins" "$out/${window}_pins.log" \
+    || die "cannot move the $window window's activity onto the pins (see $out/${window}_pins.log)"
+done
 
 # Power of each window at the typical corner
 for window in load idle; do
   OWN_LIBS="$OWN_TYPICAL_LIBS" OWN_TOP_NETLIST=$out/top.v OWN_TILE_NETLIST=$out/tile.v \
-  OWN_SDC=$DPD_ROOT/constraints/dpd_top.func.sdc OWN_SAIF=$out/$window.saif OWN_WINDOW=$window \
+  OWN_SDC=$DPD_ROOT/constraints/dpd_top.func.sdc OWN_SAIF=$out/${window}_pins.saif OWN_WINDOW=$window \
     timeout "$TIMEOUT" sta -no_init -no_splash -threads 4 -exit "$DPD_ROOT/scripts/own/power.tcl" \
     > "$out/${window}_power.log" 2>&1 || die "sta power of the $window window failed (see $out/${window}_power.log)"
   grep "^own-power:" "$out/${window}_power.log"
