@@ -1,8 +1,15 @@
 # dpd_top bump sites
 
 # The bumps stand on a 40 um grid, VDD and VSS alternating 20 um apart in
-# both directions, each on an M9 strap of its own net. The sites are written
-# as sign-off's power sources.
+# both directions, each on an M9 strap of its own net, until the chip's bump
+# map is known. Each bump is modelled over its pad, taken as 16 um: ten feed
+# points of the strap's width along the strap under the pad, which together
+# cover the pad's length. A single point a bump (run p6) crowded each bump's
+# current into 1.6 x 1.6 um of M9, whose sheet resistance of 0.4 ohm a
+# square made most of the 6.59% drop that sign-off read. The sites are
+# written as sign-off's power sources.
+set pad 16.0
+set points_per_pad 10
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -23,14 +30,18 @@ foreach net_name {VDD VSS} first {20.0 40.0} {
   set points {}
   foreach x [lsort -real -unique $centres] {
     for {set y [expr {$bottom + $first}]} {$y < $top - 5.0} {set y [expr {$y + $pitch}]} {
-      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      set step [expr {$pad / $points_per_pad}]
+      for {set index 0} {$index < $points_per_pad} {incr index} {
+        set point_y [expr {$y - $pad / 2 + ($index + 0.5) * $step}]
+        lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+      }
     }
   }
   if {![llength $points]} {
     utl::error FLW 951 "bumps: no M9 strap on $net_name"
   }
   dict set sites $net_name $points
-  puts "bumps: [llength $points] $net_name sites"
+  puts "bumps: [expr {[llength $points] / $points_per_pad}] $net_name sites, $points_per_pad feed points each"
 }
 
 # write the sources

@@ -37,6 +37,146 @@ proc dpd_leaf_nets {root} {
   return $leaves
 }
 
+# The net at the root of a net's tree: up through buffers to a clock gate
+# or the port.
+proc dpd_tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+proc dpd_median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# The tree builder puts a branch buffer where its topology branches, and
+# legalization then takes the nearest free row, which beside the SRAMs can
+# lie far from the loads. In run p6 clkbuf_3_2_0_sequencer_clk stood at
+# (89, 103) um for twelve leaf buffers at y 7 to 30 east of the kernel
+# SRAMs and a dummy load at y 103, and 18 clock pins read 174 ps of slew at
+# TT against 60. A tree buffer with four loads or more whose loads' median
+# lies over 20 um from it moves to that median; a register on its net that
+# then lies over 30 um away moves to the nearest leaf net of the same tree.
+# Three passes let a parent follow its moved children.
+proc dpd_recentre_tree {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend leaf_nets $net
+        break
+      }
+    }
+  }
+  set moved 0
+  set rehung 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set pass_moved 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] < 4} {
+        continue
+      }
+      set x [dpd_median $xs]
+      set y [dpd_median $ys]
+      set inst [$driver getInst]
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      if {$distance <= 20.0} {
+        continue
+      }
+      puts [format "clock: %s moved %.1f um to its %d loads' median (%.1f, %.1f)" [$inst getName] \
+        $distance [llength $xs] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+      incr moved
+      incr pass_moved
+      # The builder's dummy loads (clkload*) stay with their buffer: in run
+      # p6 clkload6 would have hung 80 um of wire on the moved branch.
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkload* [[$iterm getInst] getName]]} {
+          [$iterm getInst] setLocation [expr {int($x)}] [expr {int($y)}]
+          [$iterm getInst] setPlacementStatus PLACED
+        }
+      }
+      # registers left far from the moved buffer
+      set root [dpd_tree_root $net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        set register [$iterm getInst]
+        if {[string match ICG* [[$register getMaster] getName]]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found reg_x reg_y
+        set far [expr {(abs($reg_x - $x) + abs($reg_y - $y)) / double($dbu)}]
+        if {$far <= 30.0} {
+          continue
+        }
+        set best NULL
+        set best_distance $far
+        foreach leaf $leaf_nets {
+          if {$leaf eq $net || [dpd_tree_root $leaf] ne $root} {
+            continue
+          }
+          lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
+          set leaf_distance [expr {(abs($leaf_x - $reg_x) + abs($leaf_y - $reg_y)) / double($dbu)}]
+          if {$leaf_distance < $best_distance} {
+            set best $leaf
+            set best_distance $leaf_distance
+          }
+        }
+        if {$best ne "NULL"} {
+          $iterm disconnect
+          $iterm connect $best
+          puts [format "clock: %s moved from %s to %s, %.1f um from its driver" [$register getName] \
+            [$net getName] [$best getName] $best_distance]
+          incr rehung
+        }
+      }
+    }
+    if {$pass_moved == 0} {
+      break
+    }
+  }
+  puts "clock: $moved tree buffers moved to their loads, $rehung registers moved to a nearer leaf"
+}
+dpd_recentre_tree
+
 # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the
 # net that feeds the register leaf buffer nearest to that pin, so that it
 # is clocked as that leaf's flops are. Hung on the leaf net itself, an SRAM
@@ -202,7 +342,7 @@ proc dpd_registers {} {
 # Balance the ungated registers against the gated branch: delay whichever
 # arrives early, one buffer at a time. Both lie beside the port, so their
 # delay is mostly cells and holds its balance across corners.
-proc dpd_balance_branches {} {
+proc dpd_balance_branches {tolerance} {
   set delay_cell $::dpd_delay_cell
   set block [ord::get_db_block]
   set inserted 0
@@ -224,7 +364,7 @@ proc dpd_balance_branches {} {
     set gap [expr {[dpd_mean $free] - [dpd_mean $gated]}]
     puts [format "clock: %d ungated registers at %.1f ps, %d gated at %.1f ps" \
       [llength $free] [dpd_mean $free] [llength $gated] [dpd_mean $gated]]
-    if {abs($gap) < 10.0} {
+    if {abs($gap) < $tolerance} {
       break
     }
     if {$gap < 0} {
@@ -355,7 +495,7 @@ proc dpd_align_tiles {} {
   utl::warn FLW 974 "clock: tiles and top registers still apart after 30 rounds"
 }
 
-dpd_balance_branches
+dpd_balance_branches 10.0
 dpd_match_tiles
 dpd_align_tiles
 
@@ -365,8 +505,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance again, since legalization and the repair's sizing move the
-# branches by some picoseconds.
-if {[dpd_balance_branches]} {
+# branches by some picoseconds. One delay buffer moves a branch by 17 to
+# 40 ps, so a tolerance of 10 ps here made run p6 step back and forth four
+# times and delay both branches by 40 ps; 20 ps ends it in a step.
+if {[dpd_balance_branches 20.0]} {
   detailed_placement
 }
 check_placement -verbose

@@ -48,14 +48,18 @@ puts [format "pdn: M5 pitch %.4f offset %.4f, M6 pitch %.4f offset %.4f" \
 # Top grid: rails, the M5 and M6 straps of the top's own rows, M7 straps
 # over the whole row (they land on the tiles' M6 pins), and M8 and M9 over
 # the whole die. The M9 pairs stand 20 um apart, so that the VDD and VSS
-# bumps of a 40 um grid each meet a strap of their own.
+# bumps of a 40 um grid each meet a strap of their own. M8 carries no signal
+# (the top routes up to M7), so its pairs stand 10 um apart: each 16 um bump
+# pad then spans one or two M8 straps of its net, and the banks' current
+# spreads west from the bumps' M9 straps on twice the M8 of run p6, whose
+# drop read 2.40% at the west bank with its bumps modelled over their pads.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch [expr {$tile_pitch / 8}] -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.5
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 10.0
 
 # Cut pitches above M6 keep the V6 and V7 arrays at the deck's 45 nm and the

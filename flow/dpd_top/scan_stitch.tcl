@@ -48,9 +48,13 @@ proc dpd_port_buffer {block name} {
   }
 
   # place it on the port, and let legalization move it into the rows
+  # Named without the port's brackets (scan_out_8_port_buffer): the netlist
+  # would write a bracketed name escaped, and the extracted parasitics then
+  # name its pins apart from the netlist.
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
-  set inner [odb::dbNet_create $block "${name}_port_net"]
+  set stem [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $master "${stem}_port_buffer"]
+  set inner [odb::dbNet_create $block "${stem}_port_net"]
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED

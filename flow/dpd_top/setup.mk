@@ -133,7 +133,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DPD_FLOW)/dpd_top/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(DPD_FLOW)/dpd_top/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(DPD_FLOW)/dpd_top/supply.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 40 ps at placement, the tree and global route. With
+# 10 ps, run p8 ended global route at +10.0 ps and sign-off (s11) read
+# -14.0 ps at FF on 173 endpoints, mostly top inputs into tile 0, whose
+# clock pin arrives on the routed tree later than the estimate had it.
+export HOLD_SLACK_MARGIN = 40
+# Slew and capacitance repair with a margin, at placement and at global
+# route. Repaired to the limit, run p6 routed with 54 pins over the 320 ps
+# slew limit at SS, all on nets of up to 91 loads whose buffer the placer
+# had left 10 to 30 um from them (place2957 at the kernel SRAMs).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # clock tree

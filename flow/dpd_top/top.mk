@@ -107,9 +107,12 @@ top-route: top-grt
 	@$(call route_violations,$(TOP_BUILD)/logs/asap7/dpd_top/base/5_2_route.log)
 
 # One ECO round on the routed top (flow/lib/eco.tcl), as at the tile. It is
-# not yet in the chain to the GDS: the round routes the whole top again
-# (about 45 minutes at 8 threads), and the top's first sign-off run decides
-# what it must repair. It writes 5_4_eco.odb beside the route.
+# not in the chain to the GDS: on the route of run p8 it added 733 hold
+# buffers and routed the whole top again for 72 minutes, and one M2 spacing
+# violation between net kernel_data[100] and u_kernel0's pin edge stood from
+# the router's seventh iteration to its last, so it wrote no database. The top's hold
+# margin is set in the flow instead (HOLD_SLACK_MARGIN in setup.mk). It
+# writes 5_4_eco.odb beside the route.
 top_lib_list = $(shell $(TOP_ORFS) print-$(1) | sed 's/^$(1): //')
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(DPD_ROOT)/flow/lib/eco.tcl $(DPD_ROOT)/flow/lib/eco.sh \
   $(DPD_ROOT)/constraints/dpd_top.sdc
