@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow or of a trial synthesis, in the order they
-were made. ``runs/signoff.csv`` holds the tile's main sign-off figures as
-``signoff run --record`` wrote them (run s7); ``signoff`` compares later
-runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
+were made. ``runs/signoff.csv`` holds each level's main sign-off figures as
+``signoff run --record`` wrote them (the tile's from run s7, the top's from
+run s13); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
 the stage says otherwise. Area is standard-cell area without macros. A run
 that decided something has a record beside this table.
 
@@ -341,3 +341,102 @@ that decided something has a record beside this table.
      - 
      - 
      - every group passed in 1,098 s, with sign-off and own checks running beside it
+   * - s10
+     - top
+     - whole ``signoff run --record`` on p6, ``drc`` included
+     - +51.8
+     - 0.0
+     - +5.0 (FF)
+     - 
+     - drc passes (282 of 1,407 windows, 69 min)
+     - 1,085
+     - 340,878 at all levels
+     - SIGNOFF OPEN: 26 passed; the four misses of s9 open in ``signoff/pending``. Excerpt in ``signoff_top_s10.txt``
+   * - p8
+     - top
+     - GDS: row halos, tree buffers at their loads, bumps over pads, M8 every 10 um, slew margin 20%
+     - +129.6 placed
+     - 0.0
+     - +10.0 (flow, global route)
+     - 0
+     - 0 after 49.5 min
+     - 
+     - 
+     - see ``top_route.rst``
+   * - s11
+     - top
+     - ``signoff run`` on p8, stopped in ``drc`` once the rest had read
+     - 
+     - 
+     - -14.0 (FF)
+     - 
+     - not finished
+     - 
+     - 
+     - slew, clock slew and rail shorts pass; hold misses at FF on 173 endpoints; VDD drop 3.89% above ``u_kernel0``
+   * - p8 ECO
+     - top
+     - ``make top-eco`` on p8's route
+     - 
+     - 
+     - 
+     - 
+     - 1 (M2 spacing at ``u_kernel0``)
+     - 
+     - 733 added
+     - wrote no database; the round stays out of the chain
+   * - p9
+     - top
+     - p8 with rows cut at the SRAMs' north and south edges
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped in detailed route for p10
+   * - ci
+     - both
+     - ``.ci/run`` on a clean clone of ``1c84234``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 1,165 s, with run p10 beside it
+   * - p10
+     - top
+     - GDS: p8 with rows cut at the SRAMs' north and south edges, hold margin 40 ps
+     - +133.2 placed
+     - 0.0
+     - +40.0 (flow, global route)
+     - 0
+     - 0 after 41 min
+     - 1,324
+     - 6,772 synthesized, 12,063 placed and routed
+     - 3,822 hold buffers at the tree. See ``top_route.rst``
+   * - s12
+     - top
+     - ``signoff run`` on p10 with s9's four pending rows, stopped after ``ir``
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - every check it ran passed; each old pending row failed as unneeded; drop 1.39% (VDD), 0.89% (VSS)
+   * - s13
+     - top
+     - whole ``signoff run --record`` on p10, ``signoff/pending`` empty
+     - +36.2
+     - 0.0
+     - +3.9 (FF)
+     - 
+     - drc passes (282 of 1,407 windows, 51 min)
+     - 1,324
+     - 12,063 of the top's own
+     - **SIGNOFF PASS dpd_top**: 30 checks passed; power 146.4 mW, drop 1.39% (VDD) and 0.89% (VSS). Excerpt in ``signoff_top_s13.txt``

@@ -120,3 +120,48 @@ The tile clock pins, within 1.6 ps of each other on the tree's placement
 estimate, read 20 to 30 ps apart once routed: tiles 0 to 3 at 677 ps and
 tiles 6 and 7 at 648 ps (SS), so the 15 ps target between tiles holds for
 neighbours but not across the row. The skew limit of 100 ps passes.
+
+On the top of run p10
+---------------------
+
+The top's final database of run p10 and the netlist and parasitics that
+sign-off run s12 extracted from it (the same layout as s13), with the
+tile's of run s7:
+
+=====================  ==================  ==========================================
+check                  input               result
+=====================  ==================  ==========================================
+top targets            p10 6_final.odb     pass: channels 4.212 um, SLVT 0 of
+                                           12,063 cells, no signal wire above M7
+scan shift             p10 and t12         pass: 38,414 flops on the ten chains,
+                                           every scan flop of the netlists
+four-state reset       RTL; s12 and s7     pass on both
+                       final netlists
+array skew             s12 and s7          pass: 49.1 ps at SS and 39.5 ps at FF
+                       netlists and        over the 37,216 tile registers;
+                       parasitics          neighbour hops 17.0 to 35.7 ps (SS)
+flat timing            s12 and s7          **fail**: setup -4.8 ps at SS in
+                       netlists and        ``func`` (2 endpoints, ``trig_in`` to
+                       parasitics          ``u_seq.playing``); hold -26.1 ps at FF
+                                           in ``func`` (6 endpoints: ``scan_out[8]``,
+                                           ``marker_out[0]``, ``marker_out[1]`` and
+                                           ``trig_out`` by 16 to 26 ps,
+                                           ``u_tile0``'s ``ctl_out[2]`` and
+                                           ``symbols[203]`` registers by 6.8 and
+                                           0.5 ps) and -6.8 ps in ``shift`` (3
+                                           endpoints); every hop passes
+idle-to-full power     s12 and s7          pass: standard cells 2.564 mW idle
+                       netlists            against 230.643 mW loaded, 1.11%
+=====================  ==================  ==========================================
+
+The flat misses are at the top's ports and at tile 0's inputs. Flat, the
+port budgets count from registers inside the tiles: at FF the budget of
+``scan_out[8]`` counts from a register of ``u_tile4`` clocked at 423.8 ps,
+where the top's own registers are clocked at about 339 ps. The top's clock
+step aligns its registers with the tiles' at the slow corner only, so at
+FF they lead the tiles' registers by some 85 ps, and sign-off, which sees
+the tiles through their views, reads every port within its budget (s13).
+p6 passed the same check with hold +0.2 ps; p10's hold margin and slew
+repair moved these paths by a few picoseconds. Not yet mended: an
+alignment that holds at both corners, or port buffers with hold margin at
+the ports themselves.

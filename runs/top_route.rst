@@ -198,3 +198,103 @@ detailed route reached no violation in its 5th iteration and ended after
 kept two violations to about its 20th iteration and took 65 minutes. The tapcell and clock changes are not committed with
 this record; the row halo at the tiles' north and south edges, which the
 ``routing`` shorts call for, goes with them into the next run.
+
+Run s10: the whole sign-off of p6
+---------------------------------
+
+``signoff run signoff/dpd_top.toml --record -j 10`` on p6's layout, with the
+flow and configuration of ``7a82212``, ran every check: SIGNOFF OPEN, 26
+passed, among them ``drc`` (the deck on 282 of the die's 1,407 windows of
+10 um, 69 minutes; 161,857 markers in the 17 rules that stock blocks break
+too, which sign-off does not judge) and ``lvs``. The four misses of s9 stood
+as before, each under its row in ``signoff/pending``. The figures joined
+``runs/signoff.csv`` and the verdict lines are in ``signoff_top_s10.txt``.
+
+Run p8: the fixes of s9's misses
+--------------------------------
+
+Each change answers one of s9's findings:
+
+- Rows stop 0.324 um short of every macro's east and west edges (run p7's
+  trial) and one row short of its north and south edges, so no follow-pin
+  rail runs on a macro's edge.
+- After the tree builder, each tree buffer whose loads' median lies over
+  20 um away moves there, with its dummy loads (``clkload*``). Twelve moved,
+  ``clkbuf_3_2_0_sequencer_clk`` by 85 um; no register was left over 30 um
+  from its driver. The second balance of the branches ends at 20 ps.
+- Each bump is modelled over a 16 um pad: ten feed points of the strap's
+  width along its M9 strap under the pad. On p6's layout alone that took the
+  VDD drop from 6.59% to 2.40%: one point a bump had crowded each bump's
+  current into 1.6 x 1.6 um of M9 (0.4 ohm a square). M8 pairs now stand
+  10 um apart (each net every 10 um), since M8 carries no signal.
+- ``repair_design`` keeps a 20% slew and 10% capacitance margin at
+  placement and global route; the slew misses of s9 were all on nets of up
+  to 91 loads whose buffer stood 10 to 30 um away from them.
+- Scan stitching names the top's scan port buffers without brackets.
+
+Placement read setup +129.6 ps and hold +40.8 ps (slow corner, ``func``);
+global route had no overflow, no setup miss and ended hold repair at
++10.0 ps with 101 buffers; detailed route ended with no violation after 49.5
+minutes (2,688 violations after the first pass, 0 in the last iteration).
+
+Sign-off run s11 on p8 was stopped in ``drc``, once every other check had
+read: slew, clock slew and the rail shorts passed, and so did the VSS drop
+(2.20%). Two new misses:
+
+- hold at FF: -14.0 ps, 173 of 4,603 endpoints, 0.69 ns in all, mostly top
+  inputs into tile 0 (``scan_in[7]`` to ``u_tile0/scan_in[7]``), after global
+  route had ended at +10.0 ps;
+- VDD drop 3.89% on the rows just above ``u_kernel0`` (x 49.5 to 64 um,
+  y 96.39 um). Those rows lie in the SRAM grid's 0.5 um halo, where the top
+  grid puts no via from the rails to its M5 straps, so their rails reach the
+  grid through some 30 um of 18 nm M1 and M2. The moved tree buffers were
+  legalized there. A trial analysis of the placed database, before the
+  tree and with p6's cell powers, read 0.5% at the same spot.
+
+The ECO round on p8's route (``make top-eco``) added 733 hold buffers and
+routed the whole top again: after 72 minutes one M2 spacing violation
+between ``kernel_data[100]`` and ``u_kernel0``'s pin edge stood from the
+router's seventh iteration to its last, and the round wrote no database.
+It stays out of the chain. Run p9 added the row cut at the SRAMs' north and
+south edges and was stopped in detailed route for p10, which also repairs
+hold to 40 ps in the flow.
+
+Run p10: the flow of ``1c84234``
+--------------------------------
+
+p8's flow with the rows within 0.6 um of the SRAMs' north and south edges
+cut (1,302 row pieces before the tap step) and hold repaired to a 40 ps
+margin at every stage of the flow (10 ps before):
+
+- Placement: setup +133.2 ps, hold +40.7 ps (slow corner, ``func``).
+- Clock tree: twelve tree buffers moved to their loads as in p8; the tree's
+  repair found 1,775 hold endpoints under the 40 ps margin and inserted
+  3,822 hold buffers (p6: 384 endpoints, 671 buffers at 10 ps). The top now
+  holds 12,063 cells of its own.
+- Global route: no overflow, no setup miss, 198 hold endpoints repaired with
+  190 buffers to +40.0 ps.
+- Detailed route: 41 minutes, 2,885 violations after the first pass and
+  none at the end.
+
+The hold margin is paid for in buffers: most of the 3,822 sit on paths that
+the placement estimate reads short and that meet hold by far once routed.
+A margin at global route alone would cost fewer; it has not been tried.
+
+Run s13 (``signoff run signoff/dpd_top.toml -D top_build=build/dpd_top_p10
+--record -j 10``) is the whole sign-off of p10, with ``signoff/pending``
+empty: **SIGNOFF PASS dpd_top**, 30 checks passed,
+``frozen``, ``antenna``, ``faults`` and ``record`` not applicable. Setup
++36.2 ps at SS (``trig_in`` to ``u_seq.playing``), hold +3.9 ps at FF
+(``u_kstore.launch_beat_valid`` to ``u_tile0/ctl_in[2]``), both modes; slew
+and clock slew within their limits; the router's check and the trace with
+no marker or short; drop 1.39% on VDD (at ``u_pattern_a1``) and 0.89% on
+VSS; ``drc`` on 282 of the die's 1,407 windows in 51 minutes (208,724 markers
+in the 17 rules that stock blocks break too, not judged); ``lvs``; power
+146.4 mW; 1,323.8 um2 of the top's own cells. The figures replaced p6's in
+``runs/signoff.csv``, and the verdict lines are in ``signoff_top_s13.txt``.
+
+A first run on p10 (s12) was stopped once ``ir`` had read: it still had
+the four rows of s9 in ``signoff/pending``, and every one of their checks
+now passed (so each failed as "nothing fails under the pending row"):
+slew, clock slew and the rail shorts passed as in s11, slack passed, and
+the drop read 1.39% on VDD and 0.89% on VSS.
