@@ -440,3 +440,14 @@ that decided something has a record beside this table.
      - 1,324
      - 12,063 of the top's own
      - **SIGNOFF PASS dpd_top**: 30 checks passed; power 146.4 mW, drop 1.39% (VDD) and 0.89% (VSS). Excerpt in ``signoff_top_s13.txt``
+   * - ci
+     - both
+     - ``.ci/run`` on a clean clone of ``ff75c62``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 1,034 s
