@@ -27,3 +27,10 @@ top_supply_layer = "M6"
 # 3% per rail, of which 0.5% inside the tile
 [limits]
 ir_drop_pct = 0.5
+
+# Outline fixed at RTL freeze: 62.262 x 195.75 um, which gives 54% placed
+# utilization to the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 12175
+max = 12200

@@ -84,3 +84,10 @@ min = 96
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline fixed at RTL freeze: 634.716 x 200.61 um, eight tiles of the
+# frozen outline at a 66.528 um pitch east of the SRAM zone
+[[goal]]
+figure = "die_area_um2"
+min = 127200
+max = 127460
