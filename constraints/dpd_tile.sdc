@@ -46,22 +46,30 @@ set outside [at_mean_arrival clk]
 #   period - 27 - 10 - 40
 # equally, so each edge sees the other tile's half plus channel and skew:
 #   hop = (period - 27 + 10 + 40) / 2        (456 ps in func)
-# Hold is left to the capturing tile: its inputs may change 40 ps before its
-# own mean clock, so the repair buffers go at the west inputs, and an output
-# only has to hold past its own clock edge.
+# Hold is left to the capturing tile: its inputs may change some time before
+# its own mean clock, so the repair buffers go at the west inputs, and an
+# output only has to hold past its own clock edge. For hold the window is
+# wider than the 40 ps of the setup share, since a hold check sees the early
+# launch against the late capture of every part that two tiles do not share:
+#   neighbouring tile clock pins apart once routed (top run p10)     30 ps
+#   5% derate on the unshared parts of the top's two branches,
+#     each bounded at 150 ps                                          15 ps
+#   OCV on each tile's own tree                                       25 ps
+#   hold window                                                       70 ps
 #
 # The DAC codes leave through a top buffer and the top's port, whose output
 # delay is 310 ps. The buffer and its wiring take 40 ps and the tile's mean
 # clock may sit 40 ps from the top's, so the tile sees 390 ps outside.
 set channel 10
 set neighbour_skew 40
+set hold_window 70
 set hop [expr {($period - 27 + $channel + $neighbour_skew) / 2.0}]
 set dac_outside [expr {310 + 40 + 40}]
 
 # inputs
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $hop $inputs
-set_input_delay {*}$outside -min [expr {-$neighbour_skew}] $inputs
+set_input_delay {*}$outside -min [expr {-$hold_window}] $inputs
 
 # In the flow scan_en is free, so that the shift paths into SI get hold
 # repair. It switches only between shift and capture, so its own paths to

@@ -6,14 +6,15 @@ DPD_FLOW := $(DPD_ROOT)/flow
 
 # Outline
 #
-# Sized from the trial synthesis at TERMS = 6 (5,561 um2, 4,071 flops):
-#   scan swap, 4,071 x (0.3645 - 0.2916)          +297 um2
-#   repair, port and hold buffers, tree            +15%
-#   cells at routing (5,561 + 297) x 1.15         6,737 um2
-#   core at 54%                                  12,475 um2
-# A 1:3 core of that area is 64.5 x 193.5 um. Rounded up to whole sites
-# (0.054 um) and rows (0.27 um) and with the margin below, the die is:
-TILE_OUTLINE = 66.636 195.75
+# Fixed at RTL freeze (9a79964) from run t12, whose cells took 6,281 um2
+# once placed: at the specification's 54% utilization the core is
+# 6,281 / 0.54 = 11,631 um2. At the core height of 193.59 um (717 rows of
+# 0.27 um) that is 60.08 um, rounded up to whole sites of 0.054 um:
+# 60.102 um, and with the margin below the die is
+#   62.262 x 195.75 um (12,187.8 um2)
+# The trial synthesis at TERMS = 6 had sized the first outline
+# (66.636 x 195.75 um) at 50% placed utilization.
+TILE_OUTLINE = 62.262 195.75
 TILE_MARGIN = 1.08
 TILE_WIDTH = $(word 1,$(TILE_OUTLINE))
 TILE_HEIGHT = $(word 2,$(TILE_OUTLINE))
