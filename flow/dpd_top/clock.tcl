@@ -232,6 +232,13 @@ estimate_parasitics -placement
 # the tile clock pins: a buffer between each pair of pins, one between each
 # pair of those, a root between the halves, and a trunk from the clock port
 # along the strip to the root. Every pin then sees the same wire length.
+#
+# Every stretch of the strip is repeated at most every 40 um. With buffers
+# 128 to 141 um apart (run p10), each stretch took 86 to 90 ps at SS and
+# 66 to 68 ps at FF, mostly wire, while the registers' tree and the tile's
+# own tree are mostly cells. The tiles' branch then shrank less than the
+# registers' from SS to FF, and the two, aligned at SS, stood 96 ps apart at
+# FF in flat timing.
 proc dpd_clock_buffer {name master_name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -243,6 +250,20 @@ proc dpd_clock_buffer {name master_name x y input} {
   $inst setPlacementStatus PLACED
   return $net
 }
+
+# Repeat a stretch of the strip from x0 towards x1, ending one step short
+# of x1, where the caller places the stretch's own buffer.
+proc dpd_clock_repeaters {name x0 x1 y input} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [expr {int(ceil(abs($x1 - $x0) / (40.0 * $dbu))) - 1}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / double($count + 1)}]
+    set net [dpd_clock_buffer ${name}_$index BUFx12f_ASAP7_75t_L $x $y $net]
+  }
+  return $net
+}
+
 set pins {}
 set north 0
 foreach name $::dpd_tile_clocks {
@@ -256,34 +277,32 @@ set strip [expr {$north + $dbu / 2}]
 set port_net [[$block findBTerm clk] getNet]
 set core [$block getCoreArea]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set net [dpd_clock_buffer tile_clock_root BUFx12f_ASAP7_75t_L [expr {[$core xMin] + 2 * $dbu}] \
+set start [expr {[$core xMin] + 2 * $dbu}]
+set net [dpd_clock_buffer tile_clock_root BUFx12f_ASAP7_75t_L $start \
   [expr {([$port_box yMin] + [$port_box yMax]) / 2}] $port_net]
 set west [lindex $pins 0 0]
 set east [lindex $pins end 0]
 set centre [expr {($west + $east) / 2.0}]
-set start [expr {[$core xMin] + 2 * $dbu}]
-set span [expr {$centre - $start}]
-set trunk [expr {int(ceil($span / (140.0 * $dbu)))}]
-for {set index 0} {$index < $trunk} {incr index} {
-  set net [dpd_clock_buffer tile_clock_trunk_$index BUFx12f_ASAP7_75t_L \
-    [expr {$start + $index * $span / $trunk}] $strip $net]
-}
+set net [dpd_clock_repeaters tile_clock_trunk $start $centre $strip $net]
 set root [dpd_clock_buffer tile_clock_tree BUFx16f_ASAP7_75t_L $centre $strip $net]
 for {set half 0} {$half < 2} {incr half} {
   set quarter_pins [lrange $pins [expr {4 * $half}] [expr {4 * $half + 3}]]
-  set x [expr {([lindex $quarter_pins 0 0] + [lindex $quarter_pins end 0]) / 2.0}]
-  set half_net [dpd_clock_buffer tile_clock_half_$half BUFx12f_ASAP7_75t_L $x $strip $root]
+  set half_x [expr {([lindex $quarter_pins 0 0] + [lindex $quarter_pins end 0]) / 2.0}]
+  set net [dpd_clock_repeaters tile_clock_half_${half}_repeater $centre $half_x $strip $root]
+  set half_net [dpd_clock_buffer tile_clock_half_$half BUFx12f_ASAP7_75t_L $half_x $strip $net]
   for {set pair 0} {$pair < 2} {incr pair} {
     set pair_pins [lrange $quarter_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     set x [expr {([lindex $pair_pins 0 0] + [lindex $pair_pins 1 0]) / 2.0}]
     set index [expr {2 * $half + $pair}]
-    set pair_net [dpd_clock_buffer tile_clock_pair_$index BUFx8_ASAP7_75t_L $x $strip $half_net]
+    set net [dpd_clock_repeaters tile_clock_pair_${index}_repeater $half_x $x $strip $half_net]
+    set pair_net [dpd_clock_buffer tile_clock_pair_$index BUFx8_ASAP7_75t_L $x $strip $net]
     foreach entry $pair_pins {
       [[$block findInst [lindex $entry 1]] findITerm clk] connect $pair_net
     }
   }
 }
-puts [format "clock: tile tree along the strip at y %.2f um, root at x %.1f um, %d trunk buffers" \
+set trunk [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] tile_clock_*]]
+puts [format "clock: tile tree along the strip at y %.2f um, root at x %.1f um, %d buffers" \
   [expr {double($strip) / $dbu}] [expr {$centre / $dbu}] $trunk]
 detailed_placement
 estimate_parasitics -placement
@@ -294,10 +313,10 @@ set ::clock_tree_built 1
 read_sdc $::env(DPD_TOP_SDC)
 estimate_parasitics -placement
 
-# Arrival of a pin's rising clock edge, in ps at the slow corner.
-proc dpd_arrival {pin} {
+# Arrival of a pin's rising clock edge, in ps
+proc dpd_arrival {pin {corner slow}} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $times clk slow] * 1e12}]
+  return [expr {[dict get $times clk $corner] * 1e12}]
 }
 
 proc dpd_mean {values} {
@@ -325,7 +344,7 @@ proc dpd_gated {iterm} {
 }
 
 # Arrivals of the clk registers, {pin arrival gated} each
-proc dpd_registers {} {
+proc dpd_registers {{corner slow}} {
   sta::worst_slack_cmd max
   set found {}
   foreach pin [all_registers -clock_pins -clock clk] {
@@ -334,7 +353,7 @@ proc dpd_registers {} {
     if {[string match fakeram* $master] || [string match ICG* $master] || $master eq "dpd_tile"} {
       continue
     }
-    lappend found [list $pin [dpd_arrival $pin] [dpd_gated [sta::sta_to_db_pin $pin]]]
+    lappend found [list $pin [dpd_arrival $pin $corner] [dpd_gated [sta::sta_to_db_pin $pin]]]
   }
   return $found
 }
@@ -398,13 +417,13 @@ proc dpd_balance_branches {tolerance} {
   return $inserted
 }
 
-# Arrival at each tile's clock pin, in ps at the slow corner
-proc dpd_tile_arrivals {} {
+# Arrival at each tile's clock pin, in ps
+proc dpd_tile_arrivals {{corner slow}} {
   sta::worst_slack_cmd max
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "dpd_tile"} {
-      dict set arrivals [$inst getName] [dpd_arrival [get_pins [$inst getName]/clk]]
+      dict set arrivals [$inst getName] [dpd_arrival [get_pins [$inst getName]/clk] $corner]
     }
   }
   return $arrivals
@@ -437,9 +456,9 @@ proc dpd_match_tiles {} {
 }
 
 # The tile's own tree, midway between the early and late clock tree paths
-# of its slow view, in ps
-proc dpd_tile_latency {} {
-  set view [file join $::env(DPD_TILE_VIEWS) dpd_tile_slow.lib]
+# of its view at a corner, in ps
+proc dpd_tile_latency {corner} {
+  set view [file join $::env(DPD_TILE_VIEWS) dpd_tile_$corner.lib]
   set handle [open $view]
   set text [read $handle]
   close $handle
@@ -455,29 +474,44 @@ proc dpd_tile_latency {} {
 }
 
 # Align the tiles' registers with the top's: the tiles' mean clock pin plus
-# their own tree against the top registers' mean, within 25 ps. The early
-# side is delayed at its root: the tile branch at tile_clock_root, the
-# register tree at the port net's other loads.
+# their own tree against the top registers' mean, at SS and at FF, each
+# corner with its own view of the tile. The early side is delayed at its
+# root (the tile branch at tile_clock_root, the register tree at the port
+# net's other loads) until both corners are within 25 ps. The tiles' branch
+# shrinks less from SS to FF than the registers' (0.64 against 0.55 in trial
+# c1), so both may not fit; the delay then stops where the two corners'
+# gaps are about equal and opposite. Aligned at SS alone, the registers of
+# run p10 led the tiles' by 96 ps at FF in flat timing.
 proc dpd_align_tiles {} {
   set delay_cell $::dpd_delay_cell
   set block [ord::get_db_block]
-  set latency [dpd_tile_latency]
+  set latency [dict create slow [dpd_tile_latency slow] fast [dpd_tile_latency fast]]
   for {set round 0} {$round < 30} {incr round} {
-    set registers {}
-    foreach entry [dpd_registers] {
-      lappend registers [lindex $entry 1]
+    set gaps {}
+    foreach corner {slow fast} {
+      set registers {}
+      foreach entry [dpd_registers $corner] {
+        lappend registers [lindex $entry 1]
+      }
+      set top [dpd_mean $registers]
+      set tiles [expr {[dpd_mean [dict values [dpd_tile_arrivals $corner]]] + [dict get $latency $corner]}]
+      lappend gaps [expr {$tiles - $top}]
+      puts [format "clock: %s, tile registers at %.1f ps (pins + %.1f), top registers at %.1f ps" \
+        $corner $tiles [dict get $latency $corner] $top]
     }
-    set top [dpd_mean $registers]
-    set tiles [expr {[dpd_mean [dict values [dpd_tile_arrivals]]] + $latency}]
-    set gap [expr {$tiles - $top}]
-    puts [format "clock: tile registers at %.1f ps (pins + %.1f), top registers at %.1f ps" \
-      $tiles $latency $top]
-    if {abs($gap) <= 25.0} {
+    lassign $gaps slow_gap fast_gap
+    set sum [expr {$slow_gap + $fast_gap}]
+    if {max(abs($slow_gap), abs($fast_gap)) <= 25.0 || abs($sum) <= 15.0} {
       return
     }
+    if {$round > 0 && $sum * $last_sum < 0} {
+      puts [format "clock: corners straddle the alignment, %.1f ps at SS and %.1f ps at FF" $slow_gap $fast_gap]
+      return
+    }
+    set last_sum $sum
     set port_net [[$block findBTerm clk] getNet]
     set root_input [[$block findInst tile_clock_root] findITerm A]
-    if {$gap < 0} {
+    if {$sum < 0} {
       set port_net [$root_input getNet]
       set loads [list [get_pins tile_clock_root/A]]
     } else {

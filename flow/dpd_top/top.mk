@@ -5,8 +5,10 @@ TOP_VIEWS = $(TOP_BUILD)/views
 TOP_STUB = $(TOP_BUILD)/dpd_tile_stub.v
 TILE_VIEW_SOURCE ?= 6_final
 
+# NUM_CORES reaches the flow through the environment, so that a stage's
+# hash does not change with the thread count.
 TOP_ORFS_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(TOP_BUILD) \
-  NUM_CORES=$(NUM_CORES) TOP_RTL=$(TILE_RTL) TILE_STUB=$(TOP_STUB) TOP_VIEWS=$(TOP_VIEWS) \
+  TOP_RTL=$(TILE_RTL) TILE_STUB=$(TOP_STUB) TOP_VIEWS=$(TOP_VIEWS) \
   TILE_GDS=$(TILE_RESULTS)/6_final.gds
 TOP_SYNTH_ORFS = $(MAKE) $(TOP_ORFS_ARGS) DESIGN_CONFIG=$(DPD_ROOT)/flow/dpd_top/synth.mk
 TOP_ORFS = $(MAKE) $(TOP_ORFS_ARGS) DESIGN_CONFIG=$(DPD_ROOT)/flow/dpd_top/setup.mk
@@ -49,7 +51,7 @@ TILE_FAST_LIBS = $(call tile_lib_list,FAST_LIB_FILES)
 view_session = TILE_VIEW_DB=$(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb TILE_VIEW_STAGE=$(TILE_VIEW_SOURCE) \
   TILE_VIEW_CORNER=$(1) TILE_VIEW_LIBS='$(2)' TILE_VIEW_SDC=$(TOP_FLOW)/tile_views.sdc TOP_VIEWS=$(TOP_VIEWS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(TOP_FLOW)/tile_views.tcl > $(TOP_BUILD)/views_$(1).log 2>&1
+  openroad -no_init -no_splash -threads \$$NUM_CORES -exit $(TOP_FLOW)/tile_views.tcl > $(TOP_BUILD)/views_$(1).log 2>&1
 
 # Placement timing at the slow corner, in each mode
 top_place_report = for sdc in $(TOP_SDCS); do \
