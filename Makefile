@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include flow/dpd_top/top.mk
 include scripts/own/own.mk
+include flow/handoff/handoff.mk
 -include tb/bench.mk
 
 # reference model
