@@ -1,75 +1,506 @@
 Integration notes
 =================
 
-This page is for you if you place a snowfinch-dpd channel in the chip. The
-block is one east-west row of 669.276 x 200.61 um (``dpd_top``), with the
-eight filter tiles as hardened macros inside it. Its ports and registers are
-specified in the interface document (Interface of dpd_top).
+A snowfinch-dpd channel is one hardened block, ``dpd_top``, that you place
+four times beside the DAC serializer. Each copy is an east-west row with
+its SRAMs and register port at the west end, eight filter tiles
+(``dpd_tile``) as hardened macros inside it, and its 768 DAC ports along
+the south edge. The ports and registers are specified in the interface
+document (Interface of dpd_top, Ports).
 
-Placement and pins
-------------------
+The outlines below are fixed at RTL freeze. Figures that come from a run of
+the flow or of sign-off carry the run's name (p10 for the top layout, t12
+for the tile layout, s13 for the sign-off of p10) and are kept in tables of
+their own, so that they can be replaced from the closing run.
 
-=====================================  =========================================
-ports                                  edge
-=====================================  =========================================
-``clk``, ``reg_clk``, resets, APB,     west
-``trig_in``, ``trig_out``,
-``marker_out``, ``scan_en``,
-``scan_in``, ``scan_out[9:8]``
-``dac_code[767:0]``                    south, code of phase p under tile p / 12,
-                                       phase 0 at the west
-``scan_out[7:0]``                      east
-=====================================  =========================================
+Outline and placement
+---------------------
 
-Each DAC port sits straight under its tile pin, so the row can be abutted to
-the DAC serializer along the south edge. Every port that switches has a
-buffer at the port inside the block.
+==============================  ===================================
+item                            size
+==============================  ===================================
+top die                         634.716 x 200.61 um (127,330 um2)
+tile die                        62.262 x 195.75 um (12,187.8 um2)
+tile pitch                      66.528 um
+channel between tiles           4.266 um
+tile 0 origin                   (101.952, 2.16) um
+tile k origin                   (101.952 + 66.528 k, 2.16) um
+east strip, scan port buffers   4.266 um
+die margin                      0.54 um on every side
+==============================  ===================================
 
-Clocks and timing
------------------
+The height is set by the tile: two rows of margin, six rows of DAC port
+buffers under the tiles, the tile itself, eight rows of clock feed above it
+and the margin again. The west zone is 101.952 um wide and does not depend
+on the tile, so it stays as placed in run p10:
 
-``clk`` runs at 889 ps and ``reg_clk`` at 4 ns, asynchronous to each other,
-and both at 10 ns in scan shift. Port budgets are counted from the mean
-clock arrival at the block's registers:
+=================================  ===================  =====================
+zone                               x (um)               y (um)
+=================================  ===================  =====================
+pin zone and port buffers          0.54 to 7.02         whole height
+pattern bank A (A0 to A2)          7.02 to 23.74        58.32 to 184.608
+read column                        23.74 to 32.38       whole height
+pattern bank B (B0 to B2)          32.38 to 49.10       58.32 to 184.608
+kernel SRAMs, K1 south of K0       51.26 to 84.51       2.16 to 95.904
+sequencer column                   84.51 to 101.952     whole height
+tiles 0 to 7                       101.952 to 629.91    2.16 to 197.91
+east strip                         629.91 to 634.176    whole height
+=================================  ===================  =====================
 
-===================  ======================
-port                 budget outside
-===================  ======================
-``dac_code``         310 ps output delay
-``trig_in``          490 ps input delay
-``trig_out``,        450 ps output delay
-``marker_out``
-APB                  2.0 ns in and out
-===================  ======================
+The six pattern SRAMs draw an assumed 24 mW in about 43 x 126 um, the
+highest current density of the block, so the bumps over them carry the
+most current (see Power grid).
 
-The constraints are ``constraints/dpd_top.func.sdc`` and
-``constraints/dpd_top.shift.sdc``. Crossings between the clocks are bounded
-by ``set_max_delay`` with their hold checks dropped, never by clock groups.
+Pins
+----
+
+Every signal pin is on the west, south or east edge. The north edge has
+none, and the supplies are taken from the M9 straps (see Power grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports, in order
+     - position
+   * - west
+     - M4
+     - ``apb_paddr[15:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata[31:0]``, ``reg_clk``, ``reg_rst_n``, ``clk``,
+       ``rst_n``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``,
+       ``trig_in``, ``trig_out``, ``marker_out[0]``, ``marker_out[1]``,
+       ``scan_en``, ``scan_in[0]`` to ``scan_in[9]``, ``scan_out[8]``,
+       ``scan_out[9]``
+     - 0.864 um pitch from y = 149.964 um (``apb_paddr[15]``) down to
+       50.604 um (``scan_out[9]``), with two empty slots between groups
+   * - south
+     - M3
+     - ``dac_code[767:0]``, 96 under each tile, bit 0 at the west
+     - ``dac_code[96 k + j]`` at x = 104.013 + 66.528 k + 0.612 j um
+   * - east
+     - M4
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - 0.624 um pitch from y = 15.468 um down to 11.100 um
+
+The west edge is listed from its north end, and a bus written ``[15:0]``
+runs from its high bit. The clocks enter at y = 104.172 um (``reg_clk``)
+and 100.716 um (``clk``), in the middle of the west edge. The west and
+east positions depend only on the height, which the frozen outline keeps,
+so they are those of run p10. The south positions follow from the tile's
+pin rule at the frozen width (96 pins on whole M3 tracks, centred with 2 um
+clear at each corner) and the tile pitch. Confirm them on the rebuilt LEF.
+
+Every port that switches has a buffer inside the block next to its pin.
+The constraints drive each input with ``BUFx4_ASAP7_75t_L`` and load each
+output with 3 fF, so a longer wire outside the block must be buffered on
+your side.
+
+Row length against the serializer
+---------------------------------
+
+Each DAC port lies straight under its tile pin, so the codes reach the
+south edge without a detour. The serializer's inputs must face that span.
+
+=======================================  ==============
+item                                     length (um)
+=======================================  ==============
+row (top die width)                      634.716
+four rows side by side, abutted          2,538.864
+west zone without DAC ports              101.952
+DAC port span, first to last pin         523.836
+one tile's 96 pins, first to last        58.140
+pitch of one phase code (8 pins)         4.896
+one tile's last pin to the next's first   8.388
+=======================================  ==============
+
+Phase p of the row (0 to 95) is ``dac_code[8p+7:8p]``, under tile p / 12,
+so the codes lie along the edge in the order in which their symbols are
+transmitted. If the serializer's inputs stand on another pitch, the routing
+between the two rows must make up the difference outside the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - tree
+   * - ``clk``
+     - west, M4
+     - 889 ps
+     - 10 ns
+     - a root buffer by the port, a trunk along the north strip and a
+       balanced tree to the eight tile clock pins, and a tree of its own
+       for the top's registers and SRAMs in the west zone
+   * - ``reg_clk``
+     - west, M4
+     - 4 ns
+     - 10 ns
+     - a tree of its own in the west zone
+
+The two clocks are asynchronous. Every crossing passes a two-flop
+synchronizer or carries data that is held until a synchronized toggle has
+passed, and the SDC bounds each with ``set_max_delay`` of one ``clk``
+period and drops its hold check. Keep those exceptions when you merge the
+block's SDC into the chip's, and do not add clock groups between the two
+clocks.
+
+The top's tree matches the eight tile clock pins and aligns the tiles'
+registers (tile pin plus the tile's own tree) with the top's registers. In
+run p10 that alignment held at the slow corner only, and at the fast corner
+the tiles' registers were clocked 75 to 100 ps after the top's (see
+Figures from the runs). The insertion delays in that table are what the
+chip's tree must match if a path outside the block starts or ends at the
+block's ports.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each tile gates its own clock root with one ICG. The control and reset
+feedthrough, the tile index register, the gate's enable and its hold
+counter stay on the ungated clock, and everything else is on the gated
+root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - open while
+   * - tile k root
+     - the tile's reset is asserted, the wake bit on the control bus is set
+       (a row is playing or in the pipeline, or a kernel load is pending),
+       and for 13 - k cycles after the last wake cycle so that the pipeline
+       drains to code 128, and always while ``scan_en`` is 1
+   * - sequencer and kernel store
+     - the core is in reset, a register access or an SRAM write is pending,
+       the block is armed, or the sequencer or the kernel store is busy,
+       and always while ``scan_en`` is 1
+   * - register domain
+     - never gated
+
+A tile's enable is registered from the control bus, and its gate opens
+two cycles before the first row reaches the tile. The SRAMs are disabled
+while the pattern is stopped.
+
+Port budgets
+------------
+
+Budgets are the outside delays of the SDC of each mode. They are counted
+from the mean clock arrival at the block's own registers of that clock, not
+from the clock port, so add the insertion delay of the matching corner
+(Figures from the runs) to refer them to the port. Every minimum delay is
+0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``dac_code[767:0]``, output
+     - ``clk``
+     - 310 ps
+     - 310 ps
+   * - ``trig_in``, input
+     - ``clk``
+     - 490 ps
+     - 490 ps
+   * - ``trig_out``, ``marker_out[1:0]``, output
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - APB inputs and outputs
+     - ``reg_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``
+     - ``clk``
+     - 222 ps (a quarter period)
+     - 2.5 ns (a quarter period)
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``reg_clk``
+     - 1.0 ns
+     - 2.5 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - ideal ``clk``
+     - at most 889 ps to the synchronizers, no hold check
+     - at most 10 ns to the synchronizers, no hold check
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. The setup
+uncertainty is 27 ps on ``clk`` and 120 ps on ``reg_clk``, the hold
+uncertainty 8 ps, and cell and wire delays carry a 5% derate either way
+(10% on the SRAMs, see SRAM models).
 
 Resets
 ------
 
-Both resets are asynchronous and active low. Hold ``rst_n`` for at least 24
-``clk`` cycles and 4 ``reg_clk`` cycles, and ``reg_rst_n`` for at least 4
-``reg_clk`` cycles and 8 ``clk`` cycles, with both clocks running.
+Both resets are asynchronous inputs, active low. Each passes a reset
+synchronizer in its own domain and another in the other domain, and every
+flop takes it synchronously, so both clocks must run while a reset is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum asserted length
+     - clears
+   * - ``rst_n``
+     - 24 ``clk`` and 4 ``reg_clk`` cycles, whichever is longer
+     - sequencer, kernel store, triggers, core registers and the tiles
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` and 8 ``clk`` cycles, whichever is longer
+     - staging register, APB port, request handshake
+
+The resets need no order. At power-up, assert both with both clocks
+running, hold each for its minimum length and release them in either order.
+An APB access may start in the first ``reg_clk`` cycle after a reset ends
+at the port, but an access that needs the core and starts within 3
+``reg_clk`` cycles after ``rst_n`` rises may be refused with
+``apb_pslverr``, so wait those 3 cycles before the first core access. A
+reset of one domain alone is allowed at any time, with the effects given in
+the interface document (Interface of dpd_top, Resets).
 
 Scan
 ----
 
-Scan uses SDFH flops, which have only an inverted output, so each chain
-inverts at every flop. Chains 0 to 7 pass through the eight tiles in tile
-order (about 509 flops in each tile), chain 8 holds the top's ``clk``
-registers and chain 9 its ``reg_clk`` registers. Hold ``scan_en`` at 0 in
-functional mode. The clock gates open while ``scan_en`` is 1.
+The block has ten chains of SDFH flops, stitched after placement. These
+flops have only an inverted output, so each chain inverts at every flop.
+Shift at 10 ns on both clocks with ``scan_en`` at 1, which also opens every
+clock gate. Chains 0 to 8 shift on ``clk`` and chain 9 on ``reg_clk``, so
+no chain needs a lockup latch. Hold ``scan_en`` at 0 in functional mode.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block has one VDD and one VSS net. It expects bumps on M9 on a 40 um
-grid, VDD and VSS alternating 20 um apart, as in
-``signoff/dpd_top.power.toml``. Its own static drop budget is 2.5% at the top
-and 0.5% in each tile. The current per bump is given here once the full
-power run on the routed block has been made.
+   * - chain
+     - scan in
+     - scan out
+     - clock
+     - flops (run p10 with t12)
+   * - 0 to 7
+     - ``scan_in[0]`` to ``[7]``, west
+     - ``scan_out[0]`` to ``[7]``, east
+     - ``clk``
+     - 4,648 on even and 4,656 on odd chains, through the eight tiles in
+       tile order
+   * - 8
+     - ``scan_in[8]``, west
+     - ``scan_out[8]``, west
+     - ``clk``
+     - 900, the top's ``clk`` registers
+   * - 9
+     - ``scan_in[9]``, west
+     - ``scan_out[9]``, west
+     - ``reg_clk``
+     - 298, the top's ``reg_clk`` registers
+
+The lengths are those of the project's own scan shift check on p10 with the
+tile of t12 (38,414 flops in all, every scan flop of the netlists). The
+longest chain sets the shift length, 4,656 cycles.
+
+Power grid
+----------
+
+The block has one VDD and one VSS net and no power domains. It takes its
+supply from bumps over its M9 straps. The top routes signals on M2 to M7
+and M8 carries no signal, so M8 and M9 hold only the block's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - 0.018
+     -
+     - rails on every row (0.27)
+     - the top's own rows
+   * - M5
+     - 0.12
+     - 0.072
+     - tile pitch / 16 (4.158)
+     - whole row, a pair in the middle of every channel
+   * - M6
+     - 0.288
+     - 0.096
+     - about 5.4, a pair in the middle of each strip
+     - south and north strips and the west zone
+   * - M7
+     - 0.544
+     - 0.5
+     - tile pitch / 8 (8.316)
+     - whole row, landing on the tiles' M6 supply pins
+   * - M8
+     - 1.6
+     - 3.4
+     - 10 (each net every 10 um)
+     - whole die
+   * - M9
+     - 1.6
+     - 18.4
+     - 40, VDD and VSS 20 um apart
+     - whole die
+
+Over the SRAMs the grid adds M5 straps on their M4 supply pins (2.7 um
+pitch), and over the pattern banks M6 and M7 straps as well (5.4 um pitch).
+The tiles bring their supplies out as M6 straps at 5.4 um pitch.
+
+The static drop analysis assumed bumps on a 40 um grid, VDD and VSS
+alternating 20 um apart in both directions, each bump on an M9 strap of its
+own net and modelled over a 16 um pad (ten feed points along the strap
+under the pad). In run p10 the VDD straps stand at x = 30.54 + 40 n um with
+bumps at y = 20, 60, 100, 140 and 180 um, and the VSS straps at x = 10.54 +
+40 n um with bumps at y = 40, 80, 120 and 160 um (80 VDD and 68 VSS sites).
+The drop budget is 2.5% at the top and 0.5% inside each tile. Once the
+chip's bump map is known, the drop must be analysed again with it. The
+currents that each bump carries are in Figures from the runs.
+
+SRAM models
+-----------
+
+The pattern banks use the kit's ``fakeram_256x64``, and the kernel store
+the kit's ``fakeram7_64x256`` with a behavioural model of the project's
+own, because the kit ships none. Both are abstract views, not compiled
+memories, and have these limits:
+
+- Their Liberty has one typical view (0.7 V, 25 C). Timing at the slow and
+  fast corners uses that view with a 10% derate either way, so SRAM paths
+  at SS and FF are estimates.
+- Their Liberty gives 1.36 mW for each SRAM averaged over the sign-off
+  workload, almost all of it clock pin energy. For the power and drop
+  analysis sign-off adds the specification's assumed 4 mW for each
+  ``fakeram_256x64`` and 5 mW for each ``fakeram7_64x256`` (34 mW for the
+  eight).
+
+Every figure in these notes that holds the SRAMs is therefore an estimate
+until compiled memories with their own views replace them: the sign-off
+power, the rail and bump currents, the static drop and the SRAM row of the
+idle-to-full figures.
+
+Idle-to-full power
+------------------
+
+Idle means the pattern stopped, the kernels held and the register port
+polled. The project's own check compares the standard-cell power of the
+eight tiles and the top, flat, in an idle window and in a window of full
+load, both taken from the bench's workload.
+
+============================================  ===================
+figure (run p10, tiles of t12)                value
+============================================  ===================
+standard cells, idle window                   2.564 mW
+standard cells, load window                   230.643 mW
+idle as a share of full load (limit 15%)      1.11%
+SRAMs, idle and load window (estimate)        2.106 and 25.215 mW
+============================================  ===================
+
+These are typical-corner figures without wire parasitics, on the netlists
+that sign-off run s12 extracted from p10. The SRAM figures come from the
+typical-only Liberty alone and are estimates. Sign-off's 146.4 mW (s13)
+counts other cells over another window. The run record Power figures sets
+out how the two relate.
+
+Figures from the runs
+---------------------
+
+Clock insertion delay, measured on the database of run p10 with the
+parasitics that s13 extracted, in ``func``, midway between the early and
+the late arrival. The tile's own tree comes from the views of t12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the port to
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - top ``clk`` registers (900), mean (min to max)
+     - 637.4 (618.2 to 662.5)
+     - 462.0 (447.1 to 482.2)
+     - 359.6 (346.5 to 377.3)
+   * - SRAM clock pins (8), mean (min to max)
+     - 655.3 (646.5 to 665.7)
+     - 474.2 (468.1 to 481.2)
+     - 368.6 (363.9 to 373.8)
+   * - sequencer clock gate
+     - 473.4
+     - 340.7
+     - 262.1
+   * - tile clock pins, tile 7 to tile 0
+     - 389.4 to 419.5
+     - 317.3 to 344.5
+     - 275.3 to 300.5
+   * - tile's own tree, clock pin to registers (t12)
+     - 256.0
+     - 195.0
+     - 159.8
+   * - tile registers
+     - 645.4 to 675.5
+     - 512.3 to 539.5
+     - 435.1 to 460.3
+   * - ``reg_clk`` registers (298), mean (min to max)
+     - 139.1 (134.4 to 149.4)
+     - 101.2 (96.4 to 110.6)
+     - 79.4 (74.4 to 88.1)
+
+Tiles 0 to 3 read 25 to 30 ps later than tiles 6 and 7 at every corner.
+
+Supply current, from the static drop analysis of sign-off run s13 at the
+typical corner (0.7 V) and its 146.4 mW. These are estimates, because the
+power includes the SRAMs' assumed 34 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (s13)
+     - VDD
+     - VSS
+   * - rail current
+     - 209.2 mA
+     - 209.2 mA
+   * - bump sites
+     - 80
+     - 68
+   * - mean current per bump
+     - 2.61 mA
+     - 3.08 mA
+   * - highest bump over the tiles
+     - 4.30 mA
+     - 4.08 mA
+   * - highest bump over the SRAMs
+     - 12.30 mA at (30.54, 140) um
+     - 9.19 mA at (50.54, 80) um
+   * - bumps west of the tiles, together
+     - 64.1 mA on 10 bumps
+     - 67.8 mA on 12 bumps
+   * - worst static drop
+     - 1.39% (9.73 mV) at ``u_pattern_a1``
+     - 0.89% (6.2 mV) at (31.0, 99.9) um
+
+The bump currents are the currents out of each pad's ten feed points in
+that analysis. With your bump map in place of the 40 um grid, the bumps
+over the pattern banks will still carry the largest share.
+
+Power of the whole channel at the typical corner:
+
+=========================================================  ===================
+figure                                                     value
+=========================================================  ===================
+sign-off power on the bench's workload (s13), estimate     146.4 mW
+the eight tiles, 12.34 mW each (tile sign-off run s7)      98.7 mW
+the SRAMs, Liberty and assumed power, estimate             44.9 mW
+the top's own standard cells                               2.8 mW
+=========================================================  ===================
 
 Views
 -----
