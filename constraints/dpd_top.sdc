@@ -18,6 +18,15 @@ create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold into the tiles in the flow
+# The flow repairs hold on estimated wires. On run p10 the hold slack at the
+# tile inputs fell by up to 40.6 ps from global route to the extracted
+# wires, against 22.5 ps at the top's registers, 19.3 ps at its ports and
+# 9.7 ps at the SRAMs, so the flow adds 15 ps at the tile clock pins alone.
+if {$::dpd_top_mode eq "flow"} {
+  set_clock_uncertainty -hold 23 [get_pins u_tile*/clk]
+}
+
 # register clock
 create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 set_clock_uncertainty -setup 120 [get_clocks reg_clk]

@@ -133,11 +133,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DPD_FLOW)/dpd_top/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(DPD_FLOW)/dpd_top/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(DPD_FLOW)/dpd_top/supply.tcl
-# Hold is repaired to 40 ps at placement, the tree and global route. With
-# 10 ps, run p8 ended global route at +10.0 ps and sign-off (s11) read
-# -14.0 ps at FF on 173 endpoints, mostly top inputs into tile 0, whose
-# clock pin arrives on the routed tree later than the estimate had it.
-export HOLD_SLACK_MARGIN = 40
+# Hold is repaired to 30 ps at placement, the tree and global route, and
+# into the tiles 15 ps more (constraints/dpd_top.sdc). On run p10 the worst
+# FF hold slack fell from global route to sign-off's extracted wires by
+# 22.5 ps at a top register and 40.6 ps at tile 0's inputs, whose clock pin
+# arrived on the routed strip later than estimated. A margin of 40 ps
+# everywhere had added 3,822 hold buffers at the tree.
+export HOLD_SLACK_MARGIN = 30
 # Slew and capacitance repair with a margin, at placement and at global
 # route. Repaired to the limit, run p6 routed with 54 pins over the 320 ps
 # slew limit at SS, all on nets of up to 91 loads whose buffer the placer
