@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, and the
 cases below were worked through it step by step. Each row gives the failing
 case, its severity, the fix that is now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=NAME``).
-A second reading of the plan added C1 and C2.
+A second reading of the plan added C1 to C6.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +55,9 @@ A second reading of the plan added C1 and C2.
      - The gate enable is forced on while the tile's reset is asserted and
        held for 13 - k cycles after the last entry. The ``rst_n`` minimum
        length covers the synchronizer, eight hops and the gate.
-     - ``test=startstop`` (code 128 through idle), the four-state reset
-       simulation, gate-level runs from random starts
+     - ``test=startstop`` (code 128 through idle), the clock gate check
+       of the tile's gate bench, the four-state reset simulation,
+       gate-level runs from random starts
    * - R5
      - One length register cannot follow a bank change: a length written
        before the change cuts the playing pass, one written after it makes
@@ -115,6 +116,59 @@ A second reading of the plan added C1 and C2.
        while armed, so a trigger always starts at the fixed delay.
      - model test, ``test=registers`` (``ARM`` refused during a load,
        ``KSEL`` refused while armed), ``test=triggers``
+   * - C3
+     - A bank change requested while stopped waits for a boundary that
+       never comes. ``bank_pending`` stays set, so every later ``BANK``
+       write is refused and the requested bank counts as in use, and the
+       next start plays the old bank.
+     - medium
+     - A ``BANK`` write while stopped selects the bank at once with nothing
+       pending, and ``BANK`` and ``STATUS`` read the new bank. The start
+       latches that bank's length. A change pending at a stop is completed
+       without playing.
+     - ``test=banks`` (changes while stopped read back, then a start and a
+       trigger on the selected bank), ``test=startstop`` (LEN 1 on bank B,
+       selected while stopped)
+   * - C4
+     - A register reset alone while the pattern plays. If the core took it
+       as its own reset, the pattern would stop and the lengths, bank and
+       kernel would be lost, and an access in flight could be performed in
+       part.
+     - high
+     - A register reset alone holds ``apb_pready`` low, clears the staging
+       register and ends the access in flight, which the core performs
+       completely or not at all. The core's state, the pattern and the
+       kernels are kept, and the pattern goes on playing.
+     - ``test=resets`` (register reset alone while playing, with the core
+       registers read back, during a kernel load, and swept over every
+       ``reg_clk`` cycle of a marker write and of a kernel request), the
+       testbench's check of ``apb_pready`` during the reset
+   * - C5
+     - The tile's input hold budget took neighbouring tiles as 40 ps apart
+       and left out the 5% derate on the parts of the top's clock branches
+       that two neighbouring tiles do not share.
+     - high
+     - The tile's constraints open a 70 ps hold window at its inputs: 30 ps
+       between neighbouring tile clock pins once routed, 15 ps of derate on
+       the unshared top branches, each bounded at 150 ps, and 25 ps of OCV
+       on the tile's own tree.
+     - flat timing (own check): hold at FF on every tile-to-tile hop of
+       the closing layout, not run yet because that layout is still being
+       built
+   * - C6
+     - A core reset during a kernel load. If the kernel store or a tile kept
+       the request, the stream, the loaded set or a strobe in the alignment
+       line, a set would be swapped in after the release, and the first
+       start would play it while ``kset`` and ``KSEL`` read 0.
+     - high
+     - A core reset alone clears the active kernel to zero and returns
+       every core register, ``STATUS`` included, to its reset value, so a
+       start after the release is accepted and plays the zero kernel (every
+       code 128) until a set is loaded.
+     - ``test=resets`` (a core reset stepped one core edge at a time across
+       a kernel load while stopped, and every third edge while playing,
+       each followed by a start; a long reset; a reset with the tile clocks
+       stopped), ``test=startstop`` (zero kernel after the power-on reset)
    * - L1
      - Placed, the last tile's alignment bypass and the shared window
        registers drove every phase through long buffer chains: stage 1 at

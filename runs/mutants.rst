@@ -33,6 +33,119 @@ Two survivors of the first draw were answered by better tests:
 The clock gates' test enables are set aside by the ``[[inserted]]`` entry,
 since ``scan_en`` is 0 in functional mode.
 
+Tile clock gate check
+---------------------
+
+Tile survivors 3 and 91 of the kernel copy draw, and survivor 2 of the
+draw before it, leave the tile clock enabled for good: the hold count never
+reaches zero, or the enable is stuck at 1. Nothing differs at the ports,
+because the gated registers only reload what they hold. The plan still
+relies on the gate. It opens two cycles before data arrives, holds for
+13 - k edges after the last entry so that the tile drains to code 128, and
+is forced open while the tile's reset is asserted. The idle state of the
+requirements (pattern stopped, kernels held, register port live) needs it
+shut.
+
+The testbench now checks that in every tile. A check module bound into
+``dpd_tile`` reads the tile's control register (``ctl_out``), its reset
+(``rst_n_out``) and the edges of the clock gate cell inside the tile, and
+judges every core edge:
+
+=======================================================  ============
+condition at the edge                                    tile clock
+=======================================================  ============
+tile reset asserted in the cycle before                  must run
+row, kernel beat or swap loaded at this edge or the one  must run
+before
+any entry, wake included, loaded 2 to 13 - k edges       must run
+before
+no reset, and no entry at this edge or in the 13 - k     must stay
+edges before                                             shut
+=======================================================  ============
+
+A reset clears the entries seen before it, since it also clears what the
+tile had taken in. The check arms once the tile's reset has been asserted
+for 16 edges, so that a random start settles first. The gate cell is found
+by its instance name under the tile, which keeps the check working on the
+flattened tile of a mutant and on netlists, where the gate's output net
+loses its name. The host adds idle windows in which no tile clock may run:
+after a stop with ``STATUS`` polled (``test=workload``), after a stop with
+register and pattern writes, and after a kernel load while stopped
+(``test=startstop``). Each window opens 20 edges after the ``STATUS`` read
+that shows the stop or the end of the load, because the last wake reaches
+tile k at most k + 4 edges after the post-roll address leaves and holds it
+for 13 - k edges more.
+
+The first draw with the check in the design's own bench failed the design
+check::
+
+    FAIL  design       13 of 14 items passed, 29 s
+            fail bench/inside: 2 places where the bench reaches inside the design:
+            tb/dpd_tb_pkg.sv:1277 bind dpd_tile, tb/dpd_tb_pkg.sv:1284 bind ICGx1_ASAP7_75t_L
+
+The bound modules therefore stand in a file of their own
+(``tb/dpd_tb_gate.sv``) that only a second bench compiles, the
+``[[extra_bench]]`` of the tile's sign-off configuration. It runs
+``test=workload``, ``test=kernels``, ``test=startstop`` and ``test=resets``
+(seed 1), each with ``+gates``, which makes a run fail unless the check has
+armed in all eight tiles. ``make bench-gates`` runs the same four. An extra
+bench counts in the draw but not at a release, where only the design's own
+bench binds, so at a release tile 3 and 91 count as survivors again. The
+top's configuration has no gate bench: its mutants flatten the tiles into
+``dpd_top``, where the bind finds no ``dpd_tile``, and ``+gates`` would
+then fail every run.
+
+To see the check fail, the gate bench was built on copies of the RTL with
+one change each and run with ``test=startstop``, ``test=workload`` and
+``test=resets`` (seed 1). Every run failed on the check's first line below.
+
+=======================================  ===================================================
+change in the copy                       first failure, tile 0
+=======================================  ===================================================
+enable stuck at 1, like tile 91          clock gate open at core edge 45 with no reset and
+                                         no entry in the last 14 edges
+bit 3 of the hold count forced to 1      open at core edge 479 (``test=startstop``)
+after each decrement, like tile 3
+``HOLD_BASE`` 12, one edge too long      open at core edge 479
+``HOLD_BASE`` 10, one edge too short     shut at core edge 478, where the tile drains its
+                                         last entry
+reset term left out of the enable        shut at core edge 17, where the tile is in reset
+top's wake stuck at 1                    ``tile 0 clock ran for 317 edges after the stop``
+                                         in an idle window, which ``test=resets`` lacks, so
+                                         that run passed
+=======================================  ===================================================
+
+Draw with the gate bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dpd_tile.toml --only lock,design,bench,mutants -j 3``
+and the same for ``dpd_top``, on the RTL of commit ``30f8952``, which the
+later commits up to ``f80d534`` leave unchanged. The testbench is that of
+the working tree, with the new steps for review cases C3, C4 and C6 (see
+the design review). Outputs are in ``build/verif_v2/tile_mutants`` and
+``build/verif_v2/top_mutants``. Both levels pass lock, design, bench and
+mutants. The tile's run took 256 s and the top's 843 s.
+
+=========  =====================  ===========================  ============
+level      draw                   all mutants                  control
+=========  =====================  ===========================  ============
+dpd_tile   kernel copy, before    28 of 30 (1 set aside)       19 of 20
+dpd_tile   with the gate bench    29 of 30 (1 set aside)       20 of 20
+dpd_tile   design bench alone     28 of 30                     19 of 20
+dpd_top    with the new bench     29 of 30 (2 equivalent,      17 of 20
+                                  1 set aside)
+=========  =====================  ===========================  ============
+
+In the tile's draw, 3 and 91 are caught by ``test=startstop,gates`` of the
+gate bench. Mutant 2 of this draw is another one (a shadow register input
+of ``dpd_tile_kernel``), caught by ``test=startstop``. The top's draw is
+the same as before: its tile mutant 1 and its three port mutants survive.
+Separate ``--only coverage`` runs, made before the last bench step (a
+kernel of its own for set 0 of K0 in ``test=resets``), kept the figures of
+the table above. The tile, with the gate bench, covered all of its 78 lines
+and 39 branches (126 s), and the top 97.7% of lines and 97.5% of branches
+(93 s). Gatesim and the rest of sign-off were not run.
+
 Survivors
 ---------
 
@@ -57,12 +170,10 @@ top 1           bit 1 of the hold count decrement inverted in tile 3.
                 From its load value of 8 the count runs 8, 5, 6, 7, 4, 1, 2,
                 3, 0, so it is nonzero in exactly the same cycles as 8 down
                 to 0, and the clock enable never differs.
-tile 2, 91      the tile clock gate forced on. The enable only saves power:
-                with the clock always on, data, valid flags and kernels
-                still move together and every output is the same.
-tile 3          (draw on the kernel copy) bit 3 of the hold count stuck at
-                1: the count never reaches zero, so the tile clock stays
-                enabled, the same as the gate forced on above.
+tile 3, 91      (draw on the kernel copy, 2 in the draw before) the tile
+                clock enabled for good. The ports show no difference, so
+                only the gate bench catches them, and at a release they
+                survive.
 tile 1          (draw on the kernel copy) one bit of a phase pair's reset
                 term positions inverted. The kernel's active coefficients
                 reset to zero at the same time, so every term is multiplied

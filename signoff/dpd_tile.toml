@@ -23,6 +23,18 @@ name = "fakeram_256x64"
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# The clock gate check binds into every tile, which the design's own bench may
+# not do, so it runs as a bench of its own with the runs that stop, reload and
+# reset the tiles.
+[[extra_bench]]
+top = "dpd_top_tb"
+files = ["rtl/dpd_sync.sv", "rtl/dpd_sram_pattern.sv", "rtl/dpd_sram_kernel.sv", "rtl/dpd_seq.sv",
+         "rtl/dpd_kstore.sv", "rtl/dpd_trig.sv", "rtl/dpd_regs.sv", "rtl/dpd_top.sv",
+         "tb/dpd_tb_if.sv", "tb/dpd_tb_pkg.sv", "tb/dpd_tb_host.sv", "tb/dpd_top_tb.sv",
+         "tb/dpd_tb_gate.sv"]
+plusargs = ["+test=workload +gates", "+test=kernels +gates", "+test=startstop +gates",
+            "+test=resets +seed=1 +gates"]
+
 # scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,6 +10,11 @@ package dpd_tb_host_pkg;
   localparam int ACCESS_WAIT_LIMIT = 16;
   localparam int RESET_WAIT_LIMIT = 40;
 
+  // Edges from a STATUS read that shows a stop or a finished kernel load until every tile clock
+  // has stopped. The last wake reaches tile k at most k + 4 edges after the post-roll address
+  // leaves and holds its gate for 13 - k edges more, 17 in all, and the read trails the change.
+  localparam int GATE_SETTLE = 20;
+
   localparam int CASES = 8;
   localparam int CASE_RANDOM = 0;
   localparam int CASE_SAT_HIGH = 1;
@@ -34,6 +39,8 @@ package dpd_tb_host_pkg;
     int access_count;
     bit trace;
     event access_started;
+    longint idle_edges[$];
+    int idle_windows;
 
     // pin values for the top to copy to the DUT
     bit drive_rst_n;
@@ -57,6 +64,7 @@ package dpd_tb_host_pkg;
       terms = 0;
       bus_free_ps = -1;
       access_count = 0;
+      idle_windows = 0;
       trace = $test$plusargs("trace");
       drive_rst_n = 0;
       drive_reg_rst_n = 0;
@@ -467,8 +475,42 @@ package dpd_tb_host_pkg;
         board.fail("accesses still unsettled at the end of the run");
       note($sformatf("%0d accesses, %0d core edges checked, %0d of them showing rows, at most %0d readings",
                      access_count, board.checked_edges, board.checked_rows, board.most_readings));
+      report_gates();
       $display("BENCH PASS");
       $finish;
+    endtask
+
+    // Tile clock gates
+
+    // The gate bench runs with +gates and must arm the check in every tile. Without it, as in
+    // the design's own bench, nothing is bound and there is nothing to report.
+    task report_gates();
+      int tiles = dpd_tb_gate_pkg::tiles_checked;
+      if (tiles == 0 && !$test$plusargs("gates"))
+        return;
+      if (tiles != dpd_tb_gate_pkg::TILES)
+        board.fail($sformatf("the clock gate check armed in %0d of %0d tiles", tiles,
+                             dpd_tb_gate_pkg::TILES));
+      else
+        note($sformatf("tile clock gates checked in %0d tiles over %0d tile edges, %0d idle windows",
+                       tiles, dpd_tb_gate_pkg::edges_checked, idle_windows));
+    endtask
+
+    // Check that no tile clock runs across an idle window
+    task open_idle_window();
+      dpd_tb_gate_pkg::tile_edges(idle_edges);
+    endtask
+
+    task close_idle_window(string what);
+      longint edges[$];
+      dpd_tb_gate_pkg::tile_edges(edges);
+      if (edges.size() == 0 || idle_edges.size() != edges.size())
+        return;
+      foreach (edges[k])
+        if (edges[k] != idle_edges[k])
+          board.fail($sformatf("tile %0d clock ran for %0d edges %s", k, edges[k] - idle_edges[k],
+                               what));
+      idle_windows++;
     endtask
 
     // Runs
@@ -593,8 +635,10 @@ package dpd_tb_host_pkg;
 
       note("idle window with the register port polled");
       idle_start_ps = vif.now_ps();
+      open_idle_window();
       repeat (40)
         read_status(value);
+      close_idle_window("in the idle window after the stop");
       idle_end_ps = vif.now_ps();
 
       wait_edges(DELAY + 20);
@@ -618,6 +662,9 @@ package dpd_tb_host_pkg;
     endtask
 
     task run_banks();
+      bit [31:0] value;
+      int sample;
+
       note("loading the bank change case: bank A two rows, bank B three rows");
       write_case(0, CASE_BANK_A);
       write_case(1, CASE_BANK_B);
@@ -684,6 +731,39 @@ package dpd_tb_host_pkg;
       wait_edges(40);
       command(CMD_STOP);
       wait_stopped();
+
+      note("bank changes while stopped select at once and leave nothing pending");
+      read_status(value);
+      reg_write(ADDR_BANK, 1);
+      read_status(value);
+      reg_read(ADDR_BANK, value);
+      reg_write(ADDR_BANK, 0);
+      reg_write(ADDR_BANK, 1);
+      reg_write(ADDR_BANK, 0);
+      read_status(value);
+      reg_read(ADDR_BANK, value);
+
+      note("the bank selected while stopped takes commits and a length, then plays at the start");
+      write_row(0, 2, rnd_row());
+      reg_write(ADDR_LEN_A, 2);
+      command(CMD_START);
+      wait_edges(20);
+      read_status(value);
+      wait_edges(20);
+      command(CMD_STOP);
+      wait_stopped();
+
+      note("a bank selected while stopped, then armed, plays at the trigger");
+      reg_write(ADDR_BANK, 1);
+      command(CMD_ARM);
+      reg_write(ADDR_BANK, 0);
+      read_status(value);
+      trigger(sample);
+      wait_edges(40);
+      read_status(value);
+      command(CMD_STOP);
+      wait_stopped();
+      read_status(value);
     endtask
 
     // Kernel changes
@@ -764,6 +844,8 @@ package dpd_tb_host_pkg;
     // Start, stop and idle
 
     task run_startstop();
+      bit [31:0] value;
+
       note("loading bank A (round ties case) and bank B");
       write_case(0, CASE_ROUND_TIES);
       write_rows(1, 0, 0);
@@ -820,6 +902,25 @@ package dpd_tb_host_pkg;
       wait_edges(30);
       command(CMD_STOP);
       wait_stopped();
+
+      note("tile clocks stay stopped after the stop while the register port is in use");
+      wait_edges(GATE_SETTLE);
+      open_idle_window();
+      read_status(value);
+      reg_write(ADDR_MARK0, 32'h8000_0001);
+      reg_write(ADDR_LEN_A, 1);
+      write_row(1, 1, rnd_row());
+      read_core_registers();
+      close_idle_window("after the stop");
+
+      note("tile clocks stop again after a kernel load while stopped");
+      reg_write(ADDR_KSEL, 0);
+      wait_kernel();
+      wait_edges(GATE_SETTLE);
+      open_idle_window();
+      repeat (6)
+        read_status(value);
+      close_idle_window("after a kernel load while stopped");
       wait_edges(40);
     endtask
 
@@ -1188,6 +1289,9 @@ package dpd_tb_host_pkg;
       for (int s = 0; s < 3; s++)
         write_kernel_set(1, s, s == 0 ? kernel_moderate() : kernel_random());
       reg_write(ADDR_KMEM, 1);
+
+      // A core reset selects set 0 of K0, so give it a kernel that differs from the zero one
+      write_kernel_set(0, 0, kernel_moderate());
       reg_write(ADDR_KSEL, rnd_range(0, 2));
       wait_kernel();
       reg_write(ADDR_MARK0, 32'h8000_0000 | rnd_range(0, rows_a - 1));
@@ -1262,11 +1366,19 @@ package dpd_tb_host_pkg;
       #(rnd_range(100, 3900) / 1000.0);
       pulse_reg_reset(reg_reset_min_ns);
       read_status(value);
+      read_core_registers();
       reg_write(BASE_PATTERN_A + 16'(32 * rows_a + 20), rnd());
       reg_write(ADDR_LEN_A, rows_a);
       reg_write(ADDR_BANK, 0);
       wait_status(32'h8, 32'h0);
       wait_edges(rnd_range(30, 60));
+
+      note("register reset alone while a kernel set streams, the pattern playing");
+      reg_write(ADDR_KSEL, rnd_range(0, 2));
+      pulse_reg_reset(reg_reset_min_ns);
+      read_core_registers();
+      wait_kernel();
+      wait_edges(rnd_range(20, 40));
 
       note("both resets together, each at its minimum length");
       @(posedge vif.reg_clk);
@@ -1307,6 +1419,19 @@ package dpd_tb_host_pkg;
         reg_read(ADDR_MARK1, value);
         wait_edges(rnd_range(0, 8));
       end
+
+      note("register reset swept over the cycles of a kernel request, the pattern playing");
+      for (int k = 0; k < 8; k++) begin
+        fork
+          reg_write(ADDR_KSEL, rnd_range(0, 2));
+          reset_into_access(0, k, rnd_range(100, 3900) / 1000.0);
+        join
+        if (vif.reg_rst_n !== 1'b1)
+          @(posedge vif.reg_rst_n);
+        read_status(value);
+        wait_kernel();
+        wait_edges(rnd_range(0, 8));
+      end
       command(CMD_STOP);
       wait_stopped();
 
@@ -1340,6 +1465,43 @@ package dpd_tb_host_pkg;
       wait_edges(20);
       command(CMD_START);
       wait_edges(40);
+      command(CMD_STOP);
+      wait_stopped();
+
+      // The load runs from the request through the SRAM reads, eight beats, the strobe and the
+      // tiles' alignment line, some 32 edges, so the reset is stepped across it one edge at a time.
+      note("core reset swept over a kernel load while stopped: the next start plays the zero kernel");
+      for (int edges = 0; edges < 40; edges++)
+        reset_into_kernel_load(0, edges);
+
+      note("core reset swept over a kernel load while playing: the next start plays the zero kernel");
+      for (int edges = 0; edges < 40; edges += 3)
+        reset_into_kernel_load(1, edges);
+    endtask
+
+    // Request a kernel set and assert a minimum core reset a number of core edges after the
+    // request leaves the register domain. Whatever of the load had happened by then, the active
+    // kernel must be zero afterwards.
+    task reset_into_kernel_load(bit playing, int edges);
+      bit [31:0] value;
+      reg_write(ADDR_KMEM, 1);
+      if (playing) begin
+        command(CMD_START);
+        wait_edges(rnd_range(10, 30));
+      end
+      fork
+        reg_write(ADDR_KSEL, rnd_range(0, 2));
+        begin
+          @(access_started);
+          @(posedge vif.reg_clk);
+          wait_edges(edges);
+          pulse_core_reset(core_reset_min_ns);
+        end
+      join
+      read_status(value);
+      reg_read(ADDR_KSEL, value);
+      command(CMD_START);
+      wait_edges(30);
       command(CMD_STOP);
       wait_stopped();
     endtask

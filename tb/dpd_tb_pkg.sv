@@ -1104,3 +1104,47 @@ package dpd_tb_pkg;
   endclass
 
 endpackage
+
+// Tile clock gates
+
+// Filled by the gate check of the gate bench, and empty in the design's own bench
+package dpd_tb_gate_pkg;
+
+  localparam int TILES = 8;
+
+  string gate_names[$];
+  longint gate_edges[$];
+  int tile_gate[TILES] = '{default: -1};
+  int tiles_checked = 0;
+  longint edges_checked = 0;
+
+  function automatic int add_gate(string name);
+    gate_names.push_back(name);
+    gate_edges.push_back(0);
+    return gate_names.size() - 1;
+  endfunction
+
+  // Find the one gate inside a scope: -1 for none, -2 for several
+  function automatic int find_gate(string scope);
+    string prefix = {scope, "."};
+    int found = -1;
+    foreach (gate_names[i]) begin
+      if (gate_names[i].len() > prefix.len() && gate_names[i].substr(0, prefix.len() - 1) == prefix) begin
+        if (found >= 0)
+          return -2;
+        found = i;
+      end
+    end
+    return found;
+  endfunction
+
+  // Gated edges of every tile, or an empty list when no tile carries the check
+  function automatic void tile_edges(output longint edges[$]);
+    edges.delete();
+    if (tiles_checked != TILES)
+      return;
+    foreach (tile_gate[k])
+      edges.push_back(gate_edges[tile_gate[k]]);
+  endfunction
+
+endpackage
