@@ -58,8 +58,9 @@ ci-top: ci-top-synth
 
 # Sign-off of both levels from a clean checkout: the tile to GDS, its full
 # sign-off run (the top's levels check reads it), its views, the top to GDS,
-# the top's run, then the project's own scripts on the final data. Every
-# step runs, and the target fails at the end if any one failed.
+# the top's run, the project's own scripts on the final data, and the
+# hand-off views. Every step runs, and the target fails at the end if any
+# one failed.
 SIGNOFF_CORES ?= 8
 OWN_FINAL = own-fourstate own-scan own-targets-tile own-targets-top own-skew own-flat-timing own-power own-bad
 
@@ -72,7 +73,7 @@ signoff-top: top-final
 
 signoff:
 	@failed=""; \
-	for step in signoff-tile signoff-top $(OWN_FINAL); do \
+	for step in signoff-tile signoff-top $(OWN_FINAL) handoff; do \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -224,3 +224,50 @@ foreach area $slivers {
   }
 }
 puts "macros: [llength $slivers] slivers beside the SRAMs, $cuts row cuts"
+
+# Block the first M3 track outside an SRAM's pin edge where an M3 wire fits
+# but a VIA23 does not. The kernel SRAMs' east edges stand 27 nm short of an
+# M3 track and the A banks' 29 nm, so a VIA23 there brings its M2 end (14 nm
+# from the track) within 13 or 15 nm of the SRAM's M2 obstruction, against
+# 18 nm. A wire on that track can only leave at its own pin or past the
+# SRAM's corners, and the ECO route of run p8 ended on such a via
+# (kernel_data[100] at u_kernel0). The strip covers the track's wire, so the
+# next track, which takes both, stays free.
+set tech [[ord::get_db] getTech]
+set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
+set m3_half [expr {[$m3 getWidth] / 2}]
+set via_half 0
+foreach box [[$tech findVia VIA23] getBoxes] {
+  if {[$box getTechLayer] eq $m2} {
+    set via_half [expr {max($via_half, [$box xMax])}]
+  }
+}
+set m3_tracks [[$block findTrackGrid $m3] getGridX]
+set strips 0
+foreach memory $srams {
+  set box [$memory getBBox]
+
+  # find the first track outside the pin edge (pins east under MY)
+  if {[$memory getOrient] eq "MY"} {
+    set edge [$box xMax]
+    set track [lindex $m3_tracks [expr {[lsearch -integer -sorted -bisect $m3_tracks $edge] + 1}]]
+    set distance [expr {$track - $edge}]
+    set strip [list $edge [expr {$track + $m3_half}]]
+  } else {
+    set edge [$box xMin]
+    set track [lindex $m3_tracks [lsearch -integer -sorted -bisect $m3_tracks [expr {$edge - 1}]]]
+    set distance [expr {$edge - $track}]
+    set strip [list [expr {$track - $m3_half}] $edge]
+  }
+  if {$distance - $m3_half < [$m3 getSpacing] || $distance - $via_half >= [$m2 getSpacing]} {
+    continue
+  }
+
+  # block it over the SRAM's height
+  odb::dbObstruction_create $block $m3 [lindex $strip 0] [$box yMin] [lindex $strip 1] [$box yMax]
+  puts [format "macros: %-22s M3 track %.3f um outside its pin edge blocked" [$memory getName] \
+    [expr {double($distance) / $dbu}]]
+  incr strips
+}
+puts "macros: $strips M3 strips along SRAM pin edges"
