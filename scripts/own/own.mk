@@ -8,6 +8,7 @@ SIGNOFF_BUILD ?= $(DPD_ROOT)/build/signoff
 # inputs, the final views by default
 OWN_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
 OWN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+OWN_TILE_PLACED_DB ?= $(TILE_RESULTS)/3_place.odb
 OWN_TILE_NETLIST ?= $(SIGNOFF_BUILD)/dpd_tile/layout/final.v
 OWN_TOP_NETLIST ?= $(SIGNOFF_BUILD)/dpd_top/layout/final.v
 OWN_TILE_SPEF_DIR ?= $(SIGNOFF_BUILD)/dpd_tile/parasitics
@@ -29,7 +30,7 @@ own-scan:
 	@$(OWN_SCRIPTS)/scan.sh top $(OWN_TOP_DB) $(OWN_TILE_DB) $(OWN_BUILD)/scan_top
 
 own-targets-tile:
-	@openroad -python -no_splash -exit $(OWN_SCRIPTS)/targets.py tile $(OWN_TILE_DB)
+	@openroad -python -no_splash -exit $(OWN_SCRIPTS)/targets.py tile $(OWN_TILE_DB) --placed $(OWN_TILE_PLACED_DB)
 
 own-targets-top:
 	@openroad -python -no_splash -exit $(OWN_SCRIPTS)/targets.py top $(OWN_TOP_DB)

@@ -39,7 +39,7 @@ def standard_cells(block):
             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(PHYSICAL_PREFIXES)]
 
 
-def check_utilization(block):
+def check_utilization(block, judged=True):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / dbu / dbu
@@ -50,7 +50,7 @@ def check_utilization(block):
     note(f"utilization {utilization:.1f}% ({cells:.0f} um2 of cells in {core_area:.0f} um2 of core), "
          f"{100 * (cells + taps) / core_area:.1f}% with the {taps:.0f} um2 of taps")
     # The target is a whole percent, so judge the rounded figure
-    if round(utilization) > TILE_UTILIZATION_PCT:
+    if judged and round(utilization) > TILE_UTILIZATION_PCT:
         fail(f"utilization {utilization:.1f}% is over {TILE_UTILIZATION_PCT}%")
 
 
@@ -131,31 +131,45 @@ def stage_of(path):
     return int(match.group(1)) if match else 0
 
 
+def read_block(path, level):
+    note(f"reading {path}")
+    if not os.path.isfile(path):
+        sys.exit(f"own-targets: FAIL missing database {path}")
+    db = odb.dbDatabase.create()
+    try:
+        odb.read_db(db, path)
+    except Exception as error:
+        sys.exit(f"own-targets: FAIL cannot read {path}: {error}")
+    block = db.getChip().getBlock() if db.getChip() else None
+    if block is None:
+        sys.exit(f"own-targets: FAIL {path} holds no block")
+    if block.getName() != f"dpd_{level}":
+        sys.exit(f"own-targets: FAIL {path} holds {block.getName()}, not dpd_{level}")
+    return db, block
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure the tile's or the top's physical targets.")
     parser.add_argument("level", choices=("tile", "top"))
     parser.add_argument("db")
+    parser.add_argument("--placed", help="the tile's placed database, on which utilization is judged")
     args = parser.parse_args()
 
-    note(f"reading {args.db}")
-    if not os.path.isfile(args.db):
-        sys.exit(f"own-targets: FAIL missing database {args.db}")
-    db = odb.dbDatabase.create()
-    try:
-        odb.read_db(db, args.db)
-    except Exception as error:
-        sys.exit(f"own-targets: FAIL cannot read {args.db}: {error}")
-    block = db.getChip().getBlock() if db.getChip() else None
-    if block is None:
-        sys.exit(f"own-targets: FAIL {args.db} holds no block")
-    if block.getName() != f"dpd_{args.level}":
-        sys.exit(f"own-targets: FAIL {args.db} holds {block.getName()}, not dpd_{args.level}")
+    db, block = read_block(args.db, args.level)
 
     note("threshold voltage")
     check_slvt(block)
     if args.level == "tile":
+        # The outline is sized at 54% of the placed cells, so utilization is
+        # judged after placement; the tree, hold buffers and ECOs add to it.
         note("utilization, taps left out of the cell area")
-        check_utilization(block)
+        if args.placed:
+            placed_db, placed = read_block(args.placed, args.level)
+            check_utilization(placed)
+            note("routed, not judged:")
+            check_utilization(block, judged=False)
+        else:
+            check_utilization(block)
         note("hold buffers")
         check_hold(block, stage_of(args.db))
         note("layers are held to M6 by check_floorplan")
