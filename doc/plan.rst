@@ -194,10 +194,10 @@ Floorplan
 Tile
 ~~~~
 
-The tile is tall and narrow, 66.636 x 195.75 um (1:2.94). Its outline comes
-from the synthesized cell area at ``TERMS`` = 6 (5,561 um2), with room for
-the scan flops, buffering and the clock tree, at 54% of the core once those
-are in. Placement without the tree fills 48% of it. The 12 phases lie in
+The tile is tall and narrow, 62.262 x 195.75 um (1:3.14). The outline was
+fixed at RTL freeze from the placed cell area of the frozen RTL (6,281 um2
+in run t12) at 54% of the core. The clock tree, its hold buffers and the
+ECO rounds then fill about 57%. The 12 phases lie in
 horizontal stripes in phase order, the input registers at the west edge,
 the alignment and kernel registers in a column beside them and the DAC
 registers along the south edge. Each phase draws its window from its own
@@ -228,14 +228,15 @@ carry-save rows of the whole term select at 889 ps.
 Top
 ~~~
 
-The top is one east-west row of 669.276 x 200.61 um. The tile sets its
+The top is one east-west row of 634.716 x 200.61 um. The tile sets its
 height: two rows of margin, a strip of six rows under the tiles for the 768
 DAC port buffers, the tile, eight rows of clock feed above it, and margin.
 From the west edge the row holds the pin zone (6.48 um), pattern bank A
 with its pins facing east, the read column (8.64 um), bank B with its pins
 facing west, the two kernel SRAMs with their pins facing east, the sequencer
-column (17.28 um) and then the eight tiles. The tiles stand on a pitch of
-70.848 um, so the channels are 4.212 um wide against the limit of 8 um. A
+column (17.28 um) and then the eight tiles. The tiles (62.262 x 195.75 um)
+stand on a pitch of 66.528 um, so the channels are 4.266 um wide against the
+limit of 8 um. A
 strip as wide as a channel east of tile 7 holds the buffers of the tile-chain
 scan outputs. The columns are sized by their wiring: the read column takes
 the 417 pins of each bank and the 192-bit bank select, and the sequencer
@@ -261,9 +262,22 @@ the channel and the skew outside its edge::
     hop = (889 - 27 + 10 + 40) / 2 = 456 ps
 
 Every hop input and output of the tile carries 456 ps of outside delay in
-``func``. For hold, an input may change 40 ps before the tile's own mean
-clock (input delay -40 ps), so hold repair puts its buffers at the west
-inputs. An output only has to hold past its own clock edge.
+``func``. For hold the window is wider, because a hold check sets the early
+launch against the late capture of everything that two tiles do not share:
+
+====================================================  ======
+part                                                   ps
+====================================================  ======
+tile clock pins apart once routed (top run p10)        30
+5% derate on the unshared top branches, each
+at most 150 ps                                         15
+OCV on each tile's own tree                            25
+input hold window                                      70
+====================================================  ======
+
+An input may change 70 ps before the tile's own mean clock (input delay
+-70 ps), so hold repair puts its buffers at the west inputs. An output only
+has to hold past its own clock edge.
 
 DAC codes
 ~~~~~~~~~

@@ -451,3 +451,47 @@ that decided something has a record beside this table.
      - 
      - 
      - every group passed in 1,034 s
+   * - n1
+     - tile
+     - GDS at the frozen outline 62.262 x 195.75 um, RTL of ``9a79964``, 70 ps input hold window
+     - +2.07 (global route); -14.97 after the ECO round
+     - -0.079
+     - +8.7 (after ECO)
+     - 0
+     - 0 after 44 min
+     - 6,669
+     - 46,210 synthesized
+     - 53.4% placed, 57.3% routed; 3,834 hold buffers (4.19%). Missed on the reset broadcast to pair 5, phase 1. See ``tile_outline.rst``
+   * - c1
+     - top
+     - clock step on a copy of p10's placement: strip repeated every 40 um, alignment judged at SS and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - alignment ended at -8.6 ps (SS), +55.0 ps (FF); 3,305 hold buffers at the tree. See ``top_clock.rst``
+   * - c2
+     - top
+     - c1 with the alignment stopped where the two corners' gaps are equal and opposite, to global route
+     - +0.05 (global route)
+     - 0.0
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - alignment -43.7 ps (SS), +35.4 ps (FF); 3,104 hold buffers at the tree. See ``top_clock.rst``
+   * - n0
+     - top
+     - trial at the frozen outlines to global route, tile views from n1's global route
+     - +144.1 placed, +15.5 (global route)
+     - 0.0
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - floorplan check passes (634.716 x 200.61 um, channel 4.266 um); hold buffers at the tree 2,978 with a 40 ps margin, 1,728 with 30 ps and 15 ps more at the tile pins

@@ -23,7 +23,7 @@ round_up = $(if $(2),$(shell awk 'BEGIN { printf "%.3f", $(2) * int(($(1)) / $(2
 # Floorplan
 #
 # One east-west row. The tile sets the height, here for the tile view of
-# 66.636 x 195.75 um:
+# 62.262 x 195.75 um:
 #   die margin, 2 rows                           0.54
 #   south strip, 6 rows of DAC port buffers      1.62
 #   tile                                       195.75
@@ -59,11 +59,11 @@ round_up = $(if $(2),$(shell awk 'BEGIN { printf "%.3f", $(2) * int(($(1)) / $(2
 # with its kernel pins, so the columns are free for rows above and below.
 #
 # Tiles and strips:
-#   tile pitch, 66.636 + 4.0 rounded up to 0.432      70.848 (channel 4.212)
-#   eight tiles and seven channels                  562.572
-#   east strip, as wide as a channel, for the scan_out buffers   4.212
+#   tile pitch, 62.262 + 4.0 rounded up to 0.432      66.528 (channel 4.266)
+#   eight tiles and seven channels                  527.958
+#   east strip, as wide as a channel, for the scan_out buffers   4.266
 #   die margin                                         0.54
-#   die width                                        669.276
+#   die width                                        634.716
 # The channel holds the ties of the unused west pins, the hop wires' hold
 # buffers and a pair of M5 straps. A hop crosses 4.2 um of M4 (2 ps).
 #

@@ -1,0 +1,79 @@
+Top clock alignment across corners (probe of p10, trials c1 and c2)
+=================================================================
+
+The top's clock step aligns the tiles' registers with its own: the mean of
+the eight tile clock pins plus the tile's own tree (from its timing view)
+against the mean of the top's ``clk`` registers. Run p10 did that at the slow
+corner only. Its own flat timing then missed (setup -4.8 ps at SS on
+``trig_in``, hold -26.1 ps at FF on four output ports and two of tile 0's
+input registers), because flat, the port budgets count from a register near
+the mean of all 38,124 registers, which are nearly all inside the tiles.
+
+Probe of p10
+------------
+
+Mean clock latency of each group in flat ``sta`` on the final netlists of
+p10 and t12 with their extracted parasitics, one corner a session, and the
+tile clock pins on the top alone with the tile's view of the same corner:
+
+=========================  =========  =========  =========
+group                      SS (ps)    FF (ps)    FF / SS
+=========================  =========  =========  =========
+top registers (908)        637.5      359.7      0.56
+tile registers (37,216)    675.7      455.6      0.67
+tile clock pins            389 - 419  275 - 300  0.71
+tile's own tree (view)     256.0      159.8      0.62
+=========================  =========  =========  =========
+
+The two branches stood 38 ps apart at SS and 96 ps at FF. The tile branch
+shrinks less from SS to FF because its strip along the north edge had
+stretches of 128 to 141 um between buffers, each taking 86 to 90 ps at SS
+and 66 to 68 ps at FF, mostly wire. The top's register tree is mostly cells
+(the tree builder's buffers, the sequencer's clock gate and the BUFx2 delay
+cells of the alignment).
+
+Trials on p10's placement
+-------------------------
+
+Both trials ran the clock step of the current flow on a copy of p10's placed
+database (``3_place.odb``, tile views of t12), at 4 threads.
+
+c1
+  The strip is repeated at most every 40 um (17 buffers from the port to a
+  tile pin), and the alignment judged at both corners, stopping where the
+  two corners' gaps change sign. The strip made the tile pins later (520 ps
+  at SS on the placement estimate) without changing the ratio much: tile
+  branch 0.64, register branch 0.55. The step stopped at -8.6 ps (SS) and
+  +55.0 ps (FF).
+
+c2
+  As c1, but the delay stops where the two gaps are about equal and
+  opposite (their sum within 15 ps), which is the least that the worse
+  corner can get with branches that scale differently:
+
+  ====================  ============  ============  =====================
+  trial                 SS gap (ps)   FF gap (ps)   hold buffers at CTS
+  ====================  ============  ============  =====================
+  p10 (flat, routed)    +38           +96           3,822
+  c1 (placement)        -8.6          +55.0         3,305
+  c2 (placement)        -43.7         +35.4         3,104
+  ====================  ============  ============  =====================
+
+  The gap is the tiles' registers minus the top's. Global route of c2
+  repaired setup to +0.05 ps with no overflow, and added 27 hold buffers.
+
+With a gap of g at a corner, flat timing moves an input port's setup slack
+by -g and an output port's hold slack by -g against sign-off's, where the
+reference is a top register. On p10 that was -38 ps (SS) and -96 ps (FF);
+with c2 it is +44 ps and -35 ps. The branches still do not track: a register
+tree built of the same cells and wire lengths as the strip and the tile's
+tree would be needed for that, and it is not built.
+
+Hold margin
+-----------
+
+The top's flow repairs hold to 40 ps. On p10 the worst hold path into tile
+0 read +40.0 ps at global route, +0.35 ps in the flow's final report and
++3.9 ps in sign-off (s13, FF), a gap of 36 ps between the estimate and the
+extracted wires, mostly on the strip's long stretches. The margin stays at
+40 ps until a routed run with the repeated strip shows a smaller gap.
