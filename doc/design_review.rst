@@ -152,9 +152,12 @@ A second reading of the plan added C1 to C6.
        between neighbouring tile clock pins once routed, 15 ps of derate on
        the unshared top branches, each bounded at 150 ps, and 25 ps of OCV
        on the tile's own tree.
-     - flat timing (own check): hold at FF on every tile-to-tile hop of
-       the closing layout, not run yet because that layout is still being
-       built
+     - flat timing (own check) on tile n1 and top n2: hold on every
+       tile-to-tile hop at +128.6 ps or more at FF and +255.6 ps or more at
+       SS. Tiles 3 and 4 split at the strip's root, and their branches
+       below it take 167.3 and 157.9 ps at SS (n2), over the 150 ps bound,
+       but their pins stand 9.3 ps apart, so the window uses 50.6 of its
+       70 ps
    * - C6
      - A core reset during a kernel load. If the kernel store or a tile kept
        the request, the stream, the loaded set or a strobe in the alignment

@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow or of a trial synthesis, in the order they
 were made. ``runs/signoff.csv`` holds each level's main sign-off figures as
-``signoff run --record`` wrote them (the tile's from run s7, the top's from
-run s13); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
+``signoff run --record`` wrote them (the tile's from run s14, the top's from
+run s15); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
 the stage says otherwise. Area is standard-cell area without macros. A run
 that decided something has a record beside this table.
 
@@ -495,3 +495,58 @@ that decided something has a record beside this table.
      - 
      - 
      - floorplan check passes (634.716 x 200.61 um, channel 4.266 um); hold buffers at the tree 2,978 with a 40 ps margin, 1,728 with 30 ps and 15 ps more at the tile pins
+   * - e2
+     - tile
+     - second full ECO round on n1, setup margin 20 ps (taken out of the flow again)
+     - -49.88
+     - -0.485
+     - +9.8
+     - 
+     - 0 after 45 min
+     - 
+     - 
+     - worse than n1: the round's repair timed its new nets on wire load models (EST-0027). See ``tile_outline.rst``
+   * - n2
+     - top
+     - GDS at the frozen outlines on tile n1's views, clock aligned at both corners, hold margin 30 ps (+15 ps at the tile pins), M3 strips at the SRAM pin edges
+     - +131.5 placed, +4.89 (global route), +35.3 (final report)
+     - 0.0
+     - 
+     - 0
+     - 0 after 43 min
+     - 
+     - 
+     - 59 min from synthesis at 8 threads; 1,755 hold buffers at the tree and 40 at global route (p10: 3,822 and 190)
+   * - s14
+     - tile
+     - whole ``signoff run --record`` on n1, two rows pending
+     - -14.97
+     - -0.079
+     - +10.6
+     - 
+     - drc passes
+     - 6,669
+     - 
+     - **SIGNOFF OPEN dpd_tile**: 25 checks passed, ``goals`` among them (die 12,188 um2); slack and electrical open as listed; power 12.40 mW. Excerpt in ``signoff_tile_s14.txt``
+   * - ci
+     - both
+     - ``.ci/run`` on a clean clone of ``e4707c2``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 1,175 s, beside sign-off run s14
+   * - s15
+     - top
+     - whole ``signoff run --record`` on n2 (``-D top_build=build/dpd_top_n2``)
+     - +27.5
+     - 0.0
+     - +15.1 (FF)
+     - 
+     - drc passes (269 of 1,344 windows, 47 min)
+     - 1,169
+     - 6,772 synthesized, 9,885 placed and routed
+     - **SIGNOFF OPEN dpd_top**: 29 checks passed, ``goals`` among them (die 127,330 um2); ``levels`` open since s14 is; drop 1.42% (VDD), 0.84% (VSS); power 146.85 mW; 1,795 hold buffers. Excerpt in ``signoff_top_s15.txt``

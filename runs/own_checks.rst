@@ -165,3 +165,69 @@ p6 passed the same check with hold +0.2 ps; p10's hold margin and slew
 repair moved these paths by a few picoseconds. Not yet mended: an
 alignment that holds at both corners, or port buffers with hold margin at
 the ports themselves.
+
+At the frozen outlines (tile n1, top n2)
+----------------------------------------
+
+The own scripts ran on the final data of the two levels' sign-off runs
+(s14 on n1, s15 on n2): ``make own-targets-tile``, ``own-scan``,
+``own-fourstate``, ``own-skew`` and ``own-flat-timing`` with their default
+inputs, and ``own-targets-top`` and ``own-scan`` with
+``OWN_TOP_DB=build/dpd_top_n2/results/asap7/dpd_top/base/6_final.odb``.
+
+=====================  ==========================================================
+check                  result
+=====================  ==========================================================
+tile targets           pass: utilization 53.4% placed (57.3% routed), SLVT 0 of
+                       48,571, hold buffers 4.19% of the cell area (3,834)
+top targets            pass: channels 4.266 um, no signal wire above M7
+scan shift             pass: tile chains of 581 and 582 flops; top chains 0 to 7
+                       of 4,648 to 4,656 flops, chain 8 of 900, chain 9 of 298,
+                       38,414 flops in all
+four-state reset       pass: no X on any control output after release
+array skew             pass: 29.4 ps over the 37,216 tile registers at SS
+                       (22.1 ps at FF), neighbours' hop registers 13.3 to
+                       21.9 ps apart at SS
+flat timing            fail at SS, pass at FF (below)
+idle-to-full power     {{POWERROW}}
+=====================  ==========================================================
+
+Flat timing, worst slack in ps:
+
+==========  ==========  ==========  ==========  ==========
+            SS func     SS shift    FF func     FF shift
+==========  ==========  ==========  ==========  ==========
+setup       -15.8 (72)  +7,193      +175.9      +7,283
+hold        -25.4 (2)   -11.5 (1)   +10.6       +15.9
+==========  ==========  ==========  ==========  ==========
+
+The 72 setup misses are the tile's own miss (9 endpoints of s14) in each of
+the eight copies. The hold misses are inputs of the top into its own
+registers: ``trig_in`` to ``u_trig.armed`` (-25.4 ps) and ``scan_in[8]`` to
+``u_core_reset_sync.sync_meta/SI`` (-4.9 ps) in ``func``, and one path in
+``shift``. Flat, the budget of a port counts from a register near the mean
+of all 38,414 registers, which is a tile register; its clock path shares
+only the port with the top's registers. In the hold check the reference
+stood at 667.2 ps (early) against 834.9 ps (late) at ``u_trig.armed``,
+which is the 5% derate on both branches plus the gap between them. On p10
+the misses were at FF (-26.1 ps) and the SS setup of ``trig_in``; the
+alignment at both corners took FF to +10.6 ps and moved the miss to SS
+hold. Sign-off (s15), where the reference is a top register, has these
+paths at +34.0 ps (SS hold) and +27.5 ps (SS setup).
+
+Every tile-to-tile hop, slack in ps (setup / hold):
+
+=======  ===============  ===============  ===============  ===============
+hop      SS func          SS shift         FF func          FF shift
+=======  ===============  ===============  ===============  ===============
+0 to 1   220.0 / 266.9    9,331 / 321.6    458.6 / 135.5    9,570 / 162.4
+1 to 2   209.7 / 261.7    9,321 / 316.1    452.8 / 132.4    9,564 / 159.2
+2 to 3   219.8 / 266.8    9,331 / 321.2    458.4 / 135.4    9,569 / 162.3
+3 to 4   191.7 / 255.6    9,303 / 310.1    439.8 / 130.4    9,551 / 157.4
+4 to 5   226.5 / 259.8    9,338 / 313.8    464.7 / 128.6    9,576 / 155.4
+5 to 6   203.7 / 266.8    9,315 / 321.7    447.4 / 137.5    9,558 / 164.4
+6 to 7   219.8 / 267.1    9,331 / 321.8    458.4 / 135.7    9,569 / 162.6
+=======  ===============  ===============  ===============  ===============
+
+The hop hold slack at FF rose from 95 to 102 ps on p10 to 128.6 to
+137.5 ps, with the tiles' 70 ps input hold window.

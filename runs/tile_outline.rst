@@ -48,5 +48,31 @@ Second ECO round (run e2)
 -------------------------
 
 Each round routes the whole tile again, and round one lost 20 ps between
-its repair and its routed result, so ``make tile-final`` now runs a second
-round on the first's block (``tile-eco2``) to a setup margin of 20 ps.
+its repair and its routed result, so a second round (stage ``tile-eco2``,
+tried and then taken out of the flow) ran on the first's block to a setup
+margin of 20 ps. It repaired the tile to +25.3 ps on the extracted wires,
+adding 31 cells (a rebuffer ``wire10872`` on the same broadcast, four clones,
+nine slew buffers and 18 hold buffers), and routed it again in 45 minutes
+with no violation. The result was worse:
+
+=============  ==============  =============  ===========  ==========
+run            setup (ps)      TNS (ps)       hold (ps)    slew pins
+=============  ==============  =============  ===========  ==========
+n1, routed     -29.31          -544.8         -23.92       98
+n1, ECO        -14.97          -78.9          +8.74        8
+e2, 2nd ECO    -49.88          -485.4         +9.76        12
+=============  ==============  =============  ===========  ==========
+
+The same five registers failed, now behind ``wire10872``, whose net of 75
+loads takes 196.6 ps to reach ``wire6755``. The round's log shows why its
+repair cannot be trusted on such nets::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The round reads the extracted wires, but a net that its repair creates or
+splits has none, and the resizer then times it with wire load models, which
+give no wire delay. A rebuffer of a long, heavily loaded net therefore looks
+like a gain and routes as a loss. The tile stays at run n1, listed pending
+with its cause. A fix at the cause would build the reset broadcast as a tree
+at placement (a fanout limit on the broadcast, or a reset register in each
+pair), and let the ECO's repair time new nets on their global routes.

@@ -72,8 +72,48 @@ tree would be needed for that, and it is not built.
 Hold margin
 -----------
 
-The top's flow repairs hold to 40 ps. On p10 the worst hold path into tile
-0 read +40.0 ps at global route, +0.35 ps in the flow's final report and
-+3.9 ps in sign-off (s13, FF), a gap of 36 ps between the estimate and the
-extracted wires, mostly on the strip's long stretches. The margin stays at
-40 ps until a routed run with the repeated strip shows a smaller gap.
+On p10 the worst hold path into tile 0 read +40.0 ps at global route,
++0.35 ps in the flow's final report and +3.9 ps in sign-off (s13, FF). A
+probe of every FF hold endpoint under 80 ps, global route estimate against
+s13's extracted wires, gave the loss by class:
+
+=================  =========  ===========  ============
+endpoints          count      worst (ps)   median (ps)
+=================  =========  ===========  ============
+tile inputs        288        -40.6        -13.6
+top registers      2,380      -22.5        -1.4
+ports              15         -19.3        -7.9
+SRAM pins          67         -9.7         -1.6
+=================  =========  ===========  ============
+
+The flow now repairs to 30 ps everywhere and, through a clock uncertainty
+of 23 ps that only the flow's reading of the SDC sets at the tile clock
+pins, to 45 ps into the tiles.
+
+Result on the frozen outlines (run n2, sign-off run s15)
+--------------------------------------------------------
+
+The clock step ended at -37.2 ps (SS) and +36.6 ps (FF) on the placement
+estimate.
+
+==========================  ===========  ===========
+figure                      p10, s13     n2, s15
+==========================  ===========  ===========
+hold buffers at the tree    3,822        1,755
+hold buffers, all           4,012        1,795
+top cell area (um2)         1,323.8      1,169.4
+placed and routed cells     12,063       9,885
+sign-off setup, SS (ps)     +36.2        +27.5
+sign-off hold, FF (ps)      +3.9         +15.1
+flat hold, FF (ps)          -26.1        +10.6
+flat hold, SS (ps)          +30.1        -25.4
+flat setup, SS, top (ps)    -4.8         met
+==========================  ===========  ===========
+
+The fast corner now passes flat, and the slow corner misses hold on two
+input ports into the top's own registers (``runs/own_checks.rst``). Routed,
+the top's registers stand later than the tiles' at SS than the placement
+estimate had them: sign-off puts their mean at 780.2 ps (SS) and 440.3 ps
+(FF), and own skew the tile registers at 699.7 to 729.2 ps (SS). A
+balance judged on the routed clock, or a register tree that tracks the
+tiles' branch, is the next step.
