@@ -396,16 +396,23 @@ eight tiles and the top, flat, in an idle window and in a window of full
 load, both taken from the bench's workload.
 
 ============================================  ===================
-figure (run p10, tiles of t12)                value
+figure (run n2, tiles of n1)                  value
 ============================================  ===================
-standard cells, idle window                   2.564 mW
-standard cells, load window                   230.643 mW
-idle as a share of full load (limit 15%)      1.11%
+standard cells, idle window                   2.716 mW
+standard cells, load window                   230.423 mW
+idle as a share of full load (limit 15%)      1.18%
 SRAMs, idle and load window (estimate)        2.106 and 25.215 mW
 ============================================  ===================
 
 These are typical-corner figures without wire parasitics, on the netlists
-that sign-off run s12 extracted from p10. The SRAM figures come from the
+that sign-off runs s14 and s15 extracted from n1 and n2, with 1,329,145
+cell pins annotated from the bench's SAIF and 19,739 left to propagation.
+The idle window is 4,220 to 5,021 ns of the workload and the load window
+2,303 to 4,145 ns. The tile clock gate check requires every tile's gate to
+be shut in the idle window of ``test=workload``, with ``STATUS`` polled over
+APB, so what toggles there is the top's own logic, its register port and
+the clock trees ahead of the gates; the power was not split by cell. On p10 (tiles of t12) the figures were 2.564 and
+230.643 mW, 1.11%. The SRAM figures come from the
 typical-only Liberty alone and are estimates. Sign-off's 146.4 mW (s13)
 counts other cells over another window. The run record Power figures sets
 out how the two relate.

@@ -189,7 +189,8 @@ array skew             pass: 29.4 ps over the 37,216 tile registers at SS
                        (22.1 ps at FF), neighbours' hop registers 13.3 to
                        21.9 ps apart at SS
 flat timing            fail at SS, pass at FF (below)
-idle-to-full power     {{POWERROW}}
+idle-to-full power     pass: 1.18% (standard cells 2.72 mW idle, 230.4 mW
+                       loaded), 1,329,145 pins from the SAIF
 =====================  ==========================================================
 
 Flat timing, worst slack in ps:

@@ -1,5 +1,5 @@
 Tile at the frozen outline (runs n1 and e2)
-==========================================
+===========================================
 
 The tile's outline is fixed at RTL freeze from the placed cell area of run
 t12 (6,281 um2) at 54% utilization: 62.262 x 195.75 um, against the

@@ -1,5 +1,5 @@
-Top clock alignment across corners (probe of p10, trials c1 and c2)
-=================================================================
+Top clock alignment across corners (probe of p10, trials c1 and c2, run n2)
+===========================================================================
 
 The top's clock step aligns the tiles' registers with its own: the mean of
 the eight tile clock pins plus the tile's own tree (from its timing view)
