@@ -9,9 +9,11 @@ the south edge. The ports and registers are specified in the interface
 document (Interface of dpd_top, Ports).
 
 The outlines below are fixed at RTL freeze. Figures that come from a run of
-the flow or of sign-off carry the run's name (p10 for the top layout, t12
-for the tile layout, s13 for the sign-off of p10) and are kept in tables of
-their own, so that they can be replaced from the closing run.
+the flow or of sign-off carry the run's name (n2 for the top layout, n1
+for the tile layout, s14 and s15 for their sign-off runs, and p10 or s13
+for the earlier top where stated) and are kept in tables of their own, so
+that they can be replaced from the closing run. Neither level is signed off
+yet (see the README).
 
 Outline and placement
 ---------------------
@@ -32,7 +34,7 @@ die margin                      0.54 um on every side
 The height is set by the tile: two rows of margin, six rows of DAC port
 buffers under the tiles, the tile itself, eight rows of clock feed above it
 and the margin again. The west zone is 101.952 um wide and does not depend
-on the tile, so it stays as placed in run p10:
+on the tile, so it stays as placed in runs p10 and n2:
 
 =================================  ===================  =====================
 zone                               x (um)               y (um)
@@ -87,9 +89,10 @@ The west edge is listed from its north end, and a bus written ``[15:0]``
 runs from its high bit. The clocks enter at y = 104.172 um (``reg_clk``)
 and 100.716 um (``clk``), in the middle of the west edge. The west and
 east positions depend only on the height, which the frozen outline keeps,
-so they are those of run p10. The south positions follow from the tile's
-pin rule at the frozen width (96 pins on whole M3 tracks, centred with 2 um
-clear at each corner) and the tile pitch. Confirm them on the rebuilt LEF.
+so they are those of runs p10 and n2. The south positions follow from the
+tile's pin rule at the frozen width (96 pins on whole M3 tracks, centred
+with 2 um clear at each corner) and the tile pitch; they were computed from
+that rule, not read from the layout of n2.
 
 Every port that switches has a buffer inside the block next to its pin.
 The constraints drive each input with ``BUFx4_ASAP7_75t_L`` and load each
@@ -153,8 +156,10 @@ clocks.
 The top's tree matches the eight tile clock pins and aligns the tiles'
 registers (tile pin plus the tile's own tree) with the top's registers. In
 run p10 that alignment held at the slow corner only, and at the fast corner
-the tiles' registers were clocked 75 to 100 ps after the top's (see
-Figures from the runs). The insertion delays in that table are what the
+the tiles' registers were clocked 75 to 100 ps after the top's. It is now
+judged at SS and FF together on the placement estimate. In run n2 the
+routed top registers stand about 75 ps after the tiles' registers at SS and
+within 10 ps of them at FF (see Figures from the runs). The insertion delays in that table are what the
 chip's tree must match if a path outside the block starts or ends at the
 block's ports.
 
@@ -283,7 +288,7 @@ no chain needs a lockup latch. Hold ``scan_en`` at 0 in functional mode.
      - scan in
      - scan out
      - clock
-     - flops (run p10 with t12)
+     - flops (run n2 with n1)
    * - 0 to 7
      - ``scan_in[0]`` to ``[7]``, west
      - ``scan_out[0]`` to ``[7]``, east
@@ -301,8 +306,8 @@ no chain needs a lockup latch. Hold ``scan_en`` at 0 in functional mode.
      - ``reg_clk``
      - 298, the top's ``reg_clk`` registers
 
-The lengths are those of the project's own scan shift check on p10 with the
-tile of t12 (38,414 flops in all, every scan flop of the netlists). The
+The lengths are those of the project's own scan shift check on n2 with the
+tile of n1 (38,414 flops in all, every scan flop of the netlists). The
 longest chain sets the shift length, 4,656 cycles.
 
 Power grid
@@ -358,9 +363,9 @@ The tiles bring their supplies out as M6 straps at 5.4 um pitch.
 The static drop analysis assumed bumps on a 40 um grid, VDD and VSS
 alternating 20 um apart in both directions, each bump on an M9 strap of its
 own net and modelled over a 16 um pad (ten feed points along the strap
-under the pad). In run p10 the VDD straps stand at x = 30.54 + 40 n um with
+under the pad). In run n2 the VDD straps stand at x = 30.54 + 40 n um with
 bumps at y = 20, 60, 100, 140 and 180 um, and the VSS straps at x = 10.54 +
-40 n um with bumps at y = 40, 80, 120 and 160 um (80 VDD and 68 VSS sites).
+40 n um with bumps at y = 40, 80, 120 and 160 um (80 VDD and 64 VSS sites).
 The drop budget is 2.5% at the top and 0.5% inside each tile. Once the
 chip's bump map is known, the drop must be analysed again with it. The
 currents that each bump carries are in Figures from the runs.
@@ -411,18 +416,18 @@ The idle window is 4,220 to 5,021 ns of the workload and the load window
 2,303 to 4,145 ns. The tile clock gate check requires every tile's gate to
 be shut in the idle window of ``test=workload``, with ``STATUS`` polled over
 APB, so what toggles there is the top's own logic, its register port and
-the clock trees ahead of the gates; the power was not split by cell. On p10 (tiles of t12) the figures were 2.564 and
-230.643 mW, 1.11%. The SRAM figures come from the
-typical-only Liberty alone and are estimates. Sign-off's 146.4 mW (s13)
-counts other cells over another window. The run record Power figures sets
+the clock trees ahead of the gates; the power was not split by cell. On
+p10 (tiles of t12) the figures were 2.564 and 230.643 mW, 1.11%. The SRAM
+figures come from the typical-only Liberty alone and are estimates.
+Sign-off's 146.85 mW (s15) counts other cells over another window. The run record Power figures sets
 out how the two relate.
 
 Figures from the runs
 ---------------------
 
-Clock insertion delay, measured on the database of run p10 with the
-parasitics that s13 extracted, in ``func``, midway between the early and
-the late arrival. The tile's own tree comes from the views of t12.
+Clock insertion delay, measured on the database of run n2 with the
+parasitics that s15 extracted, in ``func``, midway between the early and
+the late arrival. The tile's own tree comes from the views of n1.
 
 .. list-table::
    :header-rows: 1
@@ -432,67 +437,69 @@ the late arrival. The tile's own tree comes from the views of t12.
      - TT (ps)
      - FF (ps)
    * - top ``clk`` registers (900), mean (min to max)
-     - 637.4 (618.2 to 662.5)
-     - 462.0 (447.1 to 482.2)
-     - 359.6 (346.5 to 377.3)
+     - 780.2 (762.8 to 804.5)
+     - 565.9 (551.8 to 588.1)
+     - 440.3 (427.8 to 461.2)
    * - SRAM clock pins (8), mean (min to max)
-     - 655.3 (646.5 to 665.7)
-     - 474.2 (468.1 to 481.2)
-     - 368.6 (363.9 to 373.8)
+     - 802.8 (794.3 to 822.2)
+     - 583.1 (575.2 to 600.6)
+     - 454.3 (446.8 to 470.7)
    * - sequencer clock gate
-     - 473.4
-     - 340.7
-     - 262.1
+     - 613.1
+     - 441.5
+     - 339.7
    * - tile clock pins, tile 7 to tile 0
-     - 389.4 to 419.5
-     - 317.3 to 344.5
-     - 275.3 to 300.5
-   * - tile's own tree, clock pin to registers (t12)
-     - 256.0
-     - 195.0
-     - 159.8
+     - 438.6 to 452.4
+     - 338.1 to 349.4
+     - 280.8 to 290.4
+   * - tile's own tree, clock pin to registers (n1)
+     - 258.3
+     - 197.0
+     - 161.9
    * - tile registers
-     - 645.4 to 675.5
-     - 512.3 to 539.5
-     - 435.1 to 460.3
+     - 696.9 to 710.7
+     - 535.1 to 546.4
+     - 442.7 to 452.3
    * - ``reg_clk`` registers (298), mean (min to max)
-     - 139.1 (134.4 to 149.4)
-     - 101.2 (96.4 to 110.6)
-     - 79.4 (74.4 to 88.1)
+     - 143.6 (137.6 to 157.8)
+     - 104.9 (99.4 to 117.5)
+     - 82.3 (77.1 to 93.8)
 
-Tiles 0 to 3 read 25 to 30 ps later than tiles 6 and 7 at every corner.
+Tiles 0 to 3 read 9 to 14 ps later than tiles 6 and 7 at every corner. At
+SS the top's registers stand about 75 ps after the tiles' registers, and at
+FF within 10 ps of them.
 
-Supply current, from the static drop analysis of sign-off run s13 at the
-typical corner (0.7 V) and its 146.4 mW. These are estimates, because the
+Supply current, from the static drop analysis of sign-off run s15 at the
+typical corner (0.7 V) and its 146.85 mW. These are estimates, because the
 power includes the SRAMs' assumed 34 mW.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (s13)
+   * - figure (s15)
      - VDD
      - VSS
    * - rail current
-     - 209.2 mA
-     - 209.2 mA
+     - 209.8 mA
+     - 209.8 mA
    * - bump sites
      - 80
-     - 68
+     - 64
    * - mean current per bump
-     - 2.61 mA
-     - 3.08 mA
+     - 2.62 mA
+     - 3.28 mA
    * - highest bump over the tiles
-     - 4.30 mA
-     - 4.08 mA
+     - 3.01 mA
+     - 4.07 mA
    * - highest bump over the SRAMs
-     - 12.30 mA at (30.54, 140) um
-     - 9.19 mA at (50.54, 80) um
+     - 12.07 mA at (30.54, 140) um
+     - 9.62 mA at (50.54, 80) um
    * - bumps west of the tiles, together
-     - 64.1 mA on 10 bumps
-     - 67.8 mA on 12 bumps
+     - 64.7 mA on 10 bumps
+     - 67.9 mA on 12 bumps
    * - worst static drop
-     - 1.39% (9.73 mV) at ``u_pattern_a1``
-     - 0.89% (6.2 mV) at (31.0, 99.9) um
+     - 1.42% (9.94 mV) at ``u_pattern_a1``
+     - 0.84% (5.88 mV) at ``u_pattern_b2``
 
 The bump currents are the currents out of each pad's ten feed points in
 that analysis. With your bump map in place of the 40 um grid, the bumps
@@ -503,10 +510,10 @@ Power of the whole channel at the typical corner:
 =========================================================  ===================
 figure                                                     value
 =========================================================  ===================
-sign-off power on the bench's workload (s13), estimate     146.4 mW
-the eight tiles, 12.34 mW each (tile sign-off run s7)      98.7 mW
+sign-off power on the bench's workload (s15), estimate     146.85 mW
+the eight tiles, 12.40 mW each (tile sign-off run s14)     99.2 mW
 the SRAMs, Liberty and assumed power, estimate             44.9 mW
-the top's own standard cells                               2.8 mW
+the top's own standard cells                               2.75 mW
 =========================================================  ===================
 
 Views

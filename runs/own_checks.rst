@@ -232,3 +232,10 @@ hop      SS func          SS shift         FF func          FF shift
 
 The hop hold slack at FF rose from 95 to 102 ps on p10 to 128.6 to
 137.5 ps, with the tiles' 70 ps input hold window.
+
+``make own-bad TOP_BUILD=build/dpd_top_n2`` then failed every bad input as
+expected. Its first run on these builds stopped at ``targets_bad_top``:
+the bad top's tiles stand 76.6 um apart, so with the narrower frozen tile
+its channels read 14.374 um, not the 10.000 um that the expected message
+named. The check failed on the bad input, but with other numbers, and the
+expected message now names the channel without its width.

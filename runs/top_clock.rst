@@ -111,9 +111,18 @@ flat setup, SS, top (ps)    -4.8         met
 ==========================  ===========  ===========
 
 The fast corner now passes flat, and the slow corner misses hold on two
-input ports into the top's own registers (``runs/own_checks.rst``). Routed,
-the top's registers stand later than the tiles' at SS than the placement
-estimate had them: sign-off puts their mean at 780.2 ps (SS) and 440.3 ps
-(FF), and own skew the tile registers at 699.7 to 729.2 ps (SS). A
-balance judged on the routed clock, or a register tree that tracks the
-tiles' branch, is the next step.
+input ports into the top's own registers (``runs/own_checks.rst``). The
+routed clock differs from the placement estimate that the step balanced:
+
+=======================  ================  ================
+mean arrival (ps)        estimate, SS/FF   routed, SS/FF
+=======================  ================  ================
+tile clock pins          512.2 / 329.1     445.7 / 286.0
+top registers            807.7 / 454.4     780.2 / 440.3
+tiles' registers - top   -37.2 / +36.6     -76.2 / +7.6
+=======================  ================  ================
+
+The repeated strip routed 66 ps (SS) and 43 ps (FF) faster than its
+estimate (``set_wire_rc -clock -layer M5``), while the register tree came
+within 28 ps. A balance judged on the strip's global routes, or a register
+tree that tracks the tiles' branch, is the next step.

@@ -72,7 +72,7 @@ own-bad:
 	done
 	@$(call own_expect_fail,targets_bad_tile,SLVT share 70.0% is over 35.0%,\
 	  openroad -python -no_splash -exit $(OWN_SCRIPTS)/targets.py tile $(OWN_BUILD)/bad/targets_tile.odb)
-	@$(call own_expect_fail,targets_bad_top,is 10.000 um. limit 0 to 8.0 um,\
+	@$(call own_expect_fail,targets_bad_top,u_tile0 to u_tile1 is [0-9.]* um. limit 0 to 8.0 um,\
 	  openroad -python -no_splash -exit $(OWN_SCRIPTS)/targets.py top $(OWN_BUILD)/bad/targets_top.odb)
 	@$(call own_expect_fail,skew_bad,FAIL slow hop u_tile6 to u_tile7 skew,\
 	  $(OWN_ENV) $(OWN_SCRIPTS)/flat.sh skew $(OWN_BUILD)/bad/skew $(OWN_CASES)/skew_bad/dpd_top.v \
