@@ -550,3 +550,14 @@ that decided something has a record beside this table.
      - 1,169
      - 6,772 synthesized, 9,885 placed and routed
      - **SIGNOFF OPEN dpd_top**: 29 checks passed, ``goals`` among them (die 127,330 um2); ``levels`` open since s14 is; drop 1.42% (VDD), 0.84% (VSS); power 146.85 mW; 1,795 hold buffers. Excerpt in ``signoff_top_s15.txt``
+   * - ci
+     - both
+     - ``.ci/run`` on a clean clone of ``2e0d408``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 998 s
