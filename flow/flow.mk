@@ -31,7 +31,8 @@ TILE_FLOORPLAN_INPUTS = $(TILE_STAMPS)/synth.sha $(DPD_ROOT)/constraints/dpd_til
   $(DPD_ROOT)/flow/lib/scan_replace.tcl $(DPD_ROOT)/flow/lib/tapcell.tcl
 TILE_GPLACE_INPUTS = $(TILE_STAMPS)/floorplan.sha $(DPD_ROOT)/flow/dpd_tile/place.tcl \
   $(DPD_ROOT)/flow/dpd_tile/place_done.tcl $(DPD_ROOT)/flow/lib/scan_stitch.tcl
-TILE_PLACE_INPUTS = $(TILE_STAMPS)/gplace.sha $(DPD_ROOT)/flow/lib/place_repair.tcl
+TILE_PLACE_INPUTS = $(TILE_STAMPS)/gplace.sha $(DPD_ROOT)/flow/lib/place_repair.tcl \
+  $(DPD_ROOT)/flow/lib/broadcast_tree.tcl
 TILE_CTS_INPUTS = $(TILE_STAMPS)/place.sha $(DPD_ROOT)/flow/dpd_tile/cts_setup.tcl \
   $(DPD_ROOT)/flow/dpd_tile/clock.tcl \
   $(DPD_ROOT)/constraints/dpd_tile.sdc

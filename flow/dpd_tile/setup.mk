@@ -48,6 +48,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(DPD_FLOW)/dpd_tile/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DPD_FLOW)/dpd_tile/place_done.tcl
+# The reset and swap broadcasts become buffer trees by placement before
+# repair_design, which would build them as chains (flow/lib/broadcast_tree.tcl).
+export PRE_RESIZE_TCL = $(DPD_FLOW)/lib/broadcast_tree.tcl
 # Buffers that timing-driven placement keeps would join no fence and be
 # placed outside the stripes, so its repairs stay virtual.
 export GPL_KEEP_OVERFLOW = 0
