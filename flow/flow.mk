@@ -83,11 +83,12 @@ route_violations = count=$$(grep "Number of violations" $(1) | tail -1 | awk '{p
 # One ECO round on the routed block, from its extracted wires: output port
 # buffers, slew, capacitance, setup and hold, then the block routed again
 # (flow/lib/eco.tcl). The flow's repairs before routing see only estimated
-# wires. It writes 5_4_eco.odb beside the route.
+# wires. It writes 5_4_eco.odb beside the route. The round repairs setup to
+# 15 ps: run n1's round repaired to +5.0 ps and routed to -14.97 ps.
 eco_session = DPD_DB_IN=$(1)/5_3_fillcell.odb DPD_DB_OUT=$(1)/5_4_eco.odb DPD_SDC=$(2) \
   DPD_SLOW_LIBS='$(3)' DPD_FAST_LIBS='$(4)' DPD_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
   DPD_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DPD_FILL_CELLS='$(5)' DPD_DONT_USE='$(DONT_USE_BASE)' \
-  DPD_REPORT=$(6) DPD_SETUP_MARGIN=5 DPD_HOLD_MARGIN=10 DPD_SLEW_MARGIN=10 $(DPD_ROOT)/flow/lib/eco.sh $(6).log
+  DPD_REPORT=$(6) DPD_SETUP_MARGIN=15 DPD_HOLD_MARGIN=10 DPD_SLEW_MARGIN=10 $(DPD_ROOT)/flow/lib/eco.sh $(6).log
 TILE_FILL_CELLS = $(call tile_lib_list,FILL_CELLS)
 
 tile-eco: tile-route

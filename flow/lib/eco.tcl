@@ -107,6 +107,7 @@ proc dpd_check_ports {} {
 
 dpd_extract before
 dpd_report before
+set extracted_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 
 # Cells as they stand, to find what the repair adds, resizes or moves
 set before [dict create]
@@ -115,7 +116,34 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# The detailed router takes the guides of every net from the global route
+# in memory and routes every net; wires left in place then stand in its way
+# (a first round that kept the untouched nets' wires reached a million
+# violations in its first pass). So every signal wire is taken up, and the
+# whole block is routed globally again, with the layers and adjustments
+# kept in the database. The repair below then times a net that it creates
+# or changes on that net's global route, and every other net on its
+# extracted wire (parasitics source detailed_routing). Without the global
+# route, the resizer found no estimate for a new net and used wire load
+# models, which have no wire delay (EST-0027): run e2 repaired a rebuffered
+# net of 75 loads to +25 ps that routed to -50 ps.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets taken up for the global and detailed route"
+global_route
 global_route -start_incremental
+est::set_parasitics_src detailed_routing
+dpd_report global_route
+if {abs([sta::worst_slack_cmd max] * 1e12 - $extracted_setup) > 0.01} {
+  puts "eco: FAIL the global route replaced the extracted parasitics"
+  exit 1
+}
 
 # Every output port gets a buffer of its own. Scan stitching joins a chain's
 # last flop to its scan_out port, and where that flop also feeds logic the
@@ -224,20 +252,6 @@ if {$changed_insts == 0} {
 }
 
 global_route -end_incremental -congestion_report_file [file join $::env(DPD_REPORT) congestion.rpt]
-
-# The detailed router takes the guides of every net from the global route
-# in memory and routes every net; wires left in place then stand in its way
-# (a first round that kept the untouched nets' wires reached a million
-# violations in its first pass). So every signal wire is taken up, and the
-# block is routed again along the new guides.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: wires of $destroyed nets taken up for the detailed route"
 
 set drc_report [file join $::env(DPD_REPORT) route_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
