@@ -6,7 +6,6 @@
 # top's registers; then the repair with the budgets of the built tree.
 
 set block [ord::get_db_block]
-set ::dpd_delay_cell BUFx2_ASAP7_75t_L
 
 # Nets of a clock tree below a root net that drive register clock pins.
 proc dpd_leaf_nets {root} {
@@ -307,231 +306,120 @@ puts [format "clock: tile tree along the strip at y %.2f um, root at x %.1f um, 
 detailed_placement
 estimate_parasitics -placement
 
+# A replica of the strip feeds the top's registers. Their tree is mostly
+# cells and the strip mostly wire, so delay cells that matched the two at one
+# corner left them apart at the other: run n2 balanced them on the placement
+# estimate to -37 ps at SS and +37 ps at FF, and routed they stood -76 ps
+# and +8 ps apart (tiles' registers minus the top's), since the strip routed
+# 66 ps faster at SS than its estimate and the delay cells did not follow.
+# The replica has the same buffers, in the same order, with the same wire
+# between each two, from the port to a tile's pair buffer, so that the two
+# branches differ only by the register tree against the tile's own tree,
+# and an error of the strip's estimate is the replica's too. It runs in the
+# north band east from the strip's root, turns at one of its buffers, and
+# comes back west on another row, ending near the register trees' roots.
+
+# Buffers from the port to a tile clock pin, the port's side first
+proc dpd_strip_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set path [linsert $path 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $path
+}
+
+set west_tile [lindex $pins 0 1]
+set strip_path [dpd_strip_path [[$block findInst $west_tile] findITerm clk]]
+if {[[lindex $strip_path 0] getName] ne "tile_clock_root"} {
+  utl::error FLW 975 "clock: the path to $west_tile does not start at tile_clock_root"
+}
+# distances along the path, in database units, each buffer from the one before
+set steps {0}
+set previous [lindex $strip_path 0]
+foreach inst [lrange $strip_path 1 end] {
+  lassign [$previous getLocation] x0 y0
+  lassign [$inst getLocation] x1 y1
+  lappend steps [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set previous $inst
+}
+lassign [[lindex $strip_path 0] getLocation] root_x root_y
+set leg_out [expr {$strip + 3 * $dbu / 4}]
+set leg_back [expr {$strip + 5 * $dbu / 4}]
+set rise [expr {abs($leg_out - $root_y)}]
+set drop [expr {$leg_back - $leg_out}]
+set total [tcl::mathop::+ {*}$steps]
+# the turn: the first buffer far enough along that the way back ends east of
+# the root
+set reach 0
+set turn [llength $steps]
+for {set index 0} {$index < [llength $steps]} {incr index} {
+  incr reach [lindex $steps $index]
+  if {$index > 0 && 2 * $reach - $rise - $total + $drop >= 0} {
+    set turn $index
+    set turn_reach $reach
+    break
+  }
+}
+if {$turn == [llength $steps]} {
+  utl::error FLW 976 "clock: no turn for the strip's replica"
+}
+set turn_x [expr {$root_x + $turn_reach - $rise}]
+
+# Loads of the port other than the strip: the register trees' roots
+set port_net [[$block findBTerm clk] getNet]
+set register_roots {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "tile_clock_root"} {
+    lappend register_roots $iterm
+  }
+}
+set net $port_net
+set reach 0
+for {set index 0} {$index < [llength $steps]} {incr index} {
+  incr reach [lindex $steps $index]
+  if {$index == 0} {
+    set x $root_x
+    set y $root_y
+  } elseif {$reach <= $rise} {
+    set x $root_x
+    set y [expr {$root_y + ($leg_out > $root_y ? $reach : -$reach)}]
+  } elseif {$index <= $turn} {
+    set x [expr {$root_x + $reach - $rise}]
+    set y $leg_out
+  } else {
+    set x [expr {$turn_x - ($reach - $turn_reach - $drop)}]
+    set y $leg_back
+  }
+  set master [[[lindex $strip_path $index] getMaster] getName]
+  set net [dpd_clock_buffer top_clock_replica_$index $master $x $y $net]
+}
+foreach iterm $register_roots {
+  $iterm disconnect
+  $iterm connect $net
+}
+puts [format "clock: the top's registers behind a replica of the strip to %s: %d buffers, %.1f um, turning at x %.1f um, ending at x %.1f um" \
+  $west_tile [llength $steps] [expr {double($total) / $dbu}] [expr {double($turn_x) / $dbu}] [expr {double($x) / $dbu}]]
+detailed_placement
+estimate_parasitics -placement
+
 # Port budgets count from the registers' mean arrival on the built tree, so
 # the SDC is read again now. The flow has unset SDC_FILE by this stage.
 set ::clock_tree_built 1
 read_sdc $::env(DPD_TOP_SDC)
 estimate_parasitics -placement
 
-# Arrival of a pin's rising clock edge, in ps
-proc dpd_arrival {pin {corner slow}} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $times clk $corner] * 1e12}]
-}
-
-proc dpd_mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Whether an instance's clock pin lies behind a clock gate
-proc dpd_gated {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      return 1
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
-}
-
-# Arrivals of the clk registers, {pin arrival gated} each
-proc dpd_registers {{corner slow}} {
-  sta::worst_slack_cmd max
-  set found {}
-  foreach pin [all_registers -clock_pins -clock clk] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match fakeram* $master] || [string match ICG* $master] || $master eq "dpd_tile"} {
-      continue
-    }
-    lappend found [list $pin [dpd_arrival $pin $corner] [dpd_gated [sta::sta_to_db_pin $pin]]]
-  }
-  return $found
-}
-
-# Balance the ungated registers against the gated branch: delay whichever
-# arrives early, one buffer at a time. Both lie beside the port, so their
-# delay is mostly cells and holds its balance across corners.
-proc dpd_balance_branches {tolerance} {
-  set delay_cell $::dpd_delay_cell
-  set block [ord::get_db_block]
-  set inserted 0
-  for {set round 0} {$round < 20} {incr round} {
-    set arrivals [dpd_registers]
-    set free {}
-    set gated {}
-    foreach entry $arrivals {
-      lassign $entry pin arrival is_gated
-      if {$is_gated} {
-        lappend gated $arrival
-      } else {
-        lappend free $arrival
-      }
-    }
-    if {![llength $free] || ![llength $gated]} {
-      break
-    }
-    set gap [expr {[dpd_mean $free] - [dpd_mean $gated]}]
-    puts [format "clock: %d ungated registers at %.1f ps, %d gated at %.1f ps" \
-      [llength $free] [dpd_mean $free] [llength $gated] [dpd_mean $gated]]
-    if {abs($gap) < $tolerance} {
-      break
-    }
-    if {$gap < 0} {
-      set leaves {}
-      foreach entry $arrivals {
-        lassign $entry pin arrival is_gated
-        if {!$is_gated} {
-          dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-        }
-      }
-      set index 0
-      dict for {net pins} $leaves {
-        insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $pins 0]] \
-          -load_pins $pins \
-          -buffer_name "clock_free_delay_${round}_${index}" -net_name "clock_free_${round}_${index}"
-        incr index
-      }
-    } else {
-      foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-          set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
-          insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $clock_pin] \
-            -load_pins $clock_pin \
-            -buffer_name "clock_gate_delay_$round" -net_name "clock_gate_$round"
-        }
-      }
-    }
-    set inserted 1
-    estimate_parasitics -placement
-  }
-  return $inserted
-}
-
-# Arrival at each tile's clock pin, in ps
-proc dpd_tile_arrivals {{corner slow}} {
-  sta::worst_slack_cmd max
-  set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "dpd_tile"} {
-      dict set arrivals [$inst getName] [dpd_arrival [get_pins [$inst getName]/clk] $corner]
-    }
-  }
-  return $arrivals
-}
-
-# Match the tiles within 15 ps. Hops and the DAC bus are timed from each
-# tile's own pin, so the early tiles are delayed towards the latest, one
-# buffer a round.
-proc dpd_match_tiles {} {
-  set delay_cell $::dpd_delay_cell
-  set block [ord::get_db_block]
-  for {set round 0} {$round < 10} {incr round} {
-    set arrivals [dpd_tile_arrivals]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-    puts [format "clock: round %d, tile clock pins %.1f to %.1f ps" $round $earliest $latest]
-    if {$latest - $earliest <= 15.0} {
-      break
-    }
-    dict for {name arrival} $arrivals {
-      if {$latest - $arrival > 15.0} {
-        set clock_pin [[$block findInst $name] findITerm clk]
-        insert_buffer -buffer_cell $delay_cell -net [get_nets [[$clock_pin getNet] getName]] \
-          -load_pins [get_pins $name/clk] \
-          -buffer_name "${name}_clock_delay_$round" -net_name "${name}_clock_$round"
-      }
-    }
-    estimate_parasitics -placement
-  }
-}
-
-# The tile's own tree, midway between the early and late clock tree paths
-# of its view at a corner, in ps
-proc dpd_tile_latency {corner} {
-  set view [file join $::env(DPD_TILE_VIEWS) dpd_tile_$corner.lib]
-  set handle [open $view]
-  set text [read $handle]
-  close $handle
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set start [string first "timing_type : $kind;" $text]
-    if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-      utl::error FLW 973 "clock: no rising $kind in $view"
-    }
-    lappend values $value
-  }
-  return [dpd_mean $values]
-}
-
-# Align the tiles' registers with the top's: the tiles' mean clock pin plus
-# their own tree against the top registers' mean, at SS and at FF, each
-# corner with its own view of the tile. The early side is delayed at its
-# root (the tile branch at tile_clock_root, the register tree at the port
-# net's other loads) until both corners are within 25 ps. The tiles' branch
-# shrinks less from SS to FF than the registers' (0.64 against 0.55 in trial
-# c1), so both may not fit; the delay then stops where the two corners'
-# gaps are about equal and opposite. Aligned at SS alone, the registers of
-# run p10 led the tiles' by 96 ps at FF in flat timing.
-proc dpd_align_tiles {} {
-  set delay_cell $::dpd_delay_cell
-  set block [ord::get_db_block]
-  set latency [dict create slow [dpd_tile_latency slow] fast [dpd_tile_latency fast]]
-  for {set round 0} {$round < 30} {incr round} {
-    set gaps {}
-    foreach corner {slow fast} {
-      set registers {}
-      foreach entry [dpd_registers $corner] {
-        lappend registers [lindex $entry 1]
-      }
-      set top [dpd_mean $registers]
-      set tiles [expr {[dpd_mean [dict values [dpd_tile_arrivals $corner]]] + [dict get $latency $corner]}]
-      lappend gaps [expr {$tiles - $top}]
-      puts [format "clock: %s, tile registers at %.1f ps (pins + %.1f), top registers at %.1f ps" \
-        $corner $tiles [dict get $latency $corner] $top]
-    }
-    lassign $gaps slow_gap fast_gap
-    set sum [expr {$slow_gap + $fast_gap}]
-    if {max(abs($slow_gap), abs($fast_gap)) <= 25.0 || abs($sum) <= 15.0} {
-      return
-    }
-    if {$round > 0 && $sum * $last_sum < 0} {
-      puts [format "clock: corners straddle the alignment, %.1f ps at SS and %.1f ps at FF" $slow_gap $fast_gap]
-      return
-    }
-    set last_sum $sum
-    set port_net [[$block findBTerm clk] getNet]
-    set root_input [[$block findInst tile_clock_root] findITerm A]
-    if {$sum < 0} {
-      set port_net [$root_input getNet]
-      set loads [list [get_pins tile_clock_root/A]]
-    } else {
-      set loads {}
-      foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal] && $iterm ne $root_input} {
-          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-      }
-    }
-    insert_buffer -buffer_cell $delay_cell -net [get_nets [$port_net getName]] -load_pins $loads \
-      -buffer_name "clock_align_delay_$round" -net_name "clock_align_$round"
-    estimate_parasitics -placement
-  }
-  utl::warn FLW 974 "clock: tiles and top registers still apart after 30 rounds"
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 dpd_balance_branches 10.0
 dpd_match_tiles
-dpd_align_tiles
+dpd_align_tiles 25.0 clock_align {estimate_parasitics -placement}
 
 # repair with the budgets of the built tree
 repair_timing_helper

@@ -153,6 +153,9 @@ export PRE_CTS_TCL = $(DPD_FLOW)/dpd_top/cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DPD_FLOW)/dpd_top/clock.tcl
+# The tiles' branch and the top's registers aligned again on global routes
+# (grt_align.tcl), ahead of the flow's own global route and repairs.
+export PRE_GLOBAL_ROUTE_TCL = $(DPD_FLOW)/dpd_top/grt_align.tcl
 export DPD_TOP_SDC = $(SDC_FILE)
 export DPD_TILE_VIEWS = $(TOP_VIEWS)
 

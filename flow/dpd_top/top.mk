@@ -33,8 +33,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha $(TOP_STAMPS)/views.sha $(TOP_FLO
   $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl \
   $(DPD_ROOT)/flow/lib/dont_use.tcl $(DPD_ROOT)/flow/lib/pins.tcl $(DPD_ROOT)/flow/lib/scan_replace.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha $(TOP_FLOW)/cts_setup.tcl $(TOP_FLOW)/clock.tcl \
-  $(DPD_ROOT)/constraints/dpd_top.sdc
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha
+  $(TOP_FLOW)/clock_procs.tcl $(DPD_ROOT)/constraints/dpd_top.sdc
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha $(TOP_FLOW)/grt_align.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha
 # The GDS merges the tile's own GDS, so a new tile GDS makes a new top GDS.
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha $(TOP_FLOW)/layer_rc.tcl $(TILE_RESULTS)/6_final.gds
