@@ -9,9 +9,10 @@ the south edge. The ports and registers are specified in the interface
 document (Interface of dpd_top, Ports).
 
 The outlines below are fixed at RTL freeze. Figures that come from a run of
-the flow or of sign-off carry the run's name (n2 for the top layout, n1
-for the tile layout, s14 and s15 for their sign-off runs, and p10 or s13
-for the earlier top where stated) and are kept in tables of their own, so
+the flow or of sign-off carry the run's name (n4 for the top layout, n3
+for the tile layout, s16 and s17 for their sign-off runs; n2, n1, s14 and
+s15 where a figure has not been measured again; p10 or s13 for the earlier
+top where stated) and are kept in tables of their own, so
 that they can be replaced from the closing run. Neither level is signed off
 yet (see the README).
 
@@ -156,12 +157,18 @@ clocks.
 The top's tree matches the eight tile clock pins and aligns the tiles'
 registers (tile pin plus the tile's own tree) with the top's registers. In
 run p10 that alignment held at the slow corner only, and at the fast corner
-the tiles' registers were clocked 75 to 100 ps after the top's. It is now
-judged at SS and FF together on the placement estimate. In run n2 the
-routed top registers stand about 75 ps after the tiles' registers at SS and
-within 10 ps of them at FF (see Figures from the runs). The insertion delays in that table are what the
-chip's tree must match if a path outside the block starts or ends at the
-block's ports.
+the tiles' registers were clocked 75 to 100 ps after the top's. In run n2,
+aligned at SS and FF together with delay cells, the routed top registers
+stood about 75 ps after the tiles' registers at SS and within 10 ps of them
+at FF (see Figures from the runs). From run n4 on, the top's registers hang
+on a replica of the tile strip's path (the same buffers and wire lengths,
+out and back along the north band), so that the two branches track across
+corners; the step read the tiles' registers +10.1 ps (SS) and +3.7 ps (FF)
+from the top's on the placement estimate and -1.1 ps and -5.4 ps on the
+global route (run n4); routed, the top's registers lead the tiles' by 16
+to 33 ps (see Figures from the runs). The insertion delays in that table
+are what the chip's tree must match if a path outside the block starts or
+ends at the block's ports.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -425,9 +432,10 @@ out how the two relate.
 Figures from the runs
 ---------------------
 
-Clock insertion delay, measured on the database of run n2 with the
-parasitics that s15 extracted, in ``func``, midway between the early and
-the late arrival. The tile's own tree comes from the views of n1.
+Clock insertion delay, measured on the database of run n4 with the
+parasitics that s17 extracted, one corner a session, in ``func``, midway
+between the early and the late arrival. The tile's own tree comes from the
+views of n3, and the tiles' registers are their clock pins plus that tree.
 
 .. list-table::
    :header-rows: 1
@@ -437,37 +445,37 @@ the late arrival. The tile's own tree comes from the views of n1.
      - TT (ps)
      - FF (ps)
    * - top ``clk`` registers (900), mean (min to max)
-     - 780.2 (762.8 to 804.5)
-     - 565.9 (551.8 to 588.1)
-     - 440.3 (427.8 to 461.2)
+     - 676.4 (663.9 to 698.9)
+     - 524.7 (514.3 to 545.0)
+     - 437.6 (428.2 to 456.7)
    * - SRAM clock pins (8), mean (min to max)
-     - 802.8 (794.3 to 822.2)
-     - 583.1 (575.2 to 600.6)
-     - 454.3 (446.8 to 470.7)
+     - 693.7 (687.2 to 716.0)
+     - 537.3 (532.0 to 557.2)
+     - 447.5 (442.9 to 466.0)
    * - sequencer clock gate
-     - 613.1
-     - 441.5
-     - 339.7
-   * - tile clock pins, tile 7 to tile 0
-     - 438.6 to 452.4
-     - 338.1 to 349.4
-     - 280.8 to 290.4
-   * - tile's own tree, clock pin to registers (n1)
-     - 258.3
-     - 197.0
-     - 161.9
+     - 510.8
+     - 401.2
+     - 337.7
+   * - tile clock pins (8), mean (min to max)
+     - 449.2 (442.1 to 456.1)
+     - 348.3 (342.4 to 353.8)
+     - 290.7 (285.5 to 295.4)
+   * - tile's own tree, clock pin to registers (n3)
+     - 260.6
+     - 198.7
+     - 163.2
    * - tile registers
-     - 696.9 to 710.7
-     - 535.1 to 546.4
-     - 442.7 to 452.3
+     - 702.7 to 716.7
+     - 541.1 to 552.5
+     - 448.7 to 458.6
    * - ``reg_clk`` registers (298), mean (min to max)
-     - 143.6 (137.6 to 157.8)
-     - 104.9 (99.4 to 117.5)
-     - 82.3 (77.1 to 93.8)
+     - 140.7 (134.5 to 159.6)
+     - 102.5 (96.9 to 118.2)
+     - 80.4 (75.1 to 94.6)
 
-Tiles 0 to 3 read 9 to 14 ps later than tiles 6 and 7 at every corner. At
-SS the top's registers stand about 75 ps after the tiles' registers, and at
-FF within 10 ps of them.
+The top's registers stand 33 ps before the mean of the tiles' registers at
+SS, 22 ps at TT and 16 ps at FF (run n2: 76 ps after them at SS and 8 ps
+before them at FF).
 
 Supply current, from the static drop analysis of sign-off run s15 at the
 typical corner (0.7 V) and its 146.85 mW. These are estimates, because the

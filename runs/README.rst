@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow or of a trial synthesis, in the order they
 were made. ``runs/signoff.csv`` holds each level's main sign-off figures as
-``signoff run --record`` wrote them (the tile's from run s14, the top's from
-run s15); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
+``signoff run --record`` wrote them (the tile's from run s16, the top's from
+run s17); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
 the stage says otherwise. Area is standard-cell area without macros. A run
 that decided something has a record beside this table.
 
@@ -561,3 +561,80 @@ that decided something has a record beside this table.
      - 
      - 
      - every group passed in 998 s
+   * - q1
+     - tile
+     - probe: the ECO round's repair on n1's routed tile with its wires taken up, a global route of the whole tile and the parasitics source ``detailed_routing`` (not routed)
+     - +8.68 (repair estimate)
+     - 0.0
+     - +10.0
+     - 
+     - 
+     - 
+     - 
+     - no EST-0027; 10 hold buffers where n1's round added 124. Two earlier forms failed: GRT estimates read under the SPEF (EST-0104) and the source set without a global route (RSZ-0074). See ``tile_outline.rst``
+   * - n3
+     - tile
+     - GDS at the frozen outline with the reset and swap broadcasts built as trees before the placement's repair, and the ECO round timing new nets on global routes (flow ``34dc35f``)
+     - +3.20 (global route); +0.52 routed; +24.52 after the ECO round
+     - 0.0
+     - +6.7 (after ECO)
+     - 0
+     - 0 after 45 min; ECO route 0
+     - 6,669
+     - 46,210 synthesized, 48,645 routed
+     - 53.4% placed, 57.3% routed; 3,845 hold buffers (4.20%); 2 slew pins left on one net. See ``tile_outline.rst``
+   * - c3
+     - top
+     - clock step with the strip's replica on a copy of n2's placement (tile views of n1), to detailed route
+     - +4.99 (global route)
+     - 0.0
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - gaps +5.3 ps (SS), +0.7 ps (FF) after the clock step with no delay cell; -5.3 and -8.2 ps on the global route; 1,795 hold buffers at the tree. See ``top_clock.rst``
+   * - s16
+     - tile
+     - whole ``signoff run --record`` on n3, one row pending
+     - +24.49
+     - 0.0
+     - +10.3
+     - 
+     - drc passes
+     - 6,669
+     - 
+     - **SIGNOFF OPEN dpd_tile**: 26 checks passed, ``slack`` among them; ``electrical`` open on 2 slew pins of one net (348.6 and 323.9 ps); power 12.41 mW. Excerpt in ``signoff_tile_s16.txt``
+   * - n4
+     - top
+     - GDS at the frozen outlines on tile n3's views, with the strip's replica and the alignment read again on global routes (flow ``b73ee07``)
+     - +9.20 (global route), +32.41 (final report)
+     - 0.0
+     - 
+     - 0
+     - 0 after 41 min
+     - 
+     - 9,925 placed and routed
+     - 1,803 hold buffers at the tree and 56 at global route; gaps +10.1 / +3.7 ps (SS / FF) after the clock step, -1.1 / -5.4 ps on the global route, no delay cell; 61 min from synthesis at 8 threads (synthesis at 4)
+   * - s17
+     - top
+     - whole ``signoff run --record`` on n4
+     - +26.4
+     - 0.0
+     - +23.7 (FF)
+     - 
+     - drc passes (269 of 1,344 windows, 51 min)
+     - 1,175
+     - 6,772 synthesized, 9,925 placed and routed
+     - **SIGNOFF OPEN dpd_top**: 29 checks passed, ``goals`` among them (die 127,330 um2); ``levels`` open since s16 is; drop 1.47% (VDD, at the replica's first buffer), 0.84% (VSS); power 147.00 mW; 1,859 hold buffers. Excerpt in ``signoff_top_s17.txt``
+   * - q2
+     - tile
+     - probe: the slew net of n3 (INVx1 ``_2520_`` to port buffer ``output327``) with its driver swapped to INVx3 and only its nets routed again, at 2 threads
+     - 
+     - 
+     - 
+     - 
+     - stopped by its 40 min time-out in the first pass of the detailed route
+     - 
+     - 
+     - the router's pass covers the whole tile however few nets are open, so a one-net repair costs about a whole route. See ``tile_outline.rst``

@@ -5,34 +5,34 @@ dpd_tile,bench_latency_cycles,16
 dpd_tile,bench_load_end_ns,4145
 dpd_tile,bench_load_start_ns,2303
 dpd_tile,bench_symbols_per_cycle,96
-dpd_tile,cell_area_um2,6669.04
+dpd_tile,cell_area_um2,6668.83
 dpd_tile,core_area_um2,11635.1
 dpd_tile,die_area_um2,12187.8
 dpd_tile,excepted_endpoints,0
 dpd_tile,exceptions,2
-dpd_tile,hold_slack_ns,0.010571
+dpd_tile,hold_slack_ns,0.010301
 dpd_tile,period_ns,0.889
-dpd_tile,power_mw,12.4037
-dpd_tile,setup_slack_ns,-0.014965
+dpd_tile,power_mw,12.4096
+dpd_tile,setup_slack_ns,0.024487
 dpd_tile,synth_cells,46210
 dpd_tile,timed_endpoints,19330
-dpd_tile,wire_length_um,252186
+dpd_tile,wire_length_um,253990
 dpd_top,bench_idle_end_ns,5021
 dpd_top,bench_idle_start_ns,4220
 dpd_top,bench_latency_cycles,16
 dpd_top,bench_load_end_ns,4145
 dpd_top,bench_load_start_ns,2303
 dpd_top,bench_symbols_per_cycle,96
-dpd_top,cell_area_um2,1169.43
+dpd_top,cell_area_um2,1174.73
 dpd_top,core_area_um2,126429
 dpd_top,die_area_um2,127330
 dpd_top,excepted_endpoints,4180
 dpd_top,exceptions,8
-dpd_top,hold_slack_ns,0.015137
+dpd_top,hold_slack_ns,0.023713
 dpd_top,max_delays_ns,10.889
 dpd_top,period_ns,0.889
-dpd_top,power_mw,146.847
-dpd_top,setup_slack_ns,0.027514
+dpd_top,power_mw,147.001
+dpd_top,setup_slack_ns,0.026446
 dpd_top,synth_cells,6772
 dpd_top,timed_endpoints,12612
-dpd_top,wire_length_um,129050
+dpd_top,wire_length_um,130659

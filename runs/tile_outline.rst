@@ -76,3 +76,82 @@ like a gain and routes as a loss. The tile stays at run n1, listed pending
 with its cause. A fix at the cause would build the reset broadcast as a tree
 at placement (a fanout limit on the broadcast, or a reset register in each
 pair), and let the ECO's repair time new nets on their global routes.
+
+Third attempt (run n3)
+----------------------
+
+Run n3 took the same RTL and outline through the flow again with two
+changes, each at a cause found in n1 and e2 (flow ``34dc35f``, 8 threads):
+
+* The reset and the swap broadcasts are built as buffer trees before the
+  placement's repair (``flow/lib/broadcast_tree.tcl``). Every net of more
+  than 256 loads, scan enable left out, is split by where its loads were
+  placed into clusters of at most 32 loads, each behind a BUFx6f at its
+  centre, and those buffers are grouped six to a BUFx12f up to the driver:
+  the swap (``aligned_swap``, 1,164 loads) got 64, 16 and 4 buffers, the
+  reset (627 loads) 32, 8 and 2. In n1 the routed tile's 32 failing
+  endpoints were all on these two nets (9 on the reset, 23 on the swap,
+  each through seven to ten BUFx24 in series).
+* The ECO round takes up every wire, routes the whole tile globally and
+  then repairs with the parasitics source ``detailed_routing``: unchanged
+  nets keep their extracted wires, and a net that the repair creates or
+  changes is timed on its global route instead of on wire load models. A
+  probe of that repair on n1's routed tile ended at +8.68 ps with 10 hold
+  buffers and no EST-0027, where n1's round had ended at +5.0 ps with 124.
+  Its setup margin is 15 ps.
+
+=====================  ===============================  ==================
+stage                  result                           time
+=====================  ===============================  ==================
+floorplan, placement   placed cell area 6,278 um2       10 min
+                       (n1 6,272)
+clock tree             3,653 hold buffers (n1 3,680)    4 min
+global route           setup +3.20 ps, no overflow;     8 min
+                       101 endpoints under zero before
+                       the stage's repair (n1 243)
+detailed route         0 violations; setup +0.52 ps,    45 min
+                       hold -14.22 ps, 48 slew pins
+                       (n1 -29.31 ps, 98 slew pins)
+ECO round              79 buffers on 42 nets for slew,  52 min
+                       8 resized, 135 hold buffers, no
+                       setup repair (RSZ-0098); routed
+                       again with 0 violations: setup
+                       +25.20 ps, hold +6.72 ps, 2 slew
+                       pins
+final report, GDS      setup +24.52 ps                  5 min
+=====================  ===============================  ==================
+
+At global route the reset and swap paths are no longer among the 85
+endpoints under +30 ps at SS; those are all in the alignment line's
+window registers into the phases' first compressor level. The whole-tile
+route of the ECO round moved the worst setup by +24.7 ps here, where n1's
+moved it by -20 ps: a round that routes the block again carries that much
+noise either way.
+
+The two pins left over the slew limit are the ends of one net: the
+inverter ``g_pair[2].g_phase[0].u_phase/_2520_`` (INVx1 at y = 121 um)
+drives the DAC port buffer ``output327`` at the south edge, 115 um away,
+at 323.9 ps on its output and 348.6 ps at the buffer (SS, the round's own
+extraction).
+
+Sign-off run s16 on n3 passes ``slack`` at every corner and mode (setup
++24.49 ps at SS, hold +10.3 ps) and 25 other checks, ``goals`` among
+them; only ``electrical`` stays open, on those two slew pins, which stand
+in ``signoff/pending``. Power is 12.41 mW (s14: 12.40 mW).
+
+The ECO round's new form was tried first in probe q1, on n1's routed tile,
+up to its repairs. Two other forms had failed there: reading global-route
+estimates under the extracted parasitics stopped with EST-0104
+(inconsistent parasitics state), and setting the source to
+``detailed_routing`` without a fresh global route stopped with RSZ-0074
+(no global route to the pins of a rebuffered net), since the routed
+database holds no global routes.
+
+Probe q2 tried the slew fix on a copy of n3's final database: the
+inverter swapped to INVx3 in place, its nets' wires taken up and routed
+again incrementally, at 2 threads. The detailed router's first pass still
+walks the whole tile, and the probe's 40 minute time-out stopped it at 50%
+of that pass. The fix belongs in the ECO round itself, before its one
+route of the whole tile: a tighter slew target for nets that the new route
+may lengthen, or a buffer on long nets from weak drivers. That is the
+next attempt at the slew row; the setup row is closed.

@@ -126,3 +126,89 @@ The repeated strip routed 66 ps (SS) and 43 ps (FF) faster than its
 estimate (``set_wire_rc -clock -layer M5``), while the register tree came
 within 28 ps. A balance judged on the strip's global routes, or a register
 tree that tracks the tiles' branch, is the next step.
+
+A replica of the strip (trial c3)
+---------------------------------
+
+The two branches differ in kind: the tiles' branch is the strip (buffers
+every 40 um and their wire) and the tile's own tree, the top's registers'
+branch was the tree builder's tree and the delay cells of the alignment
+(29 BUFx2 in n2, 18 ps each at SS and 10 ps at FF). Delay cells matched to
+the strip at one corner do not follow it to the other, nor follow the
+strip's routed wire when it differs from its estimate.
+
+The clock step now feeds the register trees from a replica of the strip's
+path to tile 0: the same 17 buffers (BUFx12f, the BUFx16f root, the
+BUFx8 pair buffer), in the same order, with the same wire between each two
+(661.8 um in all), laid out eastwards in the north band from the strip's
+root, turning at one of its buffers and coming back west on another row,
+to end 19.7 um from the west edge above the register trees' roots. The two
+branches then differ only by the register tree against the tile's own
+tree, and an error in the strip's estimate is the replica's too. A hook
+ahead of the global route (``flow/dpd_top/grt_align.tcl``) routes the top
+globally, reads both corners' gaps on those routes, and delays the early
+side until both are within 10 ps.
+
+Trial c3 ran this clock step on a copy of n2's placement (tile views of
+n1), then the global route and the detailed route, at 4 to 6 threads:
+
+=================================  =============  =============
+gap, tiles' registers minus top's   SS (ps)        FF (ps)
+=================================  =============  =============
+after the clock step (estimate)    +5.3           +0.7
+global route (hook's reading)      -5.3           -8.2
+=================================  =============  =============
+
+No delay cell was needed at either step. Global route repaired setup to
++4.99 ps (n2 +4.89) with 29 hold buffers, after 1,795 at the tree (n2
+1,755), and the route ended with no violation.
+
+The mean arrivals were also read in a probe of its own on the routed
+tops of c3 and n2, each extracted with the kit's rules in OpenROAD, one
+corner a session, with the SDC's OCV derates, and the tile's tree taken
+from its view: the gap came out at +7.6 ps (SS) and -0.4 ps (FF) on c3,
+against -100.1 ps and -2.2 ps on n2 read the same way. That probe counts
+the late derate on the top's registers but not on the tile's own tree, so
+its figures lie some picoseconds below the clock step's; the corners now
+track within 8 ps on c3, against 98 ps on n2.
+
+Result on tile n3 (run n4, sign-off run s17)
+--------------------------------------------
+
+Run n4 built the top with the replica on the views of tile n3. The clock
+step read the tiles' registers +10.1 ps (SS) and +3.7 ps (FF) from the
+top's on the placement estimate, and the hook read -1.1 ps and -5.4 ps on
+the global route, so neither added a delay cell. Sign-off run s17 passes
+every check of the top's own (setup +26.4 ps at SS, hold +23.7 ps at FF,
+against +27.5 and +15.1 ps in s15).
+
+Insertion delays read on n4's final database with the parasitics that s17
+extracted, one corner a session, midway between the early and the late
+arrival, the tile's tree from its view (a probe, not a project script):
+
+=======================  ==============  ==============  ==============
+mean arrival (ps)        SS              TT              FF
+=======================  ==============  ==============  ==============
+top registers (900)      676.4           524.7           437.6
+tile clock pins (8)      449.2           348.3           290.7
+tile's own tree (view)   260.6           198.7           163.2
+tiles' registers         709.8           547.0           453.9
+gap, tiles minus top     +33.4           +22.3           +16.3
+n2, same gap             -76.2                           +7.6
+=======================  ==============  ==============  ==============
+
+The corners now lie 17 ps apart, against 84 ps on n2: the branches track.
+But routed, the top's registers came out about 80 ps earlier at SS than
+the clock step's estimate (756.5 ps) and the tile pins 56 ps earlier
+(505 ps), so the top's registers lead the tiles' by 33 ps at SS where the
+global route had them level. Flat timing then moves the setup of the
+input ports by about -33 ps: ``trig_in`` into ``u_seq.start_stage[0]``,
+``u_seq.playing`` and ``u_trig.armed`` misses by up to 19.7 ps at SS
+(``runs/own_checks.rst``), while s17, which counts from the top's own
+registers, has them at +26.4 ps. The hold misses of n2 are gone (SS hold
++27.7 ps, shift +42.1 ps). What remains is an offset, not a spread: the
+register trees below the replica route faster than their estimate. A
+later register side would give these input paths setup and take the same
+amount from the input ports' hold (+27.7 ps at SS, +10.3 ps at FF flat), so
+the next step reads the alignment on extracted wires after the route and
+weighs both; it is not built yet.
