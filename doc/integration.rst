@@ -408,25 +408,26 @@ eight tiles and the top, flat, in an idle window and in a window of full
 load, both taken from the bench's workload.
 
 ============================================  ===================
-figure (run n2, tiles of n1)                  value
+figure (run n4, tiles of n3)                  value
 ============================================  ===================
-standard cells, idle window                   2.716 mW
-standard cells, load window                   230.423 mW
-idle as a share of full load (limit 15%)      1.18%
+standard cells, idle window                   2.789 mW
+standard cells, load window                   230.650 mW
+idle as a share of full load (limit 15%)      1.21%
 SRAMs, idle and load window (estimate)        2.106 and 25.215 mW
 ============================================  ===================
 
 These are typical-corner figures without wire parasitics, on the netlists
-that sign-off runs s14 and s15 extracted from n1 and n2, with 1,329,145
-cell pins annotated from the bench's SAIF and 19,739 left to propagation.
+that sign-off runs s16 and s17 extracted from n3 and n4, with 1,330,360
+cell pins annotated from the bench's SAIF and 19,788 left to propagation.
 The idle window is 4,220 to 5,021 ns of the workload and the load window
 2,303 to 4,145 ns. The tile clock gate check requires every tile's gate to
 be shut in the idle window of ``test=workload``, with ``STATUS`` polled over
 APB, so what toggles there is the top's own logic, its register port and
 the clock trees ahead of the gates; the power was not split by cell. On
-p10 (tiles of t12) the figures were 2.564 and 230.643 mW, 1.11%. The SRAM
+n2 (tiles of n1) the figures were 2.716 and 230.423 mW, 1.18%, and on
+p10 (tiles of t12) 2.564 and 230.643 mW, 1.11%. The SRAM
 figures come from the typical-only Liberty alone and are estimates.
-Sign-off's 146.85 mW (s15) counts other cells over another window. The run record Power figures sets
+Sign-off's 147.00 mW (s17) counts other cells over another window. The run record Power figures sets
 out how the two relate.
 
 Figures from the runs
@@ -510,7 +511,9 @@ power includes the SRAMs' assumed 34 mW.
      - 0.84% (5.88 mV) at ``u_pattern_b2``
 
 The bump currents are the currents out of each pad's ten feed points in
-that analysis. With your bump map in place of the 40 um grid, the bumps
+that analysis. Sign-off run s17 on n4 read 1.47% (10.3 mV) on VDD, at the
+first buffer of the clock strip's replica beside the ``clk`` pin, and
+0.84% on VSS; its bump currents were not read out. With your bump map in place of the 40 um grid, the bumps
 over the pattern banks will still carry the largest share.
 
 Power of the whole channel at the typical corner:
@@ -518,10 +521,10 @@ Power of the whole channel at the typical corner:
 =========================================================  ===================
 figure                                                     value
 =========================================================  ===================
-sign-off power on the bench's workload (s15), estimate     146.85 mW
-the eight tiles, 12.40 mW each (tile sign-off run s14)     99.2 mW
+sign-off power on the bench's workload (s17), estimate     147.00 mW
+the eight tiles, 12.41 mW each (tile sign-off run s16)     99.3 mW
 the SRAMs, Liberty and assumed power, estimate             44.9 mW
-the top's own standard cells                               2.75 mW
+the top's own standard cells                               2.8 mW
 =========================================================  ===================
 
 Views

@@ -239,3 +239,67 @@ the bad top's tiles stand 76.6 um apart, so with the narrower frozen tile
 its channels read 14.374 um, not the 10.000 um that the expected message
 named. The check failed on the bad input, but with other numbers, and the
 expected message now names the channel without its width.
+
+On tile n3 and top n4
+---------------------
+
+The own scripts ran with their default inputs on the final data of the two
+levels' sign-off runs (s16 on n3, s17 on n4): ``make own-targets-tile``,
+``own-targets-top``, ``own-scan``, ``own-fourstate``, ``own-skew``,
+``own-flat-timing``, ``own-power`` and ``own-bad``.
+
+=====================  ==========================================================
+check                  result
+=====================  ==========================================================
+tile targets           pass: utilization 53.4% placed (6,215 um2 of cells in
+                       11,635 um2 of core, taps left out; 57.3% routed), SLVT 0
+                       of 48,645, hold buffers 4.20% of the cell area (3,845)
+top targets            pass: channels 4.266 um, SLVT 0 of 9,925, no signal wire
+                       above M7
+scan shift             pass: 38,414 flops on the ten chains, every scan flop of
+                       the netlists; chains 0 to 7 of 4,648 to 4,656 flops,
+                       chain 8 of 900, chain 9 of 298
+four-state reset       pass on the RTL and on the s16 and s17 netlists: 18
+                       samples, no X or wrong value on any control output
+array skew             pass: 33.0 ps over the 37,216 tile registers at SS
+                       (24.1 ps at FF), neighbours' hop registers 10.4 to
+                       19.0 ps apart at SS
+flat timing            **fail** at SS in ``func`` (below), pass otherwise
+idle-to-full power     pass: 1.21% (standard cells 2.789 mW idle, 230.650 mW
+                       loaded; SRAMs 2.106 and 25.215 mW, left out of the
+                       ratio), 1,330,360 pins from the SAIF
+bad inputs             every bad input failed as expected
+=====================  ==========================================================
+
+Flat timing, worst slack in ps (failing endpoints):
+
+==========  ==========  ==========  ==========  ==========
+            SS func     SS shift    FF func     FF shift
+==========  ==========  ==========  ==========  ==========
+setup       -19.7 (3)   +7,092.5    +160.4      +7,275.2
+hold        +27.7       +42.1       +10.3       +16.2
+==========  ==========  ==========  ==========  ==========
+
+The three setup misses run from ``trig_in`` into ``u_seq.start_stage[0]``
+(-19.7 ps), ``u_seq.playing`` (-18.3 ps) and ``u_trig.armed`` (-14.1 ps).
+Flat, the port budget counts from a reference at 770.1 ps, near the tiles'
+registers, while ``u_seq.start_stage[0]`` is clocked at 627.2 ps (early,
+with the 5% derate): the top's registers lead the tiles' by about 33 ps at
+SS on n4 (``runs/top_clock.rst``). The path holds two hold buffers
+(``hold3805``, ``hold3806``, 46 ps at SS). Sign-off s17 counts from the
+top's own registers and has the top at +26.4 ps. The tile's own setup
+misses of n1 are gone from every copy, and so are n2's hold misses.
+
+Every tile-to-tile hop, slack in ps (setup / hold):
+
+=======  ===============  ===============  ===============  ===============
+hop      SS func          SS shift         FF func          FF shift
+=======  ===============  ===============  ===============  ===============
+0 to 1   168.1 / 272.7    9,279 / 305.6    459.9 / 137.1    9,571 / 152.2
+1 to 2   157.6 / 267.7    9,269 / 300.9    453.9 / 134.2    9,565 / 149.5
+2 to 3   167.9 / 272.6    9,279 / 305.8    459.8 / 137.1    9,571 / 152.4
+3 to 4   139.7 / 261.3    9,251 / 294.1    441.2 / 132.0    9,552 / 147.2
+4 to 5   174.6 / 265.5    9,286 / 298.3    466.1 / 130.2    9,577 / 145.5
+5 to 6   151.8 / 272.5    9,263 / 306.3    448.7 / 139.1    9,560 / 154.5
+6 to 7   167.9 / 272.8    9,279 / 305.8    459.7 / 137.3    9,571 / 152.4
+=======  ===============  ===============  ===============  ===============

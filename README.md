@@ -9,53 +9,53 @@ row, and the top (`dpd_top`) holds six pattern SRAMs, two kernel SRAMs, the
 sequencer, the kernel store, the triggers and markers and an APB3 register
 port at the west end.
 
-![routed dpd_top, run n2: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top_n2.png)
+![routed dpd_top, run n4: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top_n4.png)
 
-The routed tile of run n1 (62.262 x 195.75 um, north up) is in
-`runs/layout_tile_n1.png`.
+The routed tile of run n3 (62.262 x 195.75 um, north up) is in
+`runs/layout_tile_n3.png`.
 
 **Status: not signed off.** The RTL is frozen at `9a79964`, and both levels
 are routed at the outlines fixed at freeze (tile 62.262 x 195.75 um, top
-634.716 x 200.61 um). The tile (run n1) misses setup by 14.97 ps on the
-synchronous reset broadcast into one phase, and eight pins over the slew
-limit, both listed in `signoff/pending`: its whole `signoff` run s14 ends
-**SIGNOFF OPEN dpd_tile** with 25 checks passed. The top (run n2, built on
-n1's views) passes every check of its own in its whole run s15
-(**SIGNOFF OPEN dpd_top**, 29 checks passed, `levels` open), and stays open
-only because its tile is. The project's own flat timing
-misses at the slow corner. The last signed-off pair (tile t12, s7, and top
-p10, s13) used the earlier, larger outlines and is kept in the runs table.
+634.716 x 200.61 um). The tile (run n3) now meets timing at every corner and
+mode, and its whole `signoff` run s16 ends **SIGNOFF OPEN dpd_tile** with 26
+checks passed: two pins of one net stand over the slew limit, listed in
+`signoff/pending`. The top (run n4, built on n3's views) passes every check
+of its own in its whole run s17 (**SIGNOFF OPEN dpd_top**, 29 checks passed,
+`levels` open), and stays open only because its tile is. The project's own
+flat timing misses setup at the slow corner on three paths from `trig_in`.
+The last signed-off pair (tile t12, s7, and top p10, s13) used the earlier,
+larger outlines and is kept in the runs table.
 
 ## Targets against results
 
 Each figure names its run (see `runs/README.rst`) and the commit it came
-from. Tile figures come from run n1 (RTL of `9a79964`, flow of `30f8952`),
-top figures from run n2 (flow of `7531dc3`, tile views of n1) unless stated;
+from. Tile figures come from run n3 (RTL of `9a79964`, flow of `34dc35f`),
+top figures from run n4 (flow of `b73ee07`, tile views of n3) unless stated;
 sign-off figures are at the slow corner (SS) with extracted parasitics
 unless stated.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| throughput | 96 symbols per cycle | 96 | bench workload run in s14 and s15 |
-| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run in s14 and s15 |
-| core clock, tile, setup | 889 ps at SS with OCV | **missed: -14.97 ps** on 9 of 9,305 endpoints (reset broadcast into pair 5, phase 1) | s14 on n1 |
-| core clock, tile, hold | no violation at any corner | met: +10.6 ps | s14 on n1 |
-| slew, tile | Liberty limit, 320 ps | **missed**: 8 pins at SS, worst 376 ps | s14 on n1 |
-| core clock, top, setup and hold | 889 ps at SS with OCV; no hold violation | met: setup +27.5 ps (SS), hold +15.1 ps (FF), both modes | s15 on n2 |
-| slew, top | 320 ps; clock pins 60 ps | met | s15 on n2 |
-| IR drop | top 2.5%, tile 0.5% | tile passes `ir`; top met: 1.42% on VDD, 0.84% on VSS, bumps modelled over 16 um pads | s14, s15 |
-| outline | tile 12,175 to 12,200 um2, top 127,200 to 127,460 um2 | tile 12,188 um2, top 127,330 um2 | s14, s15 (`goals`) |
-| tile utilization | 54% | 53.4% placed (57.3% routed) | own targets on n1 |
-| channels between tiles | at most 8 um | 4.266 um | own targets on n2 |
-| tile size | 24,000 cells planned, TERMS 6 to 14 | 46,210 cells synthesized at TERMS = 6, 48,571 routed | n1 |
-| top size | 12,000 cells planned | 6,772 cells of its own synthesized, 9,885 placed and routed (1,795 of them hold buffers, 4,012 on p10) | s15 on n2 |
-| layers | tile M6, top M7 | tile routed on M2 to M6, top on M2 to M7, no router violation | n1, n2 |
-| hold buffers | under 8% of tile cell area | 4.19% (3,834 buffers) | own targets on n1 |
-| SLVT share | at most 35% of cells | 0% at both levels | own targets on n1 and n2 |
-| power | see `doc/plan.rst` | tile 12.40 mW, top 146.85 mW on the bench's workload, estimates since the SRAMs' views are typical only (`runs/power.rst`) | s14, s15 |
-| array skew | at most 100 ps | met: 29.4 ps over the 37,216 tile registers at SS (22.1 ps at FF); neighbours' hop registers 13.3 to 21.9 ps apart | own skew on s14 and s15 |
-| flat timing across the hierarchy | no violation | **missed at SS**: hold -25.4 ps (`trig_in` into `u_trig.armed`) and -4.9 ps in `func`, -11.5 ps in `shift`; setup -15.8 ps, the tile's own miss in each copy. FF passes (setup +175.9 ps, hold +10.6 ps, p10 -26.1 ps); every hop has +128 ps of hold or more (`runs/own_checks.rst`) | own flat timing on s14 and s15 |
-| idle-to-full power | at most 15% | met: 1.18% (standard cells 2.72 mW idle, 230.4 mW loaded, 98.5% of pins from the bench's SAIF) | own power on s14 and s15 |
+| throughput | 96 symbols per cycle | 96 | bench workload run in s16 and s17 |
+| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run in s16 and s17 |
+| core clock, tile, setup | 889 ps at SS with OCV | met: +24.49 ps, both modes (n1: -14.97 ps) | s16 on n3 |
+| core clock, tile, hold | no violation at any corner | met: +10.3 ps | s16 on n3 |
+| slew, tile | Liberty limit, 320 ps | **missed**: 2 pins of one net at SS, 348.6 and 323.9 ps (n1: 8 pins) | s16 on n3 |
+| core clock, top, setup and hold | 889 ps at SS with OCV; no hold violation | met: setup +26.4 ps (SS), hold +23.7 ps (FF), both modes | s17 on n4 |
+| slew, top | 320 ps; clock pins 60 ps | met | s17 on n4 |
+| IR drop | top 2.5%, tile 0.5% | tile passes `ir`; top met: 1.47% on VDD, 0.84% on VSS, bumps modelled over 16 um pads | s16, s17 |
+| outline | tile 12,175 to 12,200 um2, top 127,200 to 127,460 um2 | tile 12,188 um2, top 127,330 um2 | s16, s17 (`goals`) |
+| tile utilization | 54% | 53.4% placed (57.3% routed) | own targets on n3 |
+| channels between tiles | at most 8 um | 4.266 um | own targets on n4 |
+| tile size | 24,000 cells planned, TERMS 6 to 14 | 46,210 cells synthesized at TERMS = 6, 48,645 routed | n3 |
+| top size | 12,000 cells planned | 6,772 cells of its own synthesized, 9,925 placed and routed (1,859 of them hold buffers, 4,012 on p10) | s17 on n4 |
+| layers | tile M6, top M7 | tile routed on M2 to M6, top on M2 to M7, no router violation | n3, n4 |
+| hold buffers | under 8% of tile cell area | 4.20% (3,845 buffers) | own targets on n3 |
+| SLVT share | at most 35% of cells | 0% at both levels | own targets on n3 and n4 |
+| power | see `doc/plan.rst` | tile 12.41 mW, top 147.00 mW on the bench's workload, estimates since the SRAMs' views are typical only (`runs/power.rst`) | s16, s17 |
+| array skew | at most 100 ps | met: 33.0 ps over the 37,216 tile registers at SS (24.1 ps at FF); neighbours' hop registers 10.4 to 19.0 ps apart at SS | own skew on s16 and s17 |
+| flat timing across the hierarchy | no violation | **missed at SS**: setup -19.7 ps on 3 paths from `trig_in` (into `u_seq.start_stage[0]`, `u_seq.playing`, `u_trig.armed`) in `func`; hold passes (+27.7 ps SS, +10.3 ps FF), `shift` passes, FF passes; every hop has +139.7 ps of setup and +130.2 ps of hold or more (`runs/own_checks.rst`) | own flat timing on s16 and s17 |
+| idle-to-full power | at most 15% | met: 1.21% (standard cells 2.79 mW idle, 230.65 mW loaded, 98.5% of pins from the bench's SAIF) | own power on s16 and s17 |
 
 The tile is 93% over its cell estimate even at the smallest accepted
 `TERMS`, because the first phase register must hold the carry-save rows of
@@ -77,7 +77,7 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `make tile-place`, `make top-place` | a level through detailed placement |
 | `make tile-cts`, `make top-cts` | a level through the clock tree |
 | `make tile-final`, `make top-final` | a level through detailed routing, fill, its final report and GDS; the tile's passes through its ECO round |
-| `make tile-eco`, `make top-eco` | one ECO round on the routed level (`flow/lib/eco.tcl`): output port buffers, slew, setup and hold repair from extracted wires, and the level routed again; the tile's is in its chain, the top's not (see below) |
+| `make tile-eco`, `make top-eco` | one ECO round on the routed level (`flow/lib/eco.tcl`): output port buffers, slew, setup and hold repair on the extracted wires (new nets on their global routes), and the level routed again; the tile's is in its chain, the top's not (see below) |
 | `make signoff` | every level to GDS, `signoff run` at the tile and the top, the own checks and the hand-off views; fails at the end if any step failed |
 | `make own-fourstate`, `own-scan`, `own-targets-tile`, `own-targets-top`, `own-skew`, `own-flat-timing`, `own-power` | the project's own checks of what `signoff` does not measure (`scripts/own/README.rst`) |
 | `make own-bad` | each own check on its bad input, which must fail |
@@ -104,16 +104,16 @@ every mode, stands in for it.
 default `build/dpd_tile` and `build/dpd_top`. The target never runs the
 flow, so you build both levels first, or point it at other builds:
 
-    make handoff TILE_BUILD=$PWD/build/dpd_tile TOP_BUILD=$PWD/build/dpd_top_n2
+    make handoff TILE_BUILD=$PWD/build/dpd_tile TOP_BUILD=$PWD/build/dpd_top
 
 Each view is written in an openroad session of its own, on at most
 `HANDOFF_CORES` threads (3 by default), and is checked as soon as it is
 written; a failed check fails the target. A view is written again only when
 the content of one of its inputs changes. `make handoff-check` runs every
-check again without writing anything. The views in `build/handoff/` now come from tile run
-n1 and top run n2 (`make handoff TOP_BUILD=$PWD/build/dpd_top_n2`, 11
-minutes, 316 checks passed), so they are not signed off: both levels stand
-open.
+check again without writing anything. The views in `build/handoff/` now
+come from tile run n3 and top run n4 (`make handoff` with its default
+builds, 14 minutes beside sign-off run s17, 316 checks passed), so they are
+not signed off: both levels stand open.
 
 | view | target | file in `build/handoff/` | built from |
 |---|---|---|---|
@@ -148,38 +148,42 @@ model, the RTL of both levels at full size, frozen at `9a79964`, the
 testbench (12 runs, all passing, with coverage and mutants at both levels)
 and a second tile bench that checks the tile clock gate, the constraints of
 both modes, both levels routed at the frozen outlines with whole `signoff`
-runs (s14, s15), the top's clock aligned with its tiles at both corners
-(`runs/top_clock.rst`), its hold margin set from the measured gap between
-the flow and sign-off, the tile clock pins within 13.8 ps of each other
-at SS once routed (n2, against 30 ps on p10), and the hand-off views. Every target
-above that the table marks as met was measured on the named run.
+runs (s16, s17), the tile's setup (the reset and swap broadcasts built as
+trees at placement, `runs/tile_outline.rst`), the top's hold at every corner
+in sign-off and flat, the top's registers on a replica of the tile strip so
+that the two clock branches track across corners (`runs/top_clock.rst`),
+the top's hold margin set from the measured gap between the flow and
+sign-off, and the hand-off views. Every target above that the table marks
+as met was measured on the named run.
 
 Open:
 
-- Tile setup, -14.97 ps at SS (s14), and 8 pins over the slew limit: the
-  reset broadcast from `u_bus/rst_n_out` to every phase is a chain of
-  repair buffers with 75 to 91 loads a net, and the ECO round, which routes
-  the whole tile again, cannot hold its repair (`runs/tile_outline.rst`).
-  A second ECO round (e2) ended at -49.9 ps, because the round times the
-  nets it creates on wire load models. Two of the three attempts that a
-  pending row needs are made; the next is a reset tree at placement.
-- The top is signed off only once its tile is: it is built on n1's views,
-  and its `levels` check reads s14.
-- The project's own flat timing misses hold at SS on two input ports into
-  the top's own registers (-25.4 ps). Flat, a port budget counts from a tile
-  register, whose clock branch shares only the port with the top's
-  registers, and the routed top registers stand later at SS than the clock
-  step's placement estimate had them (`runs/top_clock.rst`). The fast
-  corner, where p10 missed, now passes.
+- Tile slew: two pins of one net over the 320 ps limit at SS (s16), where a
+  weak inverter in pair 2, phase 0 drives a DAC port buffer 115 um away.
+  The ECO round repairs slew before it routes the whole tile again, and the
+  new route leaves this net over the limit. Three attempts at the tile's
+  pending rows are recorded (n1's round, e2, n3); n3 closed setup. A
+  one-net reroute costs about a whole detailed route (probe q2), so the
+  next attempt puts a tighter slew target into the round itself.
+- The top is signed off only once its tile is: its `levels` check reads
+  s16. A tile changed for the slew row needs the top built again on its
+  views (about an hour) and signed off.
+- The project's own flat timing misses setup at SS by up to 19.7 ps on
+  three paths from `trig_in` into the top's registers. Routed, the top's
+  registers lead the tiles' by 33 ps at SS and 16 ps at FF, where the
+  global route had them level (`runs/top_clock.rst`); sign-off, which counts
+  the port budgets from the top's own registers, has them at +26.4 ps.
 - `make signoff` has not been run whole from a clean checkout at these
   outlines; each of its steps was run on the builds named here.
 - The top's ECO round (`make top-eco`) stays out of the chain. The M3
   strip at the SRAM pin edges removes the cause of its last violation
   (a window reroute settled in 3 iterations instead of 15), but no whole
-  ECO round has run since, and on n2 it would take up every wire for 14
-  tied `apb_prdata` ports.
+  ECO round has run since, and it would take up every wire for 14 tied
+  `apb_prdata` ports.
 - At a release, the tile's mutants 3 and 91 count as survivors, since the
   second bench that kills them is not used there (`runs/mutants.rst`).
 - Rows are cut by two pieces of odb code of the same shape
-  (`flow/dpd_top/macros.tcl`, `flow/dpd_top/tapcell.tcl`).
-- No `signoff run --release` has been made, since rows stand pending.
+  (`flow/dpd_top/macros.tcl`, `flow/dpd_top/tapcell.tcl`), and the top's
+  branch balancing (`flow/dpd_top/clock_procs.tcl`) repeats the tile's
+  (`flow/dpd_tile/clock.tcl`).
+- No `signoff run --release` has been made, since a row stands pending.
