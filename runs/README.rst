@@ -629,12 +629,12 @@ that decided something has a record beside this table.
      - **SIGNOFF OPEN dpd_top**: 29 checks passed, ``goals`` among them (die 127,330 um2); ``levels`` open since s16 is; drop 1.47% (VDD, at the replica's first buffer), 0.84% (VSS); power 147.00 mW; 1,859 hold buffers. Excerpt in ``signoff_top_s17.txt``
    * - q2
      - tile
-     - probe: the slew net of n3 (INVx1 ``_2520_`` to port buffer ``output327``) with its driver swapped to INVx3 and only its nets routed again, at 2 threads
+     - probe: the slew net of n3 (INVx1 ``_2520_`` to port buffer ``output327``) with its driver swapped to INVx3 and only its nets routed again, other wires kept
+     - +26.53 (probe's extraction)
+     - 0.0
+     - +27.1 (SS)
+     - 
+     - at 2 threads stopped by its 40 min time-out; at 8 threads 0 violations after 23 min
      - 
      - 
-     - 
-     - 
-     - stopped by its 40 min time-out in the first pass of the detailed route
-     - 
-     - 
-     - the router's pass covers the whole tile however few nets are open, so a one-net repair costs about a whole route. See ``tile_outline.rst``
+     - no slew violator left (n3 read the same way: 348.6 and 323.9 ps, setup +25.20 ps); not in the flow yet. See ``tile_outline.rst``

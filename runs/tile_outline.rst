@@ -148,10 +148,17 @@ estimates under the extracted parasitics stopped with EST-0104
 database holds no global routes.
 
 Probe q2 tried the slew fix on a copy of n3's final database: the
-inverter swapped to INVx3 in place, its nets' wires taken up and routed
-again incrementally, at 2 threads. The detailed router's first pass still
-walks the whole tile, and the probe's 40 minute time-out stopped it at 50%
-of that pass. The fix belongs in the ECO round itself, before its one
-route of the whole tile: a tighter slew target for nets that the new route
-may lengthen, or a buffer on long nets from weak drivers. That is the
-next attempt at the slew row; the setup row is closed.
+inverter swapped to INVx3 in place, legalized, its nets' wires taken up and
+routed again with every other wire kept. At 2 threads the probe's 40 minute
+time-out stopped it at half of the router's first pass, which walks the
+whole tile however few nets are open. At 8 threads (beside other runs) the
+route ended with no violation after 23 minutes. Read in a session of its
+own (the kit's extraction rules, written and read back as SPEF, slow corner
+alone), the changed database has no pin over the slew limit, setup +26.53
+ps and hold +27.1 ps, where n3's final database read the same way gives the
+two pins at 348.6 and 323.9 ps and setup +25.20 ps. A first reading
+without writing and reading the SPEF back had left the wires unannotated
+(setup +81.7 ps, hold -36.5 ps, no slew pin on either database) and was
+discarded. The fix is not in the flow yet: it becomes a scripted stage
+after the ECO round, the tile is signed off again, and the top is built
+again on the new views. The setup row is closed.

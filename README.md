@@ -162,9 +162,10 @@ Open:
   weak inverter in pair 2, phase 0 drives a DAC port buffer 115 um away.
   The ECO round repairs slew before it routes the whole tile again, and the
   new route leaves this net over the limit. Three attempts at the tile's
-  pending rows are recorded (n1's round, e2, n3); n3 closed setup. A
-  one-net reroute costs about a whole detailed route (probe q2), so the
-  next attempt puts a tighter slew target into the round itself.
+  pending rows are recorded (n1's round, e2, n3); n3 closed setup. Probe
+  q2 swapped the inverter to INVx3 and routed only its nets again on a copy
+  of n3 (0 violations after 23 minutes at 8 threads), and read no slew pin
+  over the limit; that fix is not in the flow yet.
 - The top is signed off only once its tile is: its `levels` check reads
   s16. A tile changed for the slew row needs the top built again on its
   views (about an hour) and signed off.
