@@ -638,3 +638,14 @@ that decided something has a record beside this table.
      - 
      - 
      - no slew violator left (n3 read the same way: 348.6 and 323.9 ps, setup +25.20 ps); not in the flow yet. See ``tile_outline.rst``
+   * - ci
+     - both
+     - ``.ci/run`` on a clean clone of ``cccbc5a``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 1,250 s, beside the hand-off and own checks of n3 and n4
