@@ -648,4 +648,4 @@ that decided something has a record beside this table.
      - 
      - 
      - 
-     - every group passed in 1,250 s, beside the hand-off and own checks of n3 and n4
+     - every group passed in 1,250 s, beside probe q2 at 8 threads
