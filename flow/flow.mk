@@ -40,7 +40,9 @@ TILE_GRT_INPUTS = $(TILE_STAMPS)/cts.sha
 TILE_ROUTE_INPUTS = $(TILE_STAMPS)/grt.sha
 TILE_ECO_INPUTS = $(TILE_STAMPS)/route.sha $(DPD_ROOT)/flow/lib/eco.tcl $(DPD_ROOT)/flow/lib/eco.sh \
   $(DPD_ROOT)/constraints/dpd_tile.sdc
-TILE_FINAL_INPUTS = $(TILE_STAMPS)/eco.sha
+TILE_SLEW_INPUTS = $(TILE_STAMPS)/eco.sha $(DPD_ROOT)/flow/lib/eco_slew.tcl \
+  $(DPD_ROOT)/constraints/dpd_tile.sdc
+TILE_FINAL_INPUTS = $(TILE_STAMPS)/slew.sha
 
 # Stage commands are hashed with the project root taken out, so that a new
 # checkout elsewhere keeps the build. The thread count goes in through the
@@ -48,7 +50,7 @@ TILE_FINAL_INPUTS = $(TILE_STAMPS)/eco.sha
 export NUM_CORES
 tile_stage = cd $(DPD_ROOT) && $(TILE_STAGE) $(1) $(TILE_RESULTS)/$(2) "$(subst $(DPD_ROOT),.,$(3))" --
 
-.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-cts tile-grt tile-route tile-eco tile-final
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-cts tile-grt tile-route tile-eco tile-slew tile-final
 # Yosys reads the clock period from the settings alone, so the SDC joins at
 # the floorplan, where the netlist and the SDC are loaded together.
 tile-synth:
@@ -94,12 +96,29 @@ TILE_FILL_CELLS = $(call tile_lib_list,FILL_CELLS)
 tile-eco: tile-route
 	@$(call tile_stage,eco,5_4_eco.odb,$(call eco_session,$(TILE_RESULTS),$(DPD_ROOT)/constraints/dpd_tile.sdc,$(TILE_SLOW_LIBS),$(TILE_FAST_LIBS),$(TILE_FILL_CELLS),$(TILE_BUILD)/eco)) $(TILE_ECO_INPUTS)
 
+# Slew ECO on the round's database (flow/lib/eco_slew.tcl): drivers of nets
+# with a pin over 300 ps on the round's closing extraction are upsized in
+# place and only their nets are routed again. The library's limit is 320 ps;
+# the round's full reroute of tile run n3 left one net at 348.6 ps, which the
+# same change cleared on a copy (probe q2, 23 min at 8 threads). It writes
+# 5_5_slew.odb, a copy of 5_4_eco.odb when no net is over the target.
+# Unlike the other stages, this one's command takes the thread count in its
+# own text, so a run at another NUM_CORES than the default 8 redoes it.
+slew_session = DPD_DB_IN=$(1)/5_4_eco.odb DPD_DB_OUT=$(1)/5_5_slew.odb DPD_SPEF_IN=$(2)/after.spef \
+  DPD_SDC=$(3) DPD_SLOW_LIBS='$(4)' DPD_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  DPD_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DPD_FILL_CELLS='$(5)' DPD_DONT_USE='$(DONT_USE_BASE)' \
+  DPD_REPORT=$(6) DPD_SLEW_TARGET=300 openroad -no_init -no_splash -threads $$NUM_CORES \
+  -exit $(DPD_ROOT)/flow/lib/eco_slew.tcl > $(6).log 2>&1; status=$$?; grep '^eco_slew:' $(6).log; exit $$status
+
+tile-slew: tile-eco
+	@$(call tile_stage,slew,5_5_slew.odb,$(call slew_session,$(TILE_RESULTS),$(TILE_BUILD)/eco,$(DPD_ROOT)/constraints/dpd_tile.sdc,$(TILE_SLOW_LIBS),$(TILE_FILL_CELLS),$(TILE_BUILD)/eco_slew)) $(TILE_SLEW_INPUTS)
+
 # The ECO's block goes in where the flow's density fill would write, which on
 # this platform only copies 5_route.odb; then the final report, with
 # extracted parasitics, and the GDS.
-eco_to_final = cp $(1)/5_4_eco.odb $(1)/6_1_fill.odb && cp $(1)/5_route.sdc $(1)/6_1_fill.sdc && \
+eco_to_final = cp $(1)/5_5_slew.odb $(1)/6_1_fill.odb && cp $(1)/5_route.sdc $(1)/6_1_fill.sdc && \
   cp $(1)/5_route.sdc $(1)/6_final.sdc
-tile-final: tile-eco
+tile-final: tile-slew
 	@$(call tile_stage,final,6_final.gds,$(call eco_to_final,$(TILE_RESULTS)) && $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-6_report do-gds) $(TILE_FINAL_INPUTS)
 
 # checks

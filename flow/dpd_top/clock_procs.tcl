@@ -174,7 +174,13 @@ proc dpd_tile_latency {corner} {
 # c1), so both may not fit; the delay then stops where the two corners'
 # gaps are about equal and opposite. Aligned at SS alone, the registers of
 # run p10 led the tiles' by 96 ps at FF in flat timing.
-proc dpd_align_tiles {tolerance prefix update} {
+#
+# Scale is the ratio of the top's clock latencies once extracted to their
+# reading on the current estimate. The tile's own tree comes from its view,
+# already extracted, and does not shrink with the top's wires; the top's
+# side is compared at its estimate, so the tree is divided by the ratio:
+# pins + tree / scale against the registers.
+proc dpd_align_tiles {tolerance prefix update {scale 1.0}} {
   set delay_cell $::dpd_delay_cell
   set block [ord::get_db_block]
   set latency [dict create slow [dpd_tile_latency slow] fast [dpd_tile_latency fast]]
@@ -186,10 +192,11 @@ proc dpd_align_tiles {tolerance prefix update} {
         lappend registers [lindex $entry 1]
       }
       set top [dpd_mean $registers]
-      set tiles [expr {[dpd_mean [dict values [dpd_tile_arrivals $corner]]] + [dict get $latency $corner]}]
+      set tree [expr {[dict get $latency $corner] / $scale}]
+      set tiles [expr {[dpd_mean [dict values [dpd_tile_arrivals $corner]]] + $tree}]
       lappend gaps [expr {$tiles - $top}]
-      puts [format "clock: %s, tile registers at %.1f ps (pins + %.1f), top registers at %.1f ps" \
-        $corner $tiles [dict get $latency $corner] $top]
+      puts [format "clock: %s, tile registers at %.1f ps (pins + %.1f / %.3f), top registers at %.1f ps" \
+        $corner $tiles [dict get $latency $corner] $scale $top]
     }
     lassign $gaps slow_gap fast_gap
     set sum [expr {$slow_gap + $fast_gap}]

@@ -27,9 +27,27 @@ proc dpd_grt_update {} {
   estimate_parasitics -global_routing
 }
 
+# Routed and extracted, the top's side of both branches came out shorter
+# than this reading, by one ratio at both corners and on both branches: in
+# run n4 the tiles' clock pins went from 526.3 to 449.2 ps (SS) and from
+# 340.1 to 290.7 ps (FF), the top's registers from 788.0 to 676.4 ps and
+# from 508.7 to 437.6 ps (0.854 to 0.860). The tiles' own tree (260.6 and
+# 163.2 ps, from their views) does not shrink, so the two sides aligned here
+# within 6 ps ended 33.4 ps (SS) and 16.3 ps (FF) apart, the registers
+# leading, and flat timing missed setup at SS by 19.7 ps on input paths to
+# the top's registers, whose budgets count from the mean arrival of all
+# registers. The tree is therefore compared at this estimate's scale.
+set ::dpd_grt_to_extracted 0.856
+
+# insert_buffer legalizes each new buffer with the detailed placer, which
+# this session has not yet set up: the first delay buffer of trial c4 stopped
+# openroad with signal 8 in dpl::Opendp::pointOffMacro. A detailed placement
+# of the legal tree sets it up and moves nothing.
+detailed_placement
+
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_align.rpt]
 estimate_parasitics -global_routing
-dpd_align_tiles 10.0 clock_route_align dpd_grt_update
+dpd_align_tiles 10.0 clock_route_align dpd_grt_update $::dpd_grt_to_extracted
 
 # The flow's own global route then routes every net again. While it does,
 # the estimator warns of missing routes (EST-0026, a thousand in trial c3)
