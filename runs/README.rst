@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow or of a trial synthesis, in the order they
 were made. ``runs/signoff.csv`` holds each level's main sign-off figures as
-``signoff run --record`` wrote them (the tile's from run s16, the top's from
+``signoff run --record`` wrote them (the tile's from run s18, the top's from
 run s17); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
 the stage says otherwise. Area is standard-cell area without macros. A run
 that decided something has a record beside this table.
@@ -649,3 +649,36 @@ that decided something has a record beside this table.
      - 
      - 
      - every group passed in 1,250 s, beside probe q2 at 8 threads
+   * - e3
+     - tile
+     - slew stage (``make tile-slew``, flow ``d793484``) on n3's ECO database, then the final report and GDS
+     - +26.53 (stage's extraction)
+     - 0.0
+     - +27.12 (SS)
+     - 
+     - 0 after 27 min (2 nets routed again)
+     - 6,669
+     - 48,645 placed and routed
+     - one net over 300 ps (``net326``, 348.6 ps): its driver ``_2520_`` INVx1 to INVx2, 214.7 ps on the same wires; no slew or capacitance violation left. See ``tile_outline.rst``
+   * - c4
+     - top
+     - trial: the flow to global route with the alignment at the extracted scale (0.856), 4 threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the hook read +42.8 ps (SS) and +22.0 ps (FF) and stopped openroad (signal 8 in ``dpl::Opendp::pointOffMacro``) at its first ``insert_buffer``: the session had no detailed placement yet. Fixed in the hook; trial stopped for run n5. See ``top_clock.rst``
+   * - s18
+     - tile
+     - whole ``signoff run --record`` on e3, nothing pending
+     - +25.96
+     - 0.0
+     - +10.3
+     - 
+     - drc passes
+     - 6,669
+     - 
+     - **SIGNOFF PASS dpd_tile**: 27 checks passed, ``electrical`` among them; power 12.41 mW; 26 min at 6 cores. Excerpt in ``signoff_tile_s18.txt``

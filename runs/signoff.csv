@@ -5,18 +5,18 @@ dpd_tile,bench_latency_cycles,16
 dpd_tile,bench_load_end_ns,4145
 dpd_tile,bench_load_start_ns,2303
 dpd_tile,bench_symbols_per_cycle,96
-dpd_tile,cell_area_um2,6668.83
+dpd_tile,cell_area_um2,6668.85
 dpd_tile,core_area_um2,11635.1
 dpd_tile,die_area_um2,12187.8
 dpd_tile,excepted_endpoints,0
 dpd_tile,exceptions,2
 dpd_tile,hold_slack_ns,0.010301
 dpd_tile,period_ns,0.889
-dpd_tile,power_mw,12.4096
-dpd_tile,setup_slack_ns,0.024487
+dpd_tile,power_mw,12.4097
+dpd_tile,setup_slack_ns,0.025963
 dpd_tile,synth_cells,46210
 dpd_tile,timed_endpoints,19330
-dpd_tile,wire_length_um,253990
+dpd_tile,wire_length_um,253995
 dpd_top,bench_idle_end_ns,5021
 dpd_top,bench_idle_start_ns,4220
 dpd_top,bench_latency_cycles,16

@@ -162,3 +162,45 @@ without writing and reading the SPEF back had left the wires unannotated
 discarded. The fix is not in the flow yet: it becomes a scripted stage
 after the ECO round, the tile is signed off again, and the top is built
 again on the new views. The setup row is closed.
+
+Slew stage (run e3) and sign-off run s18
+----------------------------------------
+
+The fix of probe q2 is now a stage of its own after the ECO round
+(``make tile-slew``, ``flow/lib/eco_slew.tcl``). It reads the round's
+database with the SPEF of the round's closing extraction, takes each net
+with a pin over 300 ps (the library's limit is 320 ps), and gives its
+driver the smallest equivalent cell of the same family and threshold that
+brings the net under 300 ps on those wires. Every other cell is LOCKED
+while the resized ones are legalized, only the nets on their pins lose
+their wires, and the router routes those nets alone. It writes the
+database before any extraction of its own, since an extraction drops the
+router's patch rectangles from the wires in memory.
+
+Run e3 took n3's ECO database through the stage and the final report at 8
+threads:
+
+=====================  ===============================  ==================
+step                   result                           time
+=====================  ===============================  ==================
+slow nets found        1 (``net326``, 348.6 ps at       
+                       ``output327/A``)
+resize                 ``_2520_`` INVx1 to INVx2 (the   
+                       smallest that fits): 214.7 ps
+                       on the same wires
+legalization           1 cell moved, no locked cell
+detailed route         2 nets, 0 violations             27 min (stage)
+closing extraction     setup +26.53 ps, hold +27.12 ps
+                       (SS), 0 slew, 0 capacitance
+final report and GDS                                    5 min
+=====================  ===============================  ==================
+
+Most of the 27 minutes is the router's first pass, which walks the whole
+tile however few nets are open (probe q2: 23 minutes for the same two
+nets).
+
+Sign-off run s18 on e3 passes every check with nothing pending: **SIGNOFF
+PASS dpd_tile**, 27 checks passed, ``electrical`` among them (13 of 13
+items), setup +25.96 ps at SS, hold +10.3 ps, power 12.41 mW, 26 minutes at
+6 cores (excerpt in ``signoff_tile_s18.txt``). The row of the two slew pins
+is gone from ``signoff/pending``.
