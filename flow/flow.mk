@@ -104,14 +104,16 @@ tile-eco: tile-route
 # 5_5_slew.odb, a copy of 5_4_eco.odb when no net is over the target.
 # Unlike the other stages, this one's command takes the thread count in its
 # own text, so a run at another NUM_CORES than the default 8 redoes it.
-slew_session = DPD_DB_IN=$(1)/5_4_eco.odb DPD_DB_OUT=$(1)/5_5_slew.odb DPD_SPEF_IN=$(2)/after.spef \
-  DPD_SDC=$(3) DPD_SLOW_LIBS='$(4)' DPD_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-  DPD_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DPD_FILL_CELLS='$(5)' DPD_DONT_USE='$(DONT_USE_BASE)' \
-  DPD_REPORT=$(6) DPD_SLEW_TARGET=300 openroad -no_init -no_splash -threads $$NUM_CORES \
-  -exit $(DPD_ROOT)/flow/lib/eco_slew.tcl > $(6).log 2>&1; status=$$?; grep '^eco_slew:' $(6).log; exit $$status
+# Arguments: results folder, input database, its SPEF, SDC, slow Liberty,
+# fill cells, report folder.
+slew_session = DPD_DB_IN=$(1)/$(2) DPD_DB_OUT=$(1)/5_5_slew.odb DPD_SPEF_IN=$(3) \
+  DPD_SDC=$(4) DPD_SLOW_LIBS='$(5)' DPD_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  DPD_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DPD_FILL_CELLS='$(6)' DPD_DONT_USE='$(DONT_USE_BASE)' \
+  DPD_REPORT=$(7) DPD_SLEW_TARGET=300 openroad -no_init -no_splash -threads $$NUM_CORES \
+  -exit $(DPD_ROOT)/flow/lib/eco_slew.tcl > $(7).log 2>&1; status=$$?; grep '^eco_slew:' $(7).log; exit $$status
 
 tile-slew: tile-eco
-	@$(call tile_stage,slew,5_5_slew.odb,$(call slew_session,$(TILE_RESULTS),$(TILE_BUILD)/eco,$(DPD_ROOT)/constraints/dpd_tile.sdc,$(TILE_SLOW_LIBS),$(TILE_FILL_CELLS),$(TILE_BUILD)/eco_slew)) $(TILE_SLEW_INPUTS)
+	@$(call tile_stage,slew,5_5_slew.odb,$(call slew_session,$(TILE_RESULTS),5_4_eco.odb,$(TILE_BUILD)/eco/after.spef,$(DPD_ROOT)/constraints/dpd_tile.sdc,$(TILE_SLOW_LIBS),$(TILE_FILL_CELLS),$(TILE_BUILD)/eco_slew)) $(TILE_SLEW_INPUTS)
 
 # The ECO's block goes in where the flow's density fill would write, which on
 # this platform only copies 5_route.odb; then the final report, with

@@ -37,7 +37,7 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha $(TOP_FLOW)/cts_setup.tcl $(TOP_FLOW)/c
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha $(TOP_FLOW)/grt_align.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha
 # The GDS merges the tile's own GDS, so a new tile GDS makes a new top GDS.
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha $(TOP_FLOW)/layer_rc.tcl $(TILE_RESULTS)/6_final.gds
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/slew.sha $(TOP_FLOW)/layer_rc.tcl $(TILE_RESULTS)/6_final.gds
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/port_buffers.tcl \
   $(TOP_FLOW)/supply.tcl
 
@@ -68,7 +68,7 @@ top_stage = cd $(DPD_ROOT) && $(TOP_STAGE) $(1) $(2) "$(call top_command,$(3))" 
 TOP_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
   do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: top-stub top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-final
+.PHONY: top-stub top-synth top-views top-floorplan top-place top-cts top-grt top-route top-eco top-slew top-final
 top-stub:
 	@$(call top_stage,stub,$(TOP_STUB),TILE_STUB=$(TOP_STUB) TILE_STUB_LIB=$(SEQ_LIB) \
 	  TILE_STUB_SOURCES='$(TILE_SOURCES)' TMPDIR=/tmp yosys -q -c $(TOP_FLOW)/tile_stub.tcl) $(TOP_STUB_INPUTS)
@@ -121,10 +121,27 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(DPD_ROOT)/flow/lib/eco.tcl $(DPD_ROOT
 top-eco: top-route
 	@$(call top_stage,eco,$(TOP_RESULTS)/5_4_eco.odb,$(call eco_session,$(TOP_RESULTS),$(DPD_ROOT)/constraints/dpd_top.sdc,$(call top_lib_list,SLOW_LIB_FILES),$(call top_lib_list,FAST_LIB_FILES),$(call top_lib_list,FILL_CELLS),$(TOP_BUILD)/eco)) $(TOP_ECO_INPUTS)
 
-# fill, final report with extracted parasitics, and the GDS with the tile's
-top-final: top-route
-	@$(call top_stage,final,$(TOP_RESULTS)/6_final.gds,TMPDIR=/tmp $(TOP_ORFS) \
-	  DONT_USE_CELLS='$(DONT_USE_BASE)' do-finish do-gds) $(TOP_FINAL_INPUTS)
+# Slew stage on the routed top, as at the tile (flow/lib/eco_slew.tcl). The
+# top has no ECO round in its chain, so a session of its own extracts the
+# routed wires first (flow/handoff/spef.tcl, which never writes the
+# database), and the stage reads that SPEF. Run n5's route left one net over
+# the limit: 90 loads behind a BUFx10, 331 ps at SS and 343 ps at FF at its
+# far pins (sign-off run s19).
+TOP_SLEW_INPUTS = $(TOP_STAMPS)/route.sha $(DPD_ROOT)/flow/lib/eco_slew.tcl $(DPD_ROOT)/flow/handoff/spef.tcl \
+  $(DPD_ROOT)/constraints/dpd_top.sdc
+top_route_spef = mkdir -p $(TOP_BUILD)/slew && HANDOFF_DB=$(TOP_RESULTS)/5_route.odb \
+  HANDOFF_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules HANDOFF_STEM=$(TOP_BUILD)/slew/route \
+  HANDOFF_CORNERS=slow openroad -no_init -no_splash -exit $(DPD_ROOT)/flow/handoff/spef.tcl \
+  > $(TOP_BUILD)/slew/extract.log 2>&1
+top-slew: top-route
+	@$(call top_stage,slew,$(TOP_RESULTS)/5_5_slew.odb,$(top_route_spef) && $(call slew_session,$(TOP_RESULTS),5_route.odb,$(TOP_BUILD)/slew/route_slow.spef,$(DPD_ROOT)/constraints/dpd_top.sdc,$(call top_lib_list,SLOW_LIB_FILES),$(call top_lib_list,FILL_CELLS),$(TOP_BUILD)/slew/eco_slew)) $(TOP_SLEW_INPUTS)
+
+# final report with extracted parasitics, and the GDS with the tile's; the
+# slew stage's database goes in where the platform's density fill would
+# only copy the route, as at the tile
+top-final: top-slew
+	@$(call top_stage,final,$(TOP_RESULTS)/6_final.gds,$(call eco_to_final,$(TOP_RESULTS)) && TMPDIR=/tmp $(TOP_ORFS) \
+	  DONT_USE_CELLS='$(DONT_USE_BASE)' do-6_report do-gds) $(TOP_FINAL_INPUTS)
 
 # checks
 .PHONY: ci-top-synth top-place-report top-check-floorplan top-image
