@@ -9,12 +9,13 @@ the south edge. The ports and registers are specified in the interface
 document (Interface of dpd_top, Ports).
 
 The outlines below are fixed at RTL freeze. Figures that come from a run of
-the flow or of sign-off carry the run's name (n4 for the top layout, n3
-for the tile layout, s16 and s17 for their sign-off runs; n2, n1, s14 and
-s15 where a figure has not been measured again; p10 or s13 for the earlier
-top where stated) and are kept in tables of their own, so
-that they can be replaced from the closing run. Neither level is signed off
-yet (see the README).
+the flow or of sign-off carry the run's name (e4 for the top layout, e3
+for the tile layout, s18 and s20 for their sign-off runs, n5 for the top's
+route before its slew stage, which touched no clock net; n4, n3, s16, s17,
+n2, n1, s14 and s15 where a figure has not been measured again; p10 or s13
+for the earlier top where stated) and are kept in tables of their own, so
+that they can be replaced from the closing run. Both levels are signed off
+(s18 and s20) but not released (see the README).
 
 Outline and placement
 ---------------------
@@ -165,8 +166,11 @@ on a replica of the tile strip's path (the same buffers and wire lengths,
 out and back along the north band), so that the two branches track across
 corners; the step read the tiles' registers +10.1 ps (SS) and +3.7 ps (FF)
 from the top's on the placement estimate and -1.1 ps and -5.4 ps on the
-global route (run n4); routed, the top's registers lead the tiles' by 16
-to 33 ps (see Figures from the runs). The insertion delays in that table
+global route (run n4); routed, the top's registers led the tiles' by 16
+to 33 ps. From run n5 on, the alignment on global routes allows for the
+top's wires reading slower there than once extracted; routed, the top's
+registers now stand 10 to 14 ps after the tiles' (see Figures from the
+runs). The insertion delays in that table
 are what the chip's tree must match if a path outside the block starts or
 ends at the block's ports.
 
@@ -287,6 +291,10 @@ flops have only an inverted output, so each chain inverts at every flop.
 Shift at 10 ns on both clocks with ``scan_en`` at 1, which also opens every
 clock gate. Chains 0 to 8 shift on ``clk`` and chain 9 on ``reg_clk``, so
 no chain needs a lockup latch. Hold ``scan_en`` at 0 in functional mode.
+Inside the block, one buffer drives ``scan_en`` to tiles 1 to 7, and it
+arrives there with an 815 ps transition at SS (run e4), which no check
+judges; allow for a slow edge when ``scan_en`` changes, since each tile's
+first scan-enable buffer was built for a BUFx4 at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -408,35 +416,38 @@ eight tiles and the top, flat, in an idle window and in a window of full
 load, both taken from the bench's workload.
 
 ============================================  ===================
-figure (run n4, tiles of n3)                  value
+figure (run e4, tiles of e3)                  value
 ============================================  ===================
-standard cells, idle window                   2.789 mW
-standard cells, load window                   230.650 mW
+standard cells, idle window                   2.800 mW
+standard cells, load window                   230.738 mW
 idle as a share of full load (limit 15%)      1.21%
 SRAMs, idle and load window (estimate)        2.106 and 25.215 mW
 ============================================  ===================
 
 These are typical-corner figures without wire parasitics, on the netlists
-that sign-off runs s16 and s17 extracted from n3 and n4, with 1,330,360
-cell pins annotated from the bench's SAIF and 19,788 left to propagation.
+that sign-off runs s18 and s20 extracted from e3 and e4, with 1,330,268
+cell pins annotated from the bench's SAIF and 19,754 left to propagation.
 The idle window is 4,220 to 5,021 ns of the workload and the load window
 2,303 to 4,145 ns. The tile clock gate check requires every tile's gate to
 be shut in the idle window of ``test=workload``, with ``STATUS`` polled over
 APB, so what toggles there is the top's own logic, its register port and
 the clock trees ahead of the gates; the power was not split by cell. On
+n4 (tiles of n3) the figures were 2.789 and 230.650 mW, 1.21%, on
 n2 (tiles of n1) the figures were 2.716 and 230.423 mW, 1.18%, and on
 p10 (tiles of t12) 2.564 and 230.643 mW, 1.11%. The SRAM
 figures come from the typical-only Liberty alone and are estimates.
-Sign-off's 147.00 mW (s17) counts other cells over another window. The run record Power figures sets
+Sign-off's 147.00 mW (s20) counts other cells over another window. The run record Power figures sets
 out how the two relate.
 
 Figures from the runs
 ---------------------
 
-Clock insertion delay, measured on the database of run n4 with the
-parasitics that s17 extracted, one corner a session, in ``func``, midway
-between the early and the late arrival. The tile's own tree comes from the
-views of n3, and the tiles' registers are their clock pins plus that tree.
+Clock insertion delay, measured on the routed database of run n5 (the
+top of e4 before its slew stage, which touched no clock net), extracted
+with the kit's rules in a session of its own, one corner a session, in
+``func``, midway between the early and the late arrival. The tile's own
+tree comes from the views of e3, and the tiles' registers are their clock
+pins plus that tree.
 
 .. list-table::
    :header-rows: 1
@@ -446,37 +457,37 @@ views of n3, and the tiles' registers are their clock pins plus that tree.
      - TT (ps)
      - FF (ps)
    * - top ``clk`` registers (900), mean (min to max)
-     - 676.4 (663.9 to 698.9)
-     - 524.7 (514.3 to 545.0)
-     - 437.6 (428.2 to 456.7)
+     - 719.5 (689.7 to 737.4)
+     - 555.6 (533.6 to 569.7)
+     - 461.5 (444.3 to 472.8)
    * - SRAM clock pins (8), mean (min to max)
-     - 693.7 (687.2 to 716.0)
-     - 537.3 (532.0 to 557.2)
-     - 447.5 (442.9 to 466.0)
+     - 733.8 (730.0 to 740.0)
+     - 566.1 (562.5 to 571.7)
+     - 469.8 (466.4 to 475.0)
    * - sequencer clock gate
-     - 510.8
-     - 401.2
-     - 337.7
+     - 552.1
+     - 431.3
+     - 361.2
    * - tile clock pins (8), mean (min to max)
-     - 449.2 (442.1 to 456.1)
-     - 348.3 (342.4 to 353.8)
-     - 290.7 (285.5 to 295.4)
-   * - tile's own tree, clock pin to registers (n3)
-     - 260.6
-     - 198.7
-     - 163.2
+     - 445.6 (438.4 to 452.5)
+     - 345.7 (339.7 to 351.2)
+     - 288.7 (283.4 to 293.3)
+   * - tile's own tree, clock pin to registers (e3)
+     - 259.8
+     - 198.2
+     - 162.8
    * - tile registers
-     - 702.7 to 716.7
-     - 541.1 to 552.5
-     - 448.7 to 458.6
+     - 698.2 to 712.3
+     - 537.9 to 549.4
+     - 446.2 to 456.1
    * - ``reg_clk`` registers (298), mean (min to max)
-     - 140.7 (134.5 to 159.6)
-     - 102.5 (96.9 to 118.2)
-     - 80.4 (75.1 to 94.6)
+     - 139.1 (135.7 to 146.6)
+     - 101.4 (97.6 to 107.9)
+     - 79.5 (75.2 to 85.4)
 
-The top's registers stand 33 ps before the mean of the tiles' registers at
-SS, 22 ps at TT and 16 ps at FF (run n2: 76 ps after them at SS and 8 ps
-before them at FF).
+The top's registers stand 14.1 ps after the mean of the tiles' registers at
+SS, 11.7 ps at TT and 10.0 ps at FF (run n4: 33.4, 22.3 and 16.3 ps before
+them; run n2: 76 ps after them at SS and 8 ps before them at FF).
 
 Supply current, from the static drop analysis of sign-off run s15 at the
 typical corner (0.7 V) and its 146.85 mW. These are estimates, because the
@@ -511,7 +522,7 @@ power includes the SRAMs' assumed 34 mW.
      - 0.84% (5.88 mV) at ``u_pattern_b2``
 
 The bump currents are the currents out of each pad's ten feed points in
-that analysis. Sign-off run s17 on n4 read 1.47% (10.3 mV) on VDD, at the
+that analysis. Sign-off run s20 on e4 read 1.48% (10.3 mV) on VDD, at the
 first buffer of the clock strip's replica beside the ``clk`` pin, and
 0.84% on VSS; its bump currents were not read out. With your bump map in place of the 40 um grid, the bumps
 over the pattern banks will still carry the largest share.
@@ -521,8 +532,8 @@ Power of the whole channel at the typical corner:
 =========================================================  ===================
 figure                                                     value
 =========================================================  ===================
-sign-off power on the bench's workload (s17), estimate     147.00 mW
-the eight tiles, 12.41 mW each (tile sign-off run s16)     99.3 mW
+sign-off power on the bench's workload (s20), estimate     147.00 mW
+the eight tiles, 12.41 mW each (tile sign-off run s18)     99.3 mW
 the SRAMs, Liberty and assumed power, estimate             44.9 mW
 the top's own standard cells                               2.8 mW
 =========================================================  ===================

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of a trial synthesis, in the order they
 were made. ``runs/signoff.csv`` holds each level's main sign-off figures as
 ``signoff run --record`` wrote them (the tile's from run s18, the top's from
-run s17); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
+run s20); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
 the stage says otherwise. Area is standard-cell area without macros. A run
 that decided something has a record beside this table.
 
@@ -682,3 +682,58 @@ that decided something has a record beside this table.
      - 6,669
      - 
      - **SIGNOFF PASS dpd_tile**: 27 checks passed, ``electrical`` among them; power 12.41 mW; 26 min at 6 cores. Excerpt in ``signoff_tile_s18.txt``
+   * - n5
+     - top
+     - GDS at the frozen outlines on tile e3's views, with the alignment on global routes at the extracted scale (flow ``d793484``)
+     - +9.07 (global route), +35.46 (final report)
+     - 0.0
+     - 
+     - 0
+     - 0 after 35 min
+     - 
+     - 
+     - 2 delay buffers on the register side at global route (gaps -3.1 / -3.2 ps SS / FF on the scaled reading); routed gap -14.1 / -10.0 ps (n4 +33.4 / +16.3); 31 hold buffers at global route; 47 min from synthesis at 8 threads. See ``top_clock.rst``
+   * - s19
+     - top
+     - ``signoff run --record`` on n5, stopped after 16 min to free its cores for the slew stage
+     - +35.5
+     - 0.0
+     - 
+     - 
+     - not reached
+     - 
+     - 
+     - ``electrical`` failed: 29 pins over 320 ps at SS (43 at FF, worst 331.1 / 343.4 ps), all loads of ``net2884`` (90 loads behind a BUFx10 from placement); every other check that ended passed
+   * - e4
+     - top
+     - slew stage on n5's route (``make top-slew``, flow ``1924b04``), then the final report and GDS
+     - +35.47 (stage's extraction)
+     - 0.0
+     - +53.35 (SS)
+     - 
+     - 0 after 3 router iterations (126 violations after the first pass)
+     - 
+     - 9,862 placed and routed
+     - 3 drivers resized: ``place2888`` BUFx10 to BUFx24 (331.1 to 301.0 ps), ``place2912`` BUFx5 to BUFx6f (303.4 to 288.2 ps), ``place3511`` BUFx5 to BUFx24 on ``scan_en`` to 7 tiles (864.3 to 815.2 ps, which no limit judges); 37 min
+   * - s20
+     - top
+     - whole ``signoff run --record`` on e4, nothing pending
+     - +41.4
+     - 0.0
+     - +8.75 (FF)
+     - 
+     - drc passes (269 of 1,344 windows, 54 min)
+     - 1,171
+     - 6,772 synthesized, 9,862 placed and routed
+     - **SIGNOFF PASS dpd_top**: 30 checks passed, ``levels`` and ``goals`` among them; drop 1.48% (VDD, at the replica's first buffer), 0.84% (VSS); power 147.00 mW; 1,802 hold buffers; 56 min at 14 cores. Excerpt in ``signoff_top_s20.txt``
+   * - own
+     - both
+     - the own checks (``make own-targets-tile``, ``own-targets-top``, ``own-scan``, ``own-flat-timing``, ``own-skew``, ``own-power``, ``own-fourstate``, ``own-bad``) on e3 and e4 with s18's and s20's netlists and SPEF
+     - +35.1 (flat, SS)
+     - 
+     - +2.8 (flat, FF)
+     - 
+     - 
+     - 
+     - 
+     - every check passed: flat timing at SS and FF in both modes (28 min beside s20), skew 33.0 ps, idle-to-full 1.21%, scan, four-state, targets, every bad input failed. See ``own_checks.rst``

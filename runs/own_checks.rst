@@ -303,3 +303,64 @@ hop      SS func          SS shift         FF func          FF shift
 5 to 6   151.8 / 272.5    9,263 / 306.3    448.7 / 139.1    9,560 / 154.5
 6 to 7   167.9 / 272.8    9,279 / 305.8    459.7 / 137.3    9,571 / 152.4
 =======  ===============  ===============  ===============  ===============
+
+On tile e3 and top e4
+---------------------
+
+The own scripts ran again with their default inputs on the final data of
+sign-off runs s18 (tile e3) and s20 (top e4).
+
+=====================  ==========================================================
+check                  result
+=====================  ==========================================================
+tile targets           pass: utilization 53.4% placed (6,215 um2 of cells in
+                       11,635 um2 of core, taps left out; 57.3% routed), SLVT 0
+                       of 48,645, hold buffers 4.20% of the cell area (3,845)
+top targets            pass: channels 4.266 um, SLVT 0 of 9,862, no signal wire
+                       above M7
+scan shift             pass: 38,414 flops on the ten chains, every scan flop of
+                       the netlists
+array skew             pass: 33.0 ps over the 37,216 tile registers at SS
+                       (24.1 ps at FF), neighbours' hop registers 11.9 to
+                       20.5 ps apart at SS (8.8 to 15.6 ps at FF)
+flat timing            pass at both corners in both modes (below)
+idle-to-full power     pass: 1.21% (standard cells 2.800 mW idle, 230.738 mW
+                       loaded; SRAMs 2.106 and 25.215 mW, left out of the
+                       ratio), 1,330,268 pins from the SAIF
+four-state reset       pass on the RTL and on the s18 and s20 netlists: 18
+                       samples, no X or wrong value on any control output
+bad inputs             every bad input failed as expected
+=====================  ==========================================================
+
+Flat timing, worst slack in ps (no failing endpoint):
+
+==========  ==========  ==========  ==========  ==========
+            SS func     SS shift    FF func     FF shift
+==========  ==========  ==========  ==========  ==========
+setup       +35.1       +7,130.7    +196.5      +7,292.6
+hold        +26.3       +42.1       +2.8        +15.2
+==========  ==========  ==========  ==========  ==========
+
+The setup misses of n4 on ``trig_in`` are gone: routed, the top's
+registers now stand 14.1 ps (SS) and 10.0 ps (FF) after the tiles'
+(``runs/top_clock.rst``), where on n4 they led by 33.4 and 16.3 ps. The
+other side of that move is the input hold at FF: the worst flat hold is
++2.8 ps, from ``trig_in`` into ``u_seq.start_stage[0]`` (+3.6 ps into
+``u_seq.playing``), against +8.75 ps on the same path in s20, which counts
+from the top's own registers; the next worst are inside the tiles (+10.3
+ps, scan inputs of ``term_positions``, as in the tile's own s18). It
+passes, with the smallest margin of any timing figure of the design.
+
+Every tile-to-tile hop, slack in ps (setup / hold):
+
+=======  ===============  ===============  ===============  ===============
+hop      SS func          SS shift         FF func          FF shift
+=======  ===============  ===============  ===============  ===============
+0 to 1   167.9 / 272.7    9,279 / 305.5    459.8 / 137.2    9,571 / 152.1
+1 to 2   157.4 / 267.7    9,268 / 300.8    453.8 / 134.3    9,565 / 149.4
+2 to 3   167.7 / 272.6    9,279 / 305.7    459.6 / 137.1    9,571 / 152.3
+3 to 4   139.6 / 261.4    9,251 / 294.0    441.1 / 132.1    9,552 / 147.1
+4 to 5   174.4 / 265.6    9,285 / 298.2    466.0 / 130.3    9,577 / 145.3
+5 to 6   151.6 / 272.6    9,263 / 306.2    448.6 / 139.2    9,560 / 154.4
+6 to 7   167.7 / 272.9    9,279 / 305.7    459.6 / 137.4    9,571 / 152.3
+=======  ===============  ===============  ===============  ===============

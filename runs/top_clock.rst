@@ -212,3 +212,74 @@ later register side would give these input paths setup and take the same
 amount from the input ports' hold (+27.7 ps at SS, +10.3 ps at FF flat), so
 the next step reads the alignment on extracted wires after the route and
 weighs both; it is not built yet.
+
+Alignment at the extracted scale (trial c4, run n5)
+---------------------------------------------------
+
+The offset of n4 is a ratio, not a constant. From the hook's global-route
+reading to the extraction, every top-side latency shrank by the same
+factor at both corners: the tiles' clock pins from 526.3 to 449.2 ps (SS,
+0.854) and from 340.1 to 290.7 ps (FF, 0.855), the top's registers from
+788.0 to 676.4 ps (0.858) and from 508.7 to 437.6 ps (0.860). The tiles'
+own tree (260.6 and 163.2 ps) comes from their views, which are already
+extracted, and does not shrink. Two sides level on the estimate therefore
+end apart by the tree times (1 - 0.856): 37.5 ps at SS and 23.5 ps at FF,
+against the 33.4 and 16.3 ps measured. The hook now compares the pins plus
+the tree divided by 0.856 with the registers, on the global routes, so that
+the two sides meet once extracted.
+
+Trial c4 ran this on tile e3's views. The hook read +42.8 ps (SS) and
++22.0 ps (FF) and stopped openroad with signal 8 in
+``dpl::Opendp::pointOffMacro`` at its first ``insert_buffer``, which
+legalizes the new buffer with a detailed placer that this session had not
+set up (n4's hook inserted nothing, so it never met this). The hook now runs
+``detailed_placement`` on the legal tree first, which moves nothing.
+
+Run n5 (flow ``d793484``) built the top on tile e3's views:
+
+================================  ===========  ===========
+gap, tiles' registers minus top's  SS (ps)      FF (ps)
+================================  ===========  ===========
+after the clock step (estimate)   +8.7         +3.7
+global route, scaled tree         +39.9        +20.8
+after 1 delay buffer              +14.8        +6.8
+after 2 delay buffers             -3.1         -3.2
+================================  ===========  ===========
+
+Both delay buffers (BUFx2) went on the register side, between the port and
+the replica. Global route then repaired to +9.07 ps with 31 hold buffers
+(n4: +9.20 ps, 56) and no overflow.
+
+Insertion delays read on n5's routed database (before its slew stage,
+which touches no clock net), extracted in a session of its own with the
+kit's rules, one corner a session, midway between the early and the late
+arrival, the tile's tree from its view (the same probe as for n4, not a
+project script):
+
+=======================  ==============  ==============
+mean arrival (ps)        SS              FF
+=======================  ==============  ==============
+top registers (900)      719.5           461.5
+tile clock pins (8)      445.6           288.7
+tile's own tree (view)   259.8           162.8
+tiles' registers         705.4           451.5
+gap, tiles minus top     -14.1           -10.0
+n4, same gap             +33.4           +16.3
+=======================  ==============  ==============
+
+The gap has changed sign and fallen to 10 to 14 ps, with the top's
+registers now the later side. The scale overshoots because the two delay
+buffers that the hook added are cells, whose delay does not shrink with
+the wires: the register side shrank by 0.867 from the hook's reading
+(829.6 to 719.5 ps at SS), the tile pins by 0.852. Flat timing on n5 is
+the proof of what this gap does to the paths across the levels.
+
+Sign-off run s20 (on e4, which is n5 with its slew stage) passes with the
+top's registers behind the tiles': setup +41.4 ps at SS (s17 +26.4 ps) and
+hold +8.75 ps at FF (s17 +23.7 ps), both on ``trig_in`` into
+``u_seq.playing`` and ``u_seq.start_stage[0]``. Flat timing passes at both
+corners in both modes; its thinnest figure is the same input hold at FF,
++2.8 ps (``runs/own_checks.rst``). A scale that left the sides level once
+routed would split that hold and the setup of these paths more evenly; the
+cells that the hook adds shrink less than the wires, which the ratio does
+not yet count.

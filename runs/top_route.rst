@@ -298,3 +298,56 @@ the four rows of s9 in ``signoff/pending``, and every one of their checks
 now passed (so each failed as "nothing fails under the pending row"):
 slew, clock slew and the rail shorts passed as in s11, slack passed, and
 the drop read 1.39% on VDD and 0.89% on VSS.
+
+Slew on the routed top (sign-off run s19, run e4)
+-------------------------------------------------
+
+Sign-off run s19 on n5's GDS failed ``electrical`` at its first minute:
+29 pins over the 320 ps limit at SS, 16 at TT and 43 at FF (331.1, 328.8
+and 343.4 ps at ``_10196_/B``), every one a load of ``net2884``, which a
+BUFx10 from placement's repair drives to 90 loads. The flow's final report
+of n5 shows the same net (331.15 ps at SS): the repairs before routing see
+it on estimated wires. The run was stopped there, so that its cores could
+serve the fix.
+
+The tile's slew stage now follows the top's route as well (``make
+top-slew``). The top has no ECO round in its chain, so a session of its own
+extracts the routed top first, with the hand-off's extraction script,
+which never writes the database. Run e4 took n5's route through it:
+
+=========================  ===========================================
+step                       result
+=========================  ===========================================
+nets over 300 ps (SS)      3
+``net2884``                ``place2888`` BUFx10 to BUFx24: 331.1 to
+                           301.0 ps (BUFx24 is the largest buffer; it
+                           stays 1 ps over the stage's target and 19 ps
+                           under the limit)
+``net2908``                ``place2912`` BUFx5 to BUFx6f: 303.4 to
+                           288.2 ps
+``net3507`` (``scan_en``   ``place3511`` BUFx5 to BUFx24: 864.3 to
+to 7 tiles)                815.2 ps at the tiles' pins
+legalization               1 cell moved, no locked cell
+detailed route             6 nets; 126 violations after the first pass,
+                           0 after the third iteration; 37 min with the
+                           extraction, at 8 threads
+closing extraction         setup +35.47 ps, hold +53.35 ps (SS), no
+                           slew or capacitance violation
+=========================  ===========================================
+
+``scan_en`` reaches tiles 1 to 7 at 815 ps at SS, which no check judges:
+the tile's timing view gives its input pins no transition limit, and the
+tile was hardened with a BUFx4 as the driver of each input. ``scan_en`` is
+held by case analysis in ``func`` and ``shift`` has more than 7 ns of setup,
+so no timing check moves, but inside the tile the first buffer of the scan
+enable sees four times the transition the tile was built for. The fix is a
+transition limit on the tile pins in the top's flow (for example
+``set_max_transition`` on the design in the top's SDC), so that the top's
+repairs buffer that net; it needs the top built again and is not done.
+
+Sign-off run s20 on e4 passes every check with nothing pending: **SIGNOFF
+PASS dpd_top**, 30 checks passed, ``electrical``, ``levels`` (on tile s18)
+and ``goals`` among them; setup +41.4 ps at SS and hold +8.75 ps at FF,
+both on ``trig_in`` into the sequencer's registers; drop 1.48% on VDD and
+0.84% on VSS; 147.00 mW; drc on 269 of the 1,344 windows; 56 minutes at
+14 cores (excerpt in ``signoff_top_s20.txt``).

@@ -9,53 +9,54 @@ row, and the top (`dpd_top`) holds six pattern SRAMs, two kernel SRAMs, the
 sequencer, the kernel store, the triggers and markers and an APB3 register
 port at the west end.
 
-![routed dpd_top, run n4: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top_n4.png)
+![routed dpd_top, run e4: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top_e4.png)
 
-The routed tile of run n3 (62.262 x 195.75 um, north up) is in
-`runs/layout_tile_n3.png`.
+The routed tile of run e3 (62.262 x 195.75 um, north up) is in
+`runs/layout_tile_e3.png`.
 
-**Status: not signed off.** The RTL is frozen at `9a79964`, and both levels
-are routed at the outlines fixed at freeze (tile 62.262 x 195.75 um, top
-634.716 x 200.61 um). The tile (run n3) now meets timing at every corner and
-mode, and its whole `signoff` run s16 ends **SIGNOFF OPEN dpd_tile** with 26
-checks passed: two pins of one net stand over the slew limit, listed in
-`signoff/pending`. The top (run n4, built on n3's views) passes every check
-of its own in its whole run s17 (**SIGNOFF OPEN dpd_top**, 29 checks passed,
-`levels` open), and stays open only because its tile is. The project's own
-flat timing misses setup at the slow corner on three paths from `trig_in`.
-The last signed-off pair (tile t12, s7, and top p10, s13) used the earlier,
-larger outlines and is kept in the runs table.
+**Status: both levels signed off, not released.** The RTL is frozen at
+`9a79964`, and both levels are routed at the outlines fixed at freeze (tile
+62.262 x 195.75 um, top 634.716 x 200.61 um). The tile (run e3: run n3 with
+its slew stage) ends its whole `signoff` run s18 with **SIGNOFF PASS
+dpd_tile** (27 checks passed), and the top (run e4: run n5, built on e3's
+views, with its slew stage) ends its whole run s20 with **SIGNOFF PASS
+dpd_top** (30 checks passed), with nothing pending at either level. Every
+own check passes on the same data, flat timing across the hierarchy among
+them. What is still open: `make signoff` has not been run whole from a clean
+checkout, no `signoff run --release` has been made, and the points listed
+under Closed and open below.
 
 ## Targets against results
 
 Each figure names its run (see `runs/README.rst`) and the commit it came
-from. Tile figures come from run n3 (RTL of `9a79964`, flow of `34dc35f`),
-top figures from run n4 (flow of `b73ee07`, tile views of n3) unless stated;
+from. Tile figures come from run e3 (RTL of `9a79964`, flow of `34dc35f`
+with the slew stage of `d793484`), top figures from run e4 (run n5, flow of
+`d793484` with the slew stage of `1924b04`, tile views of e3) unless stated;
 sign-off figures are at the slow corner (SS) with extracted parasitics
 unless stated.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| throughput | 96 symbols per cycle | 96 | bench workload run in s16 and s17 |
-| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run in s16 and s17 |
-| core clock, tile, setup | 889 ps at SS with OCV | met: +24.49 ps, both modes (n1: -14.97 ps) | s16 on n3 |
-| core clock, tile, hold | no violation at any corner | met: +10.3 ps | s16 on n3 |
-| slew, tile | Liberty limit, 320 ps | **missed**: 2 pins of one net at SS, 348.6 and 323.9 ps (n1: 8 pins) | s16 on n3 |
-| core clock, top, setup and hold | 889 ps at SS with OCV; no hold violation | met: setup +26.4 ps (SS), hold +23.7 ps (FF), both modes | s17 on n4 |
-| slew, top | 320 ps; clock pins 60 ps | met | s17 on n4 |
-| IR drop | top 2.5%, tile 0.5% | tile passes `ir`; top met: 1.47% on VDD, 0.84% on VSS, bumps modelled over 16 um pads | s16, s17 |
-| outline | tile 12,175 to 12,200 um2, top 127,200 to 127,460 um2 | tile 12,188 um2, top 127,330 um2 | s16, s17 (`goals`) |
-| tile utilization | 54% | 53.4% placed (57.3% routed) | own targets on n3 |
-| channels between tiles | at most 8 um | 4.266 um | own targets on n4 |
-| tile size | 24,000 cells planned, TERMS 6 to 14 | 46,210 cells synthesized at TERMS = 6, 48,645 routed | n3 |
-| top size | 12,000 cells planned | 6,772 cells of its own synthesized, 9,925 placed and routed (1,859 of them hold buffers, 4,012 on p10) | s17 on n4 |
-| layers | tile M6, top M7 | tile routed on M2 to M6, top on M2 to M7, no router violation | n3, n4 |
-| hold buffers | under 8% of tile cell area | 4.20% (3,845 buffers) | own targets on n3 |
-| SLVT share | at most 35% of cells | 0% at both levels | own targets on n3 and n4 |
-| power | see `doc/plan.rst` | tile 12.41 mW, top 147.00 mW on the bench's workload, estimates since the SRAMs' views are typical only (`runs/power.rst`) | s16, s17 |
-| array skew | at most 100 ps | met: 33.0 ps over the 37,216 tile registers at SS (24.1 ps at FF); neighbours' hop registers 10.4 to 19.0 ps apart at SS | own skew on s16 and s17 |
-| flat timing across the hierarchy | no violation | **missed at SS**: setup -19.7 ps on 3 paths from `trig_in` (into `u_seq.start_stage[0]`, `u_seq.playing`, `u_trig.armed`) in `func`; hold passes (+27.7 ps SS, +10.3 ps FF), `shift` passes, FF passes; every hop has +139.7 ps of setup and +130.2 ps of hold or more (`runs/own_checks.rst`) | own flat timing on s16 and s17 |
-| idle-to-full power | at most 15% | met: 1.21% (standard cells 2.79 mW idle, 230.65 mW loaded, 98.5% of pins from the bench's SAIF) | own power on s16 and s17 |
+| throughput | 96 symbols per cycle | 96 | bench workload run in s18 and s20 |
+| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run in s18 and s20 |
+| core clock, tile, setup | 889 ps at SS with OCV | met: +25.96 ps, both modes (n1: -14.97 ps) | s18 on e3 |
+| core clock, tile, hold | no violation at any corner | met: +10.3 ps | s18 on e3 |
+| slew, tile | Liberty limit, 320 ps | met (s16 on n3: 2 pins at 348.6 and 323.9 ps, fixed by the slew stage) | s18 on e3 |
+| core clock, top, setup and hold | 889 ps at SS with OCV; no hold violation | met: setup +41.4 ps (SS), hold +8.75 ps (FF), both modes | s20 on e4 |
+| slew, top | 320 ps; clock pins 60 ps | met (s19 on n5: 29 pins of one net at up to 331.1 ps, fixed by the slew stage); clock slew 43.0 ps | s20 on e4 |
+| IR drop | top 2.5%, tile 0.5% | tile passes `ir`; top met: 1.48% on VDD, 0.84% on VSS, bumps modelled over 16 um pads | s18, s20 |
+| outline | tile 12,175 to 12,200 um2, top 127,200 to 127,460 um2 | tile 12,188 um2, top 127,330 um2 | s18, s20 (`goals`) |
+| tile utilization | 54% | 53.4% placed (57.3% routed) | own targets on e3 |
+| channels between tiles | at most 8 um | 4.266 um | own targets on e4 |
+| tile size | 24,000 cells planned, TERMS 6 to 14 | 46,210 cells synthesized at TERMS = 6, 48,645 routed | e3 |
+| top size | 12,000 cells planned | 6,772 cells of its own synthesized, 9,862 placed and routed (1,802 of them hold buffers, 4,012 on p10) | s20 on e4 |
+| layers | tile M6, top M7 | tile routed on M2 to M6, top on M2 to M7, no router violation | e3, e4 |
+| hold buffers | under 8% of tile cell area | 4.20% (3,845 buffers) | own targets on e3 |
+| SLVT share | at most 35% of cells | 0% at both levels | own targets on e3 and e4 |
+| power | see `doc/plan.rst` | tile 12.41 mW, top 147.00 mW on the bench's workload, estimates since the SRAMs' views are typical only (`runs/power.rst`) | s18, s20 |
+| array skew | at most 100 ps | met: 33.0 ps over the 37,216 tile registers at SS (24.1 ps at FF); neighbours' hop registers 11.9 to 20.5 ps apart at SS | own skew on s18 and s20 |
+| flat timing across the hierarchy | no violation | met at SS and FF in `func` and `shift`: setup +35.1 ps (SS, n4: -19.7 ps), hold +2.8 ps (FF, on `trig_in`, the thinnest figure of the design); every hop has +139.6 ps of setup and +130.3 ps of hold or more (`runs/own_checks.rst`) | own flat timing on s18 and s20 |
+| idle-to-full power | at most 15% | met: 1.21% (standard cells 2.80 mW idle, 230.74 mW loaded, 98.9% of pins from the bench's SAIF) | own power on s18 and s20 |
 
 The tile is 93% over its cell estimate even at the smallest accepted
 `TERMS`, because the first phase register must hold the carry-save rows of
@@ -76,7 +77,8 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `make bench-gates` | the tile clock gate check, a second bench that binds into every tile |
 | `make tile-place`, `make top-place` | a level through detailed placement |
 | `make tile-cts`, `make top-cts` | a level through the clock tree |
-| `make tile-final`, `make top-final` | a level through detailed routing, fill, its final report and GDS; the tile's passes through its ECO round |
+| `make tile-final`, `make top-final` | a level through detailed routing, fill, its final report and GDS; the tile's passes through its ECO round and slew stage, the top's through its slew stage |
+| `make tile-slew`, `make top-slew` | the slew stage on the routed level (`flow/lib/eco_slew.tcl`): drivers of nets with a pin over 300 ps on the extracted wires upsized in place, only their nets routed again |
 | `make tile-eco`, `make top-eco` | one ECO round on the routed level (`flow/lib/eco.tcl`): output port buffers, slew, setup and hold repair on the extracted wires (new nets on their global routes), and the level routed again; the tile's is in its chain, the top's not (see below) |
 | `make signoff` | every level to GDS, `signoff run` at the tile and the top, the own checks and the hand-off views; fails at the end if any step failed |
 | `make own-fourstate`, `own-scan`, `own-targets-tile`, `own-targets-top`, `own-skew`, `own-flat-timing`, `own-power` | the project's own checks of what `signoff` does not measure (`scripts/own/README.rst`) |
@@ -111,9 +113,10 @@ Each view is written in an openroad session of its own, on at most
 written; a failed check fails the target. A view is written again only when
 the content of one of its inputs changes. `make handoff-check` runs every
 check again without writing anything. The views in `build/handoff/` now
-come from tile run n3 and top run n4 (`make handoff` with its default
-builds, 14 minutes beside sign-off run s17, 316 checks passed), so they are
-not signed off: both levels stand open.
+come from tile run e3 and top run e4, the databases that sign-off runs s18
+and s20 passed (`make handoff` with its default builds: the tile's views
+written after e3, the top's again after e4 in about 10 minutes; `make
+handoff-check` then passed all 143 of its checks in 69 s).
 
 | view | target | file in `build/handoff/` | built from |
 |---|---|---|---|
@@ -147,44 +150,50 @@ Closed: the specification and review (with cases C3 to C6), the reference
 model, the RTL of both levels at full size, frozen at `9a79964`, the
 testbench (12 runs, all passing, with coverage and mutants at both levels)
 and a second tile bench that checks the tile clock gate, the constraints of
-both modes, both levels routed at the frozen outlines with whole `signoff`
-runs (s16, s17), the tile's setup (the reset and swap broadcasts built as
-trees at placement, `runs/tile_outline.rst`), the top's hold at every corner
-in sign-off and flat, the top's registers on a replica of the tile strip so
-that the two clock branches track across corners (`runs/top_clock.rst`),
-the top's hold margin set from the measured gap between the flow and
-sign-off, and the hand-off views. Every target above that the table marks
-as met was measured on the named run.
+both modes, both levels routed at the frozen outlines and signed off by
+whole `signoff` runs with nothing pending (tile s18 on e3, top s20 on e4),
+the tile's setup (the reset and swap broadcasts built as trees at
+placement, `runs/tile_outline.rst`), the slew of both levels (a slew stage
+after routing that upsizes the drivers of slow nets and routes only their
+nets again), the top's hold at every corner in sign-off and flat, the top's
+registers on a replica of the tile strip so that the two clock branches
+track across corners, aligned on global routes at the scale that
+extraction gives (`runs/top_clock.rst`), flat timing across the hierarchy
+at both corners in both modes, the top's hold margin set from the measured
+gap between the flow and sign-off, and the hand-off views. Every target
+above that the table marks as met was measured on the named run.
 
 Open:
 
-- Tile slew: two pins of one net over the 320 ps limit at SS (s16), where a
-  weak inverter in pair 2, phase 0 drives a DAC port buffer 115 um away.
-  The ECO round repairs slew before it routes the whole tile again, and the
-  new route leaves this net over the limit. Three attempts at the tile's
-  pending rows are recorded (n1's round, e2, n3); n3 closed setup. Probe
-  q2 swapped the inverter to INVx3 and routed only its nets again on a copy
-  of n3 (0 violations after 23 minutes at 8 threads), and read no slew pin
-  over the limit; that fix is not in the flow yet.
-- The top is signed off only once its tile is: its `levels` check reads
-  s16. A tile changed for the slew row needs the top built again on its
-  views (about an hour) and signed off.
-- The project's own flat timing misses setup at SS by up to 19.7 ps on
-  three paths from `trig_in` into the top's registers. Routed, the top's
-  registers lead the tiles' by 33 ps at SS and 16 ps at FF, where the
-  global route had them level (`runs/top_clock.rst`); sign-off, which counts
-  the port budgets from the top's own registers, has them at +26.4 ps.
 - `make signoff` has not been run whole from a clean checkout at these
-  outlines; each of its steps was run on the builds named here.
+  outlines; each of its steps was run on the builds named here, and the
+  runs table gives each one's wall time.
+- No `signoff run --release` has been made.
+- The thinnest timing figure is the input hold from `trig_in` into the
+  sequencer at FF: +8.75 ps in s20 and +2.8 ps flat. Routed, the top's
+  registers now stand 14.1 ps (SS) and 10.0 ps (FF) behind the tiles'
+  (n4: 33.4 and 16.3 ps ahead); the delay cells that the alignment adds
+  shrink less than the wires, which its scale does not count.
+- `scan_en` reaches tiles 1 to 7 with an 815 ps transition at SS, which no
+  check judges: the tile's view gives its input pins no transition limit,
+  and the tile was hardened with a BUFx4 driving each input. No timing
+  check moves (case analysis in `func`, over 7 ns of setup in `shift`), but
+  a transition limit on the tile pins in the top's flow would let its
+  repairs buffer that net; it needs the top built again
+  (`runs/top_route.rst`).
 - The top's ECO round (`make top-eco`) stays out of the chain. The M3
   strip at the SRAM pin edges removes the cause of its last violation
   (a window reroute settled in 3 iterations instead of 15), but no whole
   ECO round has run since, and it would take up every wire for 14 tied
-  `apb_prdata` ports.
+  `apb_prdata` ports. The top's slew stage, which routes only the nets it
+  changes, is in the chain instead.
+- The slew stage takes the thread count into its own command, so a run at
+  another `NUM_CORES` than the default 8 redoes it.
 - At a release, the tile's mutants 3 and 91 count as survivors, since the
   second bench that kills them is not used there (`runs/mutants.rst`).
 - Rows are cut by two pieces of odb code of the same shape
-  (`flow/dpd_top/macros.tcl`, `flow/dpd_top/tapcell.tcl`), and the top's
+  (`flow/dpd_top/macros.tcl`, `flow/dpd_top/tapcell.tcl`), the top's
   branch balancing (`flow/dpd_top/clock_procs.tcl`) repeats the tile's
-  (`flow/dpd_tile/clock.tcl`).
-- No `signoff run --release` has been made, since a row stands pending.
+  (`flow/dpd_tile/clock.tcl`), and the slew stage counts the router's
+  violations as the ECO round does (`flow/lib/eco_slew.tcl`,
+  `flow/lib/eco.tcl`).
