@@ -737,3 +737,36 @@ that decided something has a record beside this table.
      - 
      - 
      - every check passed: flat timing at SS and FF in both modes (28 min beside s20), skew 33.0 ps, idle-to-full 1.21%, scan, four-state, targets, every bad input failed. See ``own_checks.rst``
+   * - r1
+     - tile
+     - ``signoff run --release`` on e3 (``--out build/signoff_release/dpd_tile``), beside r2 and the CI run
+     - 
+     - 
+     - 
+     - 
+     - drc passes
+     - 
+     - 
+     - **SIGNOFF PASS dpd_tile** at the release bars: 28 checks passed; mutant survivors 1, 3 and 91 within the bar; 33 min at 5 cores. Excerpt in ``release_tile_r1.txt``
+   * - r2
+     - top
+     - ``signoff run --release`` on e4 (``--out build/signoff_release/dpd_top``), beside r1 and the CI run
+     - 
+     - 
+     - 
+     - 
+     - drc passes (269 of 1,344 windows)
+     - 
+     - 
+     - **SIGNOFF PASS dpd_top** at the release bars: 31 checks passed, ``levels`` on tile s18; 72 min at 8 cores. Excerpt in ``release_top_r2.txt``
+   * - ci
+     - both
+     - ``.ci/run`` on a clean clone of ``1efeff5``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 1,360 s, beside release runs r1 and r2

@@ -22,8 +22,9 @@ dpd_tile** (27 checks passed), and the top (run e4: run n5, built on e3's
 views, with its slew stage) ends its whole run s20 with **SIGNOFF PASS
 dpd_top** (30 checks passed), with nothing pending at either level. Every
 own check passes on the same data, flat timing across the hierarchy among
-them. What is still open: `make signoff` has not been run whole from a clean
-checkout, no `signoff run --release` has been made, and the points listed
+them. Both levels also pass `signoff run --release` on the same builds
+(runs r1 and r2). What is still open: `make signoff` has not been run whole
+from a clean checkout, so the release is not recorded, and the points listed
 under Closed and open below.
 
 ## Targets against results
@@ -168,7 +169,9 @@ Open:
 - `make signoff` has not been run whole from a clean checkout at these
   outlines; each of its steps was run on the builds named here, and the
   runs table gives each one's wall time.
-- No `signoff run --release` has been made.
+- The release runs were made on the signed-off builds, not from a clean
+  checkout: the tile's (r1) ends **SIGNOFF PASS dpd_tile** at the release
+  bars, and the top's (r2) **SIGNOFF PASS dpd_top** at the release bars.
 - The thinnest timing figure is the input hold from `trig_in` into the
   sequencer at FF: +8.75 ps in s20 and +2.8 ps flat. Routed, the top's
   registers now stand 14.1 ps (SS) and 10.0 ps (FF) behind the tiles'
@@ -190,7 +193,8 @@ Open:
 - The slew stage takes the thread count into its own command, so a run at
   another `NUM_CORES` than the default 8 redoes it.
 - At a release, the tile's mutants 3 and 91 count as survivors, since the
-  second bench that kills them is not used there (`runs/mutants.rst`).
+  second bench that kills them is not used there (`runs/mutants.rst`);
+  the tile's release run r1 passes with them within its bar.
 - Rows are cut by two pieces of odb code of the same shape
   (`flow/dpd_top/macros.tcl`, `flow/dpd_top/tapcell.tcl`), the top's
   branch balancing (`flow/dpd_top/clock_procs.tcl`) repeats the tile's
