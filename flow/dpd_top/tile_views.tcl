@@ -6,6 +6,7 @@ foreach name {TILE_VIEW_DB TILE_VIEW_STAGE TILE_VIEW_CORNER TILE_VIEW_LIBS TILE_
     exit 1
   }
 }
+source [file join [file dirname [info script]] .. lib view_limit.tcl]
 set corner $::env(TILE_VIEW_CORNER)
 file mkdir $::env(TOP_VIEWS)
 
@@ -63,6 +64,7 @@ if {!$tree_built} {
   close $handle
   puts "views: removed $count clock tree paths of the untreed tile"
 }
+view_transition_limit $view 320
 puts "views: wrote dpd_tile_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TOP_VIEWS)/dpd_tile.lef

@@ -26,7 +26,7 @@ TOP_SOURCES = $(filter-out $(TILE_RTL)/dpd_tile%,$(wildcard $(TILE_RTL)/dpd_*.sv
 TOP_STUB_INPUTS = $(TILE_SOURCES) $(TOP_FLOW)/tile_stub.tcl
 TOP_SYNTH_INPUTS = $(TOP_STAMPS)/stub.sha $(TOP_SOURCES) $(DPD_ROOT)/constraints/dpd_top.sdc \
   $(TOP_FLOW)/synth.mk
-TOP_VIEW_INPUTS = $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(TOP_FLOW)/tile_views.tcl \
+TOP_VIEW_INPUTS = $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(TOP_FLOW)/tile_views.tcl $(DPD_ROOT)/flow/lib/view_limit.tcl \
   $(TOP_FLOW)/tile_views.sdc
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha $(TOP_STAMPS)/views.sha $(TOP_FLOW)/setup.mk \
   $(DPD_ROOT)/flow/dpd_tile/setup.mk $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl \

@@ -178,6 +178,12 @@ def check_lib(args):
            f"{path.name}: library {view['library']}, cell {view['cell']}")
     report(len(view["pins"]) > 0 and view["arcs"] > 0, f"{path.name}: {len(view['pins'])} pins and buses, {view['arcs']} timing groups")
     report(view["voltage"] is not None, f"{path.name}: nom_voltage {view['voltage']}")
+    limit = re.search(r"^\s*default_max_transition\s*:\s*([\d.]+)\s*;", view["text"], re.M)
+    report(limit is not None and float(limit.group(1)) == 320,
+           f"{path.name}: default_max_transition {limit.group(1) if limit else 'missing'} (320 ps expected)")
+    inputs = len(re.findall(r"^\s*direction\s*:\s*input\s*;", view["text"], re.M))
+    limited = len(re.findall(r"^\s*direction\s*:\s*input\s*;\s*\n\s*max_transition\s*:\s*320\s*;", view["text"], re.M))
+    report(inputs > 0 and limited == inputs, f"{path.name}: max_transition 320 on {limited} of {inputs} input pins and buses")
     delays = clock_to_output(view["text"], args.clock)
     report(bool(delays), f"{path.name}: {len(delays)} outputs with a clock-to-output arc from {args.clock}")
     for pin in args.show or []:

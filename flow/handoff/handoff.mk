@@ -131,7 +131,8 @@ handoff-top-spef: handoff-inputs
 handoff_lib = HANDOFF_DB=$(2) HANDOFF_LIBS='$(3)' HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)_$(4).spef HANDOFF_SDC=$(5) \
   HANDOFF_CORNER=$(4) HANDOFF_LIB=$(HANDOFF_DIR)/$(1)_$(4).lib $(call handoff_session,timing_view.tcl,$(1)_lib_$(4)) && \
   $(HANDOFF_CHECK) lib $(HANDOFF_DIR)/$(1)_$(4).lib --design $(1) --corner $(4)
-handoff_lib_inputs = $(HANDOFF_FLOW)/timing_view.tcl $(HANDOFF_FLOW)/parasitics.tcl $(HANDOFF_FLOW)/check_views.py
+handoff_lib_inputs = $(HANDOFF_FLOW)/timing_view.tcl $(HANDOFF_FLOW)/parasitics.tcl $(HANDOFF_FLOW)/check_views.py \
+  $(DPD_ROOT)/flow/lib/view_limit.tcl
 
 handoff-tile-lib: handoff-tile-spef
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_stage,tile_lib_$(corner),$(HANDOFF_DIR)/dpd_tile_$(corner).lib, \

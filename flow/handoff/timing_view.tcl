@@ -7,6 +7,7 @@ foreach name {HANDOFF_DB HANDOFF_LIBS HANDOFF_SPEF HANDOFF_SDC HANDOFF_CORNER HA
   }
 }
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] .. lib view_limit.tcl]
 set corner $::env(HANDOFF_CORNER)
 
 # One corner a session. With several loaded, every view gets the slow
@@ -28,4 +29,5 @@ read_handoff_spef $::env(HANDOFF_SPEF)
 require_annotation "[file tail $::env(HANDOFF_SPEF)] on $design"
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_LIB)
+view_transition_limit $::env(HANDOFF_LIB) 320
 puts "handoff: wrote [file tail $::env(HANDOFF_LIB)]"
