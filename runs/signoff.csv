@@ -23,16 +23,16 @@ dpd_top,bench_latency_cycles,16
 dpd_top,bench_load_end_ns,4145
 dpd_top,bench_load_start_ns,2303
 dpd_top,bench_symbols_per_cycle,96
-dpd_top,cell_area_um2,1170.77
+dpd_top,cell_area_um2,1172.25
 dpd_top,core_area_um2,126429
 dpd_top,die_area_um2,127330
 dpd_top,excepted_endpoints,4180
 dpd_top,exceptions,8
-dpd_top,hold_slack_ns,0.00875
+dpd_top,hold_slack_ns,0.012325
 dpd_top,max_delays_ns,10.889
 dpd_top,period_ns,0.889
-dpd_top,power_mw,147.003
-dpd_top,setup_slack_ns,0.041366
+dpd_top,power_mw,147.005
+dpd_top,setup_slack_ns,0.040172
 dpd_top,synth_cells,6772
 dpd_top,timed_endpoints,12612
-dpd_top,wire_length_um,130309
+dpd_top,wire_length_um,130265
