@@ -9,13 +9,13 @@ the south edge. The ports and registers are specified in the interface
 document (Interface of dpd_top, Ports).
 
 The outlines below are fixed at RTL freeze. Figures that come from a run of
-the flow or of sign-off carry the run's name (e4 for the top layout, e3
-for the tile layout, s18 and s20 for their sign-off runs, n5 for the top's
-route before its slew stage, which touched no clock net; n4, n3, s16, s17,
-n2, n1, s14 and s15 where a figure has not been measured again; p10 or s13
-for the earlier top where stated) and are kept in tables of their own, so
-that they can be replaced from the closing run. Both levels are signed off
-(s18 and s20) but not released (see the README).
+the flow or of sign-off carry the run's name (n6 for the top layout, e3
+for the tile layout, m2 for the ``make signoff`` run that signed both off,
+s18 for the tile's own earlier sign-off with the same figures; e4, n5, n4,
+n3, s16, s17, s20, n2, n1, s14 and s15 where a figure has not been measured
+again; p10 or s13 for the earlier top where stated) and are kept in tables
+of their own, so that they can be replaced from a later run. Both levels
+are signed off in run m2 and released (see the README).
 
 Outline and placement
 ---------------------
@@ -291,10 +291,9 @@ flops have only an inverted output, so each chain inverts at every flop.
 Shift at 10 ns on both clocks with ``scan_en`` at 1, which also opens every
 clock gate. Chains 0 to 8 shift on ``clk`` and chain 9 on ``reg_clk``, so
 no chain needs a lockup latch. Hold ``scan_en`` at 0 in functional mode.
-Inside the block, one buffer drives ``scan_en`` to tiles 1 to 7, and it
-arrives there with an 815 ps transition at SS (run e4), which no check
-judges; allow for a slow edge when ``scan_en`` changes, since each tile's
-first scan-enable buffer was built for a BUFx4 at its pin.
+Inside the block, ``scan_en`` reaches every tile under the 320 ps
+transition limit that the tile's view puts on each input pin (under 105 ps
+at SS on run n6), and sign-off judges that limit.
 
 .. list-table::
    :header-rows: 1
@@ -416,35 +415,35 @@ eight tiles and the top, flat, in an idle window and in a window of full
 load, both taken from the bench's workload.
 
 ============================================  ===================
-figure (run e4, tiles of e3)                  value
+figure (n6 with tiles of e3, own power, m2)   value
 ============================================  ===================
-standard cells, idle window                   2.800 mW
-standard cells, load window                   230.738 mW
+standard cells, idle window                   2.781 mW
+standard cells, load window                   230.602 mW
 idle as a share of full load (limit 15%)      1.21%
 SRAMs, idle and load window (estimate)        2.106 and 25.215 mW
 ============================================  ===================
 
 These are typical-corner figures without wire parasitics, on the netlists
-that sign-off runs s18 and s20 extracted from e3 and e4, with 1,330,268
-cell pins annotated from the bench's SAIF and 19,754 left to propagation.
+that the sign-off runs of m2 extracted from e3 and n6, with 1,330,341
+cell pins annotated from the bench's SAIF and 19,727 left to propagation.
 The idle window is 4,220 to 5,021 ns of the workload and the load window
 2,303 to 4,145 ns. The tile clock gate check requires every tile's gate to
 be shut in the idle window of ``test=workload``, with ``STATUS`` polled over
 APB, so what toggles there is the top's own logic, its register port and
 the clock trees ahead of the gates; the power was not split by cell. On
-n4 (tiles of n3) the figures were 2.789 and 230.650 mW, 1.21%, on
+e4 (tiles of e3) the figures were 2.800 and 230.738 mW, 1.21%, on n4 (tiles of n3) the figures were 2.789 and 230.650 mW, 1.21%, on
 n2 (tiles of n1) the figures were 2.716 and 230.423 mW, 1.18%, and on
 p10 (tiles of t12) 2.564 and 230.643 mW, 1.11%. The SRAM
 figures come from the typical-only Liberty alone and are estimates.
-Sign-off's 147.00 mW (s20) counts other cells over another window. The run record Power figures sets
+Sign-off's 147.01 mW (m2) counts other cells over another window. The run record Power figures sets
 out how the two relate.
 
 Figures from the runs
 ---------------------
 
-Clock insertion delay, measured on the routed database of run n5 (the
-top of e4 before its slew stage, which touched no clock net), extracted
-with the kit's rules in a session of its own, one corner a session, in
+Clock insertion delay, measured on the routed database of run n6 (its
+slew stage changed nothing), extracted with the kit's rules in a session of
+its own (the extraction of its slew stage), one corner a session, in
 ``func``, midway between the early and the late arrival. The tile's own
 tree comes from the views of e3, and the tiles' registers are their clock
 pins plus that tree.
@@ -457,17 +456,17 @@ pins plus that tree.
      - TT (ps)
      - FF (ps)
    * - top ``clk`` registers (900), mean (min to max)
-     - 719.5 (689.7 to 737.4)
-     - 555.6 (533.6 to 569.7)
-     - 461.5 (444.3 to 472.8)
+     - 718.0 (706.5 to 734.0)
+     - 554.8 (544.7 to 569.2)
+     - 461.1 (451.7 to 474.7)
    * - SRAM clock pins (8), mean (min to max)
-     - 733.8 (730.0 to 740.0)
-     - 566.1 (562.5 to 571.7)
-     - 469.8 (466.4 to 475.0)
+     - 736.5 (731.2 to 749.0)
+     - 568.2 (562.7 to 579.3)
+     - 471.4 (465.3 to 481.9)
    * - sequencer clock gate
-     - 552.1
-     - 431.3
-     - 361.2
+     - 555.0
+     - 433.7
+     - 363.4
    * - tile clock pins (8), mean (min to max)
      - 445.6 (438.4 to 452.5)
      - 345.7 (339.7 to 351.2)
@@ -481,13 +480,13 @@ pins plus that tree.
      - 537.9 to 549.4
      - 446.2 to 456.1
    * - ``reg_clk`` registers (298), mean (min to max)
-     - 139.1 (135.7 to 146.6)
-     - 101.4 (97.6 to 107.9)
-     - 79.5 (75.2 to 85.4)
+     - 142.5 (136.7 to 162.7)
+     - 103.9 (98.3 to 121.1)
+     - 81.5 (75.9 to 97.2)
 
-The top's registers stand 14.1 ps after the mean of the tiles' registers at
-SS, 11.7 ps at TT and 10.0 ps at FF (run n4: 33.4, 22.3 and 16.3 ps before
-them; run n2: 76 ps after them at SS and 8 ps before them at FF).
+The top's registers stand 12.6 ps after the mean of the tiles' registers at
+SS, 10.9 ps at TT and 9.6 ps at FF (run n5: 14.1, 11.7 and 10.0 ps after
+them; run n4: 33.4, 22.3 and 16.3 ps before them).
 
 Supply current, from the static drop analysis of sign-off run s15 at the
 typical corner (0.7 V) and its 146.85 mW. These are estimates, because the
@@ -522,9 +521,9 @@ power includes the SRAMs' assumed 34 mW.
      - 0.84% (5.88 mV) at ``u_pattern_b2``
 
 The bump currents are the currents out of each pad's ten feed points in
-that analysis. Sign-off run s20 on e4 read 1.48% (10.3 mV) on VDD, at the
-first buffer of the clock strip's replica beside the ``clk`` pin, and
-0.84% on VSS; its bump currents were not read out. With your bump map in place of the 40 um grid, the bumps
+that analysis. The top's sign-off in run m2 (on n6) read 1.47% (10.3 mV)
+on VDD, at the first buffer of the clock strip's replica beside the ``clk``
+pin, and 0.84% on VSS; its bump currents were not read out. With your bump map in place of the 40 um grid, the bumps
 over the pattern banks will still carry the largest share.
 
 Power of the whole channel at the typical corner:
@@ -532,10 +531,10 @@ Power of the whole channel at the typical corner:
 =========================================================  ===================
 figure                                                     value
 =========================================================  ===================
-sign-off power on the bench's workload (s20), estimate     147.00 mW
-the eight tiles, 12.41 mW each (tile sign-off run s18)     99.3 mW
+sign-off power on the bench's workload (m2), estimate      147.01 mW
+the eight tiles, 12.41 mW each (tile sign-off in m2)       99.3 mW
 the SRAMs, Liberty and assumed power, estimate             44.9 mW
-the top's own standard cells                               2.8 mW
+the top's own standard cells                               2.9 mW
 =========================================================  ===================
 
 Views

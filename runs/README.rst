@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of a trial synthesis, in the order they
 were made. ``runs/signoff.csv`` holds each level's main sign-off figures as
 ``signoff run --record`` wrote them (the tile's from run s18, the top's from
-run s20); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
+run v1); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
 the stage says otherwise. Area is standard-cell area without macros. A run
 that decided something has a record beside this table.
 
@@ -770,3 +770,80 @@ that decided something has a record beside this table.
      - 
      - 
      - every group passed in 1,360 s, beside release runs r1 and r2
+   * - m1
+     - both
+     - ``make signoff`` on a clean clone of ``4bf9c5c``, ``build/`` linked to the kept builds (tile e3, top e4)
+     - +41.4 (top, SS)
+     - 0.0
+     - +8.75 (top, FF)
+     - 
+     - drc passes at both levels
+     - 
+     - 
+     - every flow stage kept by its hash; **SIGNOFF PASS dpd_tile** (28 checks) and **SIGNOFF PASS dpd_top** (31 checks), every own check passed with the figures of row own, the hand-off views kept and checked; rc 0 in 13,406 s (3 h 43 min) beside runs n6, m2, v1, r3 and r4. Excerpt in ``make_signoff_m1.txt``
+   * - n6
+     - top
+     - from the floorplan on e3's views with a 320 ps transition limit on every tile input pin (flow ``c400a83``), through the slew stage, final report and GDS
+     - +32.64 (final report)
+     - 0.0
+     - +60.17 (SS, slew stage's extraction)
+     - 0
+     - 0
+     - 
+     - 9,885 placed and routed
+     - placement's repair buffers ``scan_en`` (1 slew violation, 2 buffers); every tile input at most 198.7 ps at SS (e4: ``scan_en`` at 811.0 ps); the same two delay buffers at global route; 1,804 hold buffers (e4: 1,802); the slew stage finds no net over 300 ps and keeps the route; 77 min at 8 threads. See ``top_route.rst``
+   * - v1
+     - top
+     - ``signoff run --record --only size,placement,parasitics,slack,constrained,exceptions,bench,power,routing`` on n6
+     - +40.17
+     - 0.0
+     - +12.33 (FF)
+     - 
+     - 
+     - 1,172
+     - 
+     - the top's row of ``signoff.csv`` (commit ``cf2a891``); 9 checks passed, not a sign-off; 9 min at 4 cores
+   * - m2
+     - both
+     - ``make signoff`` on a clean clone of ``c400a83``, ``build/`` linked to a folder holding copies of e3 and n6
+     - +40.17 (top, SS)
+     - 0.0
+     - +12.33 (top, FF)
+     - 
+     - drc passes at both levels (top: 269 of 1,344 windows)
+     - 1,172 (top)
+     - 
+     - every flow stage kept by its hash; **SIGNOFF PASS dpd_tile** (28 checks) and **SIGNOFF PASS dpd_top** (31 checks, ``electrical`` now judging the tile pins' limit); every own check passed (flat: setup +35.1 ps at SS, hold +6.9 ps at FF); the hand-off views written from e3 and n6 and checked; rc 0 in 12,599 s (3 h 30 min) beside runs m1, v1, r3, r4 and a CI run; the hand-off: every view written again from e3 and n6 in about 10 minutes, each checked as written: 328 check lines passed, none failed. Excerpt in ``make_signoff_m2.txt``
+   * - r3
+     - top
+     - ``signoff run --release`` on n6 from a clean clone of ``cf2a891`` (``--out build/signoff_release/dpd_top_r3``)
+     - 
+     - 
+     - 
+     - 
+     - drc passes (269 of 1,344 windows)
+     - 
+     - 
+     - **SIGNOFF PASS dpd_top** at the release bars: 31 checks passed, ``record`` against v1, ``levels`` on the tile's sign-off; 113 min at 5 cores beside m2. Excerpt in ``release_top_r3.txt``
+   * - r4
+     - tile
+     - ``signoff run --release`` on e3 from a clean clone of ``cf2a891`` (``--out build/signoff_release/dpd_tile_r4``)
+     - 
+     - 
+     - 
+     - 
+     - drc passes
+     - 
+     - 
+     - **SIGNOFF PASS dpd_tile** at the release bars: 28 checks passed; mutant survivors 1, 3 and 91 within the bar; 56 min at 3 cores beside m2 and r3. Excerpt in ``release_tile_r4.txt``
+   * - ci
+     - both
+     - ``.ci/run`` on a clean clone of ``a8b2fea``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 1,223 s, beside m2 and r3

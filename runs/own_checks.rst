@@ -364,3 +364,47 @@ hop      SS func          SS shift         FF func          FF shift
 5 to 6   151.6 / 272.6    9,263 / 306.2    448.6 / 139.2    9,560 / 154.4
 6 to 7   167.7 / 272.9    9,279 / 305.7    459.6 / 137.4    9,571 / 152.3
 =======  ===============  ===============  ===============  ===============
+
+In run m2 (tile e3, top n6)
+---------------------------
+
+``make signoff`` on a clean clone of ``c400a83`` (run m2) ran every own
+script with its default inputs after the two sign-off runs, on tile e3 and
+top n6 with their sign-off netlists and SPEF (excerpt in
+``make_signoff_m2.txt``).
+
+=====================  ==========================================================
+check                  result
+=====================  ==========================================================
+tile targets           pass: as on e3 above (53.4% placed, SLVT 0 of 48,645,
+                       hold buffers 4.20%)
+top targets            pass: channels 4.266 um, SLVT 0 of 9,885, no signal wire
+                       above M7
+scan shift             pass: 38,414 flops on the ten chains, every scan flop of
+                       the netlists
+array skew             pass: 33.0 ps at SS (24.1 ps at FF), hop registers 11.9
+                       to 20.5 ps apart at SS (8.8 to 15.6 ps at FF), as on e4
+flat timing            pass at both corners in both modes (below)
+idle-to-full power     pass: 1.21% (standard cells 2.781 mW idle, 230.602 mW
+                       loaded; SRAMs 2.106 and 25.215 mW, left out of the
+                       ratio), 1,330,341 pins from the SAIF
+four-state reset       pass on the RTL and on the m2 netlists: 18 samples, no X
+                       or wrong value on any control output
+bad inputs             every bad input failed as expected
+=====================  ==========================================================
+
+Flat timing, worst slack in ps (no failing endpoint):
+
+==========  ==========  ==========  ==========  ==========
+            SS func     SS shift    FF func     FF shift
+==========  ==========  ==========  ==========  ==========
+setup       +35.1       +7,143.7    +195.0      +7,290.2
+hold        +26.3       +42.1       +6.9        +14.8
+==========  ==========  ==========  ==========  ==========
+
+The worst hold at FF rose from +2.8 ps (e4) to +6.9 ps; its endpoint was
+not read out. The top's sign-off in m2 has the same input hold from
+``trig_in`` into ``u_seq.start_stage[0]`` at +12.33 ps (s20: +8.75 ps).
+Every tile-to-tile hop has the same slack as on e4 to the printed 0.1 ps
+(table above); the tiles' clock pins kept their arrivals
+(``runs/top_clock.rst``).

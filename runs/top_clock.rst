@@ -237,14 +237,14 @@ set up (n4's hook inserted nothing, so it never met this). The hook now runs
 
 Run n5 (flow ``d793484``) built the top on tile e3's views:
 
-================================  ===========  ===========
-gap, tiles' registers minus top's  SS (ps)      FF (ps)
-================================  ===========  ===========
-after the clock step (estimate)   +8.7         +3.7
-global route, scaled tree         +39.9        +20.8
-after 1 delay buffer              +14.8        +6.8
-after 2 delay buffers             -3.1         -3.2
-================================  ===========  ===========
+==================================  ===========  ===========
+gap, tiles' registers minus top's   SS (ps)      FF (ps)
+==================================  ===========  ===========
+after the clock step (estimate)     +8.7         +3.7
+global route, scaled tree           +39.9        +20.8
+after 1 delay buffer                +14.8        +6.8
+after 2 delay buffers               -3.1         -3.2
+==================================  ===========  ===========
 
 Both delay buffers (BUFx2) went on the register side, between the port and
 the replica. Global route then repaired to +9.07 ps with 31 hold buffers
@@ -283,3 +283,29 @@ corners in both modes; its thinnest figure is the same input hold at FF,
 routed would split that hold and the setup of these paths more evenly; the
 cells that the hook adds shrink less than the wires, which the ratio does
 not yet count.
+
+Run n6 (the top again on views with a transition limit)
+-------------------------------------------------------
+
+Run n6 built the top again from the floorplan on e3's views, which now
+carry a 320 ps transition limit on every input pin (``runs/top_route.rst``).
+The clock step and the alignment gave the same result as on n5: two delay
+buffers on the register side, and at global route the top's registers at
+828.0 ps (SS) and 530.9 ps (FF) against the tiles' 826.5 and 528.4 ps.
+Read the same way as n5 (extraction of n6's routed top in a session of its
+own, one corner a session, midway arrival):
+
+=======================  ==============  ==============
+mean arrival (ps)        SS              FF
+=======================  ==============  ==============
+top registers (900)      718.0           461.1
+tile clock pins (8)      445.6           288.7
+tiles' registers         705.4           451.5
+gap, tiles minus top     -12.6           -9.6
+n5, same gap             -14.1           -10.0
+=======================  ==============  ==============
+
+The top's sign-off in run m2 reads hold +12.33 ps at FF on ``trig_in`` into
+``u_seq.start_stage[0]`` (s20: +8.75 ps), and flat timing +6.9 ps as the
+worst hold at FF (e4: +2.8 ps); the overshoot of the scale is still there,
+a little smaller.

@@ -341,9 +341,8 @@ tile was hardened with a BUFx4 as the driver of each input. ``scan_en`` is
 held by case analysis in ``func`` and ``shift`` has more than 7 ns of setup,
 so no timing check moves, but inside the tile the first buffer of the scan
 enable sees four times the transition the tile was built for. The fix is a
-transition limit on the tile pins in the top's flow (for example
-``set_max_transition`` on the design in the top's SDC), so that the top's
-repairs buffer that net; it needs the top built again and is not done.
+transition limit on the tile pins in the top's flow, so that the top's
+repairs buffer that net; run n6 below makes it.
 
 Sign-off run s20 on e4 passes every check with nothing pending: **SIGNOFF
 PASS dpd_top**, 30 checks passed, ``electrical``, ``levels`` (on tile s18)
@@ -351,3 +350,67 @@ and ``goals`` among them; setup +41.4 ps at SS and hold +8.75 ps at FF,
 both on ``trig_in`` into the sequencer's registers; drop 1.48% on VDD and
 0.84% on VSS; 147.00 mW; drc on 269 of the 1,344 windows; 56 minutes at
 14 cores (excerpt in ``signoff_top_s20.txt``).
+
+Transition limit at the tile pins (run n6)
+------------------------------------------
+
+``write_timing_model`` writes no transition limit on a view's pins. A
+library's ``default_max_transition`` does not serve: on e4 with a copy of
+the tile's slow view that carried only that line, ``report_check_types
+-max_slew`` found no violation, since OpenSTA applies the default to output
+pins only. With ``max_transition : 320`` on each input pin and bus of the
+same copy, it listed ``scan_en`` of tiles 1 to 7 (811.0 ps at ``u_tile7``,
+376.1 ps at ``u_tile2``). ``flow/lib/view_limit.tcl`` now writes both into
+every view (the top's flow views and the hand-off's), and the hand-off
+check requires them: on the hand-off views of e4 it failed with
+"default_max_transition missing" and "max_transition 320 on 0 of 300 input
+pins and buses".
+
+On e4, ``scan_en`` was the only tile input over 300 ps at SS (six pins); the
+next was ``u_tile0/scan_in[0]`` at 226.5 ps, and no tile output passed
+82 ps. So the limit moves one net.
+
+Run n6 is the top built again from the floorplan on these views (tile e3,
+the same flow otherwise), at 8 threads, in 77 minutes:
+
+=========================  ===========================================
+step                       result
+=========================  ===========================================
+placement repair           1 slew violation found; 1 cell resized and
+                           2 buffers inserted on 1 net (``scan_en``)
+clock step and alignment   the same two delay buffers as n5; at global
+                           route, top registers 828.0 ps (SS) and 530.9
+                           ps (FF) against the tiles' 826.5 and 528.4
+hold buffers               1,759 after the tree, 1,804 at global route
+                           and in the final database (n5: 1,802), counted
+                           as cells named ``hold*``; in both runs the
+                           repair after the tree ends with RSZ-0064 at a
+                           synchronizer's scan input
+global route               overflow 0
+detailed route             0 violations, 53 min
+slew stage                 no net over 300 ps, so the route is kept
+final report               setup +32.64 ps (SS), TNS 0
+tile inputs at SS          at most 198.7 ps (``u_tile0/sym_in[205]``);
+                           ``scan_en`` under 105 ps at every tile
+=========================  ===========================================
+
+The chains of n6's hold buffers end on 1,427 distinct pins, 1,149 of them
+scan inputs (SI) of the top's flops, at most five buffers to one pin. (The
+log of the repair after the tree reports 1,202 inserted, fewer than the
+1,759 counted in the database; that difference was not traced.)
+
+Sign-off of n6 (runs m2, v1 and r3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean clone of ``c400a83`` (run m2) ran the top's
+whole ``signoff run`` on n6: **SIGNOFF PASS dpd_top**, 31 checks passed.
+``electrical`` now reads the tiles' input limits from the views and finds
+no pin over 320 ps at any corner (worst ``_10548_/A1``, 289.9 ps at SS);
+setup +40.17 ps at SS on ``trig_in`` into ``u_seq.playing``, hold +12.33 ps
+at FF on ``trig_in`` into ``u_seq.start_stage[0]`` (s20 on e4: +41.4 and
++8.75 ps); drop 1.47% on VDD (at the replica's first buffer) and 0.84% on
+VSS; 147.0 mW; clock slew 40.9 ps; drc on 269 of the 1,344 windows, where
+210,097 markers lie in the 16 rules that stock blocks break too and are not
+judged. Run v1 recorded these figures in ``runs/signoff.csv``, and the
+release run r3 on n6 passed at the release bars against them (31 checks,
+``release_top_r3.txt``).

@@ -9,55 +9,54 @@ row, and the top (`dpd_top`) holds six pattern SRAMs, two kernel SRAMs, the
 sequencer, the kernel store, the triggers and markers and an APB3 register
 port at the west end.
 
-![routed dpd_top, run e4: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top_e4.png)
+![routed dpd_top, run n6: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top_n6.png)
 
 The routed tile of run e3 (62.262 x 195.75 um, north up) is in
 `runs/layout_tile_e3.png`.
 
-**Status: both levels signed off, not released.** The RTL is frozen at
+**Status: release 1.0, both levels signed off.** The RTL is frozen at
 `9a79964`, and both levels are routed at the outlines fixed at freeze (tile
-62.262 x 195.75 um, top 634.716 x 200.61 um). The tile (run e3: run n3 with
-its slew stage) ends its whole `signoff` run s18 with **SIGNOFF PASS
-dpd_tile** (27 checks passed), and the top (run e4: run n5, built on e3's
-views, with its slew stage) ends its whole run s20 with **SIGNOFF PASS
-dpd_top** (30 checks passed), with nothing pending at either level. Every
-own check passes on the same data, flat timing across the hierarchy among
-them. Both levels also pass `signoff run --release` on the same builds
-(runs r1 and r2). What is still open: `make signoff` has not been run whole
-from a clean checkout, so the release is not recorded, and the points listed
-under Closed and open below.
+62.262 x 195.75 um, top 634.716 x 200.61 um). `make signoff` on a clean
+clone of `c400a83` (run m2) ends with **SIGNOFF PASS dpd_tile** (28 checks)
+on tile run e3 and **SIGNOFF PASS dpd_top** (31 checks) on top run n6, with
+nothing pending at either level; every own check passes on the same data,
+flat timing across the hierarchy among them, and the hand-off views are
+written from those databases and pass their checks. `signoff run
+--release` passes at both levels from a clean clone of `cf2a891` (runs r4
+and r3). What is still open is listed under Closed and open below.
 
 ## Targets against results
 
 Each figure names its run (see `runs/README.rst`) and the commit it came
 from. Tile figures come from run e3 (RTL of `9a79964`, flow of `34dc35f`
-with the slew stage of `d793484`), top figures from run e4 (run n5, flow of
-`d793484` with the slew stage of `1924b04`, tile views of e3) unless stated;
-sign-off figures are at the slow corner (SS) with extracted parasitics
-unless stated.
+with the slew stage of `d793484`), top figures from run n6 (flow of
+`c400a83`: the slew stage of `1924b04` and the views' transition limit,
+tile views of e3) unless stated. Sign-off and own-check figures come from
+`make signoff` run m2 on commit `c400a83` (its tile run repeats s18's
+figures), at the slow corner (SS) with extracted parasitics unless stated.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| throughput | 96 symbols per cycle | 96 | bench workload run in s18 and s20 |
-| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run in s18 and s20 |
-| core clock, tile, setup | 889 ps at SS with OCV | met: +25.96 ps, both modes (n1: -14.97 ps) | s18 on e3 |
-| core clock, tile, hold | no violation at any corner | met: +10.3 ps | s18 on e3 |
-| slew, tile | Liberty limit, 320 ps | met (s16 on n3: 2 pins at 348.6 and 323.9 ps, fixed by the slew stage) | s18 on e3 |
-| core clock, top, setup and hold | 889 ps at SS with OCV; no hold violation | met: setup +41.4 ps (SS), hold +8.75 ps (FF), both modes | s20 on e4 |
-| slew, top | 320 ps; clock pins 60 ps | met (s19 on n5: 29 pins of one net at up to 331.1 ps, fixed by the slew stage); clock slew 43.0 ps | s20 on e4 |
-| IR drop | top 2.5%, tile 0.5% | tile passes `ir`; top met: 1.48% on VDD, 0.84% on VSS, bumps modelled over 16 um pads | s18, s20 |
-| outline | tile 12,175 to 12,200 um2, top 127,200 to 127,460 um2 | tile 12,188 um2, top 127,330 um2 | s18, s20 (`goals`) |
-| tile utilization | 54% | 53.4% placed (57.3% routed) | own targets on e3 |
-| channels between tiles | at most 8 um | 4.266 um | own targets on e4 |
+| throughput | 96 symbols per cycle | 96 | bench workload run in m2, both levels |
+| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run in m2, both levels |
+| core clock, tile, setup | 889 ps at SS with OCV | met: +25.96 ps, both modes (n1: -14.97 ps) | m2 on e3 (as s18) |
+| core clock, tile, hold | no violation at any corner | met: +10.3 ps (FF) | m2 on e3 (as s18) |
+| slew, tile | Liberty limit, 320 ps | met (s16 on n3: 2 pins at 348.6 and 323.9 ps, fixed by the slew stage) | m2 on e3 |
+| core clock, top, setup and hold | 889 ps at SS with OCV; no hold violation | met: setup +40.17 ps (SS), hold +12.33 ps (FF), both modes, on `trig_in` (e4 in s20: +41.4 and +8.75 ps) | m2 on n6 |
+| slew, top | 320 ps, the tiles' input pins included; clock pins 60 ps | met: worst 289.9 ps (SS), tile inputs at most 198.7 ps (e4: `scan_en` at 811 ps, judged by no limit then); clock slew 40.9 ps | m2 on n6 |
+| IR drop | top 2.5%, tile 0.5% | tile met: 0.18% on VDD, 0.25% on VSS; top met: 1.47% on VDD, 0.84% on VSS, bumps modelled over 16 um pads | m2 on e3 and n6 |
+| outline | tile 12,175 to 12,200 um2, top 127,200 to 127,460 um2 | tile 12,188 um2, top 127,330 um2 | m2 (`goals`) |
+| tile utilization | 54% | 53.4% placed (57.3% routed) | own targets in m2, on e3 |
+| channels between tiles | at most 8 um | 4.266 um | own targets in m2, on n6 |
 | tile size | 24,000 cells planned, TERMS 6 to 14 | 46,210 cells synthesized at TERMS = 6, 48,645 routed | e3 |
-| top size | 12,000 cells planned | 6,772 cells of its own synthesized, 9,862 placed and routed (1,802 of them hold buffers, 4,012 on p10) | s20 on e4 |
-| layers | tile M6, top M7 | tile routed on M2 to M6, top on M2 to M7, no router violation | e3, e4 |
-| hold buffers | under 8% of tile cell area | 4.20% (3,845 buffers) | own targets on e3 |
-| SLVT share | at most 35% of cells | 0% at both levels | own targets on e3 and e4 |
-| power | see `doc/plan.rst` | tile 12.41 mW, top 147.00 mW on the bench's workload, estimates since the SRAMs' views are typical only (`runs/power.rst`) | s18, s20 |
-| array skew | at most 100 ps | met: 33.0 ps over the 37,216 tile registers at SS (24.1 ps at FF); neighbours' hop registers 11.9 to 20.5 ps apart at SS | own skew on s18 and s20 |
-| flat timing across the hierarchy | no violation | met at SS and FF in `func` and `shift`: setup +35.1 ps (SS, n4: -19.7 ps), hold +2.8 ps (FF, on `trig_in`, the thinnest figure of the design); every hop has +139.6 ps of setup and +130.3 ps of hold or more (`runs/own_checks.rst`) | own flat timing on s18 and s20 |
-| idle-to-full power | at most 15% | met: 1.21% (standard cells 2.80 mW idle, 230.74 mW loaded, 98.9% of pins from the bench's SAIF) | own power on s18 and s20 |
+| top size | 12,000 cells planned | 6,772 cells of its own synthesized, 9,885 placed and routed (1,804 of them hold buffers, 4,012 on p10) | m2 on n6 |
+| layers | tile M6, top M7 | tile routed on M2 to M6, top on M2 to M7, no router violation | e3, n6 |
+| hold buffers | under 8% of tile cell area | 4.20% (3,845 buffers) | own targets in m2, on e3 |
+| SLVT share | at most 35% of cells | 0% at both levels | own targets in m2, on e3 and n6 |
+| power | see `doc/plan.rst` | tile 12.41 mW, top 147.01 mW on the bench's workload, estimates since the SRAMs' views are typical only (`runs/power.rst`) | m2 on e3 and n6 |
+| array skew | at most 100 ps | met: 33.0 ps over the 37,216 tile registers at SS (24.1 ps at FF); neighbours' hop registers 11.9 to 20.5 ps apart at SS | own skew in m2 |
+| flat timing across the hierarchy | no violation | met at SS and FF in `func` and `shift`: setup +35.1 ps (SS, n4: -19.7 ps), hold +6.9 ps (FF, the thinnest figure of the design; e4: +2.8 ps on `trig_in`); every hop has +139.6 ps of setup and +130.3 ps of hold or more (`runs/own_checks.rst`) | own flat timing in m2 |
+| idle-to-full power | at most 15% | met: 1.21% (standard cells 2.78 mW idle, 230.60 mW loaded, 98.5% of pins from the bench's SAIF) | own power in m2 |
 
 The tile is 93% over its cell estimate even at the smallest accepted
 `TERMS`, because the first phase register must hold the carry-save rows of
@@ -87,6 +86,7 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `make handoff` | the views for the chip (below) |
 | `python3 -m model` | rewrites the test vectors in `tests/cases` |
 | `scripts/layout_image.tcl` | writes the layout pictures in `runs/` from a final database |
+| `scripts/log_excerpt.sh` | writes the excerpt of a `make signoff` log kept in `runs/` |
 
 A trial layout in another build folder is judged with
 `signoff run signoff/dpd_top.toml -D top_build=FOLDER`, and a top built on
@@ -114,10 +114,8 @@ Each view is written in an openroad session of its own, on at most
 written; a failed check fails the target. A view is written again only when
 the content of one of its inputs changes. `make handoff-check` runs every
 check again without writing anything. The views in `build/handoff/` now
-come from tile run e3 and top run e4, the databases that sign-off runs s18
-and s20 passed (`make handoff` with its default builds: the tile's views
-written after e3, the top's again after e4 in about 10 minutes; `make
-handoff-check` then passed all 143 of its checks in 69 s).
+come from tile run e3 and top run n6, the databases that run m2 signed off
+(`make handoff` as the last step of m2: every view written again from e3 and n6 in about 10 minutes, each checked as written: 328 check lines passed, none failed).
 
 | view | target | file in `build/handoff/` | built from |
 |---|---|---|---|
@@ -133,6 +131,10 @@ ASAP7 has one set of extraction rules, which sign-off uses at every corner,
 so the three SPEF files of a level hold the same extraction. The timing
 views are written from the clocks alone, with propagated clocks and no
 driving cell, so every clock-to-output includes the level's insertion delay.
+Each view gives every input pin and bus `max_transition` 320 ps, the limit
+of the standard cells that the pin ends on, and the library
+`default_max_transition` 320 ps for the outputs (`flow/lib/view_limit.tcl`;
+the top's flow uses the same limit on the tile's views).
 The SRAMs have only a typical view, which serves every corner. Each mode's
 SDC sources no file, and each port budget names the register nearest the
 mean clock arrival as its reference pin.
@@ -152,38 +154,28 @@ model, the RTL of both levels at full size, frozen at `9a79964`, the
 testbench (12 runs, all passing, with coverage and mutants at both levels)
 and a second tile bench that checks the tile clock gate, the constraints of
 both modes, both levels routed at the frozen outlines and signed off by
-whole `signoff` runs with nothing pending (tile s18 on e3, top s20 on e4),
-the tile's setup (the reset and swap broadcasts built as trees at
-placement, `runs/tile_outline.rst`), the slew of both levels (a slew stage
-after routing that upsizes the drivers of slow nets and routes only their
-nets again), the top's hold at every corner in sign-off and flat, the top's
-registers on a replica of the tile strip so that the two clock branches
-track across corners, aligned on global routes at the scale that
-extraction gives (`runs/top_clock.rst`), flat timing across the hierarchy
-at both corners in both modes, the top's hold margin set from the measured
-gap between the flow and sign-off, and the hand-off views. Every target
-above that the table marks as met was measured on the named run.
+`make signoff` from a clean checkout with nothing pending (run m2: tile e3,
+top n6), the release runs at both levels (r4 and r3), the tile's setup (the
+reset and swap broadcasts built as trees at placement,
+`runs/tile_outline.rst`), the slew of both levels (a slew stage after
+routing that upsizes the drivers of slow nets and routes only their nets
+again, and a 320 ps limit on every input pin of the tile's views, so that
+the top repairs and sign-off judges the transition at the tiles' pins), the
+top's hold at every corner in sign-off and flat, the top's registers on a
+replica of the tile strip so that the two clock branches track across
+corners, aligned on global routes at the scale that extraction gives
+(`runs/top_clock.rst`), flat timing across the hierarchy at both corners in
+both modes, the top's hold margin set from the measured gap between the
+flow and sign-off, and the hand-off views. Every target above that the
+table marks as met was measured on the named run.
 
 Open:
 
-- `make signoff` has not been run whole from a clean checkout at these
-  outlines; each of its steps was run on the builds named here, and the
-  runs table gives each one's wall time.
-- The release runs were made on the signed-off builds, not from a clean
-  checkout: the tile's (r1) ends **SIGNOFF PASS dpd_tile** at the release
-  bars, and the top's (r2) **SIGNOFF PASS dpd_top** at the release bars.
 - The thinnest timing figure is the input hold from `trig_in` into the
-  sequencer at FF: +8.75 ps in s20 and +2.8 ps flat. Routed, the top's
-  registers now stand 14.1 ps (SS) and 10.0 ps (FF) behind the tiles'
-  (n4: 33.4 and 16.3 ps ahead); the delay cells that the alignment adds
+  sequencer at FF: +12.33 ps in m2's sign-off of the top and +6.9 ps as the
+  worst flat hold. Routed, the top's registers stand 12.6 ps (SS) and
+  9.6 ps (FF) behind the tiles'; the delay cells that the alignment adds
   shrink less than the wires, which its scale does not count.
-- `scan_en` reaches tiles 1 to 7 with an 815 ps transition at SS, which no
-  check judges: the tile's view gives its input pins no transition limit,
-  and the tile was hardened with a BUFx4 driving each input. No timing
-  check moves (case analysis in `func`, over 7 ns of setup in `shift`), but
-  a transition limit on the tile pins in the top's flow would let its
-  repairs buffer that net; it needs the top built again
-  (`runs/top_route.rst`).
 - The top's ECO round (`make top-eco`) stays out of the chain. The M3
   strip at the SRAM pin edges removes the cause of its last violation
   (a window reroute settled in 3 iterations instead of 15), but no whole
@@ -194,10 +186,14 @@ Open:
   another `NUM_CORES` than the default 8 redoes it.
 - At a release, the tile's mutants 3 and 91 count as survivors, since the
   second bench that kills them is not used there (`runs/mutants.rst`);
-  the tile's release run r1 passes with them within its bar.
+  the tile's release run r4 passes with them within its bar.
 - Rows are cut by two pieces of odb code of the same shape
   (`flow/dpd_top/macros.tcl`, `flow/dpd_top/tapcell.tcl`), the top's
   branch balancing (`flow/dpd_top/clock_procs.tcl`) repeats the tile's
   (`flow/dpd_tile/clock.tcl`), and the slew stage counts the router's
   violations as the ECO round does (`flow/lib/eco_slew.tcl`,
   `flow/lib/eco.tcl`).
+- `make signoff` took 3 h 43 min (m1) and 3 h 30 min (m2) with its flow
+  stages kept and other runs beside it; from an empty `build/` it would
+  also run both flows (about 1.5 h for the tile, 1.3 h for the top at 8
+  threads), which has not been timed as one run.
