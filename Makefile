@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/dpd_top/top.mk
 include scripts/own/own.mk
 include flow/handoff/handoff.mk
+include eco/eco.mk
 -include tb/bench.mk
 
 # reference model
@@ -56,31 +57,62 @@ ci-top: ci-top-synth
 	@echo "ci: dpd_top early sign-off on the synthesized netlist"
 	@$(SIGNOFF) run signoff/dpd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) --out $(CI_OUT)/dpd_top_early
 
-# Sign-off of both levels from a clean checkout: the tile to GDS, its full
-# sign-off run (the top's levels check reads it), its views, the top to GDS,
-# the top's run, the project's own scripts on the final data, and the
-# hand-off views. Every step runs, and the target fails at the end if any
-# one failed.
+# Sign-off from a clean checkout: release 1.0's tile and top to GDS, the
+# tile's sign-off run (the levels check of the top reads it), the ECO of
+# release 1.1 on the routed top and its sign-off run, the project's own
+# scripts on the tile and the ECO'd top, and the hand-off views. Steps that
+# don't depend on each other run side by side, up to SIGNOFF_JOBS at once.
+# Every step whose inputs exist runs, and the target fails at the end if any
+# step failed or could not run. Release 1.0's top keeps its own target,
+# signoff-top.
 SIGNOFF_CORES ?= 8
+SIGNOFF_JOBS ?= 3
+SIGNOFF_TILE_CORES ?= 6
+SIGNOFF_STATUS = $(DPD_ROOT)/build/signoff_steps
 OWN_FINAL = own-fourstate own-scan own-targets-tile own-targets-top own-skew own-flat-timing own-power own-bad
+SIGNOFF_STEPS = step-signoff-tile step-signoff-burst $(addprefix step-,$(OWN_FINAL)) step-handoff
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top $(SIGNOFF_STEPS)
 signoff-tile: tile-final
 	@$(SIGNOFF) run signoff/dpd_tile.toml -j $(SIGNOFF_CORES)
 
 signoff-top: top-final
 	@$(SIGNOFF) run signoff/dpd_top.toml -j $(SIGNOFF_CORES)
 
+# Run one step and keep its outcome, so that a failed step does not keep
+# the steps after it from running.
+signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "signoff: $(1) started $$(date -u +%H:%M:%S)" && \
+  if $(2); then echo passed > $(SIGNOFF_STATUS)/$(1); else echo failed > $(SIGNOFF_STATUS)/$(1); fi && \
+  echo "signoff: $(1) $$(cat $(SIGNOFF_STATUS)/$(1)) $$(date -u +%H:%M:%S)"
+
+step-signoff-tile: tile-final
+	@$(call signoff_step,signoff-tile,$(SIGNOFF) run signoff/dpd_tile.toml -j $(SIGNOFF_TILE_CORES))
+
+step-signoff-burst: eco-final
+	@$(call signoff_step,signoff-burst,$(SIGNOFF) run signoff/dpd_top_burst.toml -j $(SIGNOFF_CORES))
+
+step-own-scan step-own-targets-top: eco-final
+step-own-targets-tile: tile-final
+step-own-fourstate step-own-skew step-own-flat-timing step-own-power: step-signoff-tile step-signoff-burst
+step-own-%:
+	@$(call signoff_step,own-$*,$(MAKE) --no-print-directory own-$* $(ECO_OWN))
+
+step-handoff: eco-final
+	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+
 signoff:
-	@failed=""; \
-	for step in signoff-tile signoff-top $(OWN_FINAL) handoff; do \
-	  echo "signoff: make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@rm -rf $(SIGNOFF_STATUS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_STEPS); \
+	failed=""; \
+	for step in $(patsubst step-%,%,$(SIGNOFF_STEPS)); do \
+	  [ "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = passed ] || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED or not run:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed or stands open on its pending list"
 
 # what every landing runs, as .ci/run does it side by side
 .PHONY: ci
-ci: model-test vectors-check lock ci-top ci-function-top ci-function-tile ci-tile-flow check-floorplan-bad ci-tile-early
+ci: model-test vectors-check lock ci-top ci-function-top ci-function-tile ci-function-burst ci-tile-flow check-floorplan-bad ci-tile-early
 	@echo "ci: done"

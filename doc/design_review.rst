@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, and the
 cases below were worked through it step by step. Each row gives the failing
 case, its severity, the fix that is now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=NAME``).
-A second reading of the plan added C1 to C6.
+A second reading of the plan added C1 to C6. Rows E1 to E4 belong to the
+burst length of release 1.1 and to the ECO that takes it into the routed
+top.
 
 .. list-table::
    :header-rows: 1
@@ -200,4 +202,54 @@ A second reading of the plan added C1 to C6.
        in with the kernel's set: the routed tile read -4.1 ps, and +1.4 ps
        after the ECO round in its chain to the GDS.
      - runs t10, k1 and t12, sign-off run s6 (``slack``), the bench
-
+   * - E1
+     - A burst ends at a boundary that no ``STOP`` announced. Without
+       ``stop_pending``, a ``BANK`` write in the last cycles of playing is
+       accepted as a change for a boundary that never comes, so
+       ``bank_pending`` stays set after playing ends, as in C3. With LEN = 1
+       the sequencer's ready flag, one edge behind ``stop_pending``, reaches
+       the boundary after pass N too late, and pass N+1 starts.
+     - high
+     - ``stop_pending`` rises at the edge at which row 0 of pass N leaves
+       and clears with ``playing``. A ``BANK`` write performed at that edge
+       or later is refused, as with a pending stop. The burst sets the ready
+       flag itself as row LEN-1 of pass N leaves, so the boundary after
+       pass N gives the post-roll for every LEN.
+     - ``test=burst_edges`` (``BANK`` writes placed at and before that
+       edge and ``STOP`` placed around the last boundary, LEN 1 and 256),
+       ``test=burst`` (LEN 1, 2 and 256, one to three passes, ``trig_out``
+       counted)
+   * - E2
+     - Taking ``PASSES`` or clearing ``PLAYED`` under the trigger puts new
+       loads and logic on ``trig_in``. It arrives 490 ps into the cycle and
+       is the top's thinnest path, at +40.17 ps setup and +12.33 ps hold at
+       sign-off.
+     - high
+     - No new logic reads ``trig_in`` or the qualified trigger.
+       ``PASSES`` is taken and ``PLAYED`` cleared at S+1 from the
+       registered start, where the pass length is latched, and the burst
+       ends through the stop's post-roll path. The armed state, the start
+       stages and ``playing`` keep their release 1.0 logic in the ECO.
+     - the ECO's sign-off timing run on the ECO'd top (setup and hold slack
+       on ``trig_in`` at SS and FF, before and after the ECO)
+   * - E3
+     - A write of the read-only ``PLAYED`` had no defined answer. The
+       sentence that every access to a core register is a transfer made it
+       a transfer that the core refuses after about four ``reg_clk``
+       cycles, while a write of ``STATUS`` already ends at once.
+     - medium
+     - A write of ``PLAYED`` ends at once with ``apb_pslverr`` and no
+       transfer, as a write of ``STATUS`` does. The interface's Registers
+       section names the accesses to core registers that end at once.
+     - ``test=burst_edges`` (``PLAYED`` written while stopped and while
+       playing, the count read back), model test of the register port
+   * - E4
+     - The top's ``scan_en`` transition is timed in no mode. Both sign-off
+       modes hold it by case analysis, and the flow's constraints set it
+       false, so its paths to the scan enables and the sequencer's clock
+       gate are neither checked nor repaired.
+     - medium
+     - The ECO's constraints bound the paths through ``scan_en`` at the
+       10 ns shift period, as the tile's flow constraints do.
+     - the ECO's timing run on the ECO'd top, with the paths through
+       ``scan_en`` checked against the bound

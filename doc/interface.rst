@@ -6,7 +6,8 @@ reads one row of 96 PAM4 symbols from a pattern bank, filters it through
 the active Volterra kernel and drives 96 unsigned 8-bit DAC codes on
 ``dac_code``. A host programs it over an APB3 port on its own clock. This
 page gives what you see at the ports and in the registers, which is enough
-to verify the block from.
+to verify the block from. It describes release 1.1, which adds a burst
+length, and Revisions lists what differs in release 1.0.
 
 Ports
 -----
@@ -160,13 +161,15 @@ Registers
 
 All registers are 32 bits wide at word addresses. Reserved bits read as 0
 and are ignored on writes. A register marked *core* lives in the ``clk``
-domain, and every access to it is a transfer between the clocks (see
-Transfers). The others answer from the ``reg_clk`` domain.
+domain, and an access to it is a transfer between the clocks (see
+Transfers), except for three accesses that end at once without one. A read
+of ``CTRL`` returns 0, and a write of ``STATUS`` or ``PLAYED`` ends with
+``apb_pslverr``. Registers marked *reg* answer from the ``reg_clk`` domain.
 
 ========  ============  =====  ======  ===========================================
 offset    name          type   domain  reset value
 ========  ============  =====  ======  ===========================================
-0x0000    ``ID``        RO     reg     0x4450_01NN, NN = TERMS
+0x0000    ``ID``        RO     reg     0x4450_02NN, NN = TERMS
 0x0004    ``CTRL``      WO     core    reads 0 without a transfer
 0x0008    ``STATUS``    RO     core    0
 0x000C    ``BANK``      RW     core    0 (bank A)
@@ -176,13 +179,15 @@ offset    name          type   domain  reset value
 0x001C    ``KMEM``      RW     core    0
 0x0020    ``MARK0``     RW     core    0
 0x0024    ``MARK1``     RW     core    0
+0x0028    ``PASSES``    RW     core    0 (play until stopped)
+0x002C    ``PLAYED``    RO     core    0
 0x2000    pattern A     WO     both    rows of bank A, 0x2000 to 0x3FFF
 0x4000    pattern B     WO     both    rows of bank B, 0x4000 to 0x5FFF
 0x6000    kernel K0     WO     both    kernel SRAM 0, 0x6000 to 0x67FF
 0x6800    kernel K1     WO     both    kernel SRAM 1, 0x6800 to 0x6FFF
 ========  ============  =====  ======  ===========================================
 
-Any other address, or a write to ``ID`` or ``STATUS``, ends with
+Any other address, or a write to ``ID``, ``STATUS`` or ``PLAYED``, ends with
 ``apb_pslverr``. Reads of the memory windows return 0 without error.
 
 CTRL
@@ -211,7 +216,8 @@ bits   name                meaning
 1      ``armed``           the next sampled trigger starts the pattern
 2      ``bank``            the bank that plays, or plays at the next start
 3      ``bank_pending``    a bank change waits for its boundary
-4      ``stop_pending``    a stop waits for its boundary or its post-roll
+4      ``stop_pending``    a stop waits for its boundary or its post-roll, or
+                           the last pass of a burst plays
 5      ``kernel_pending``  a kernel request, stream or loaded set waits
 6      ``kmem``            the active kernel SRAM
 12:8   ``kset``            the kernel set last swapped in (0 after reset)
@@ -220,18 +226,22 @@ bits   name                meaning
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=========  =====  ============================================================
-register   bits   meaning
-=========  =====  ============================================================
-``BANK``   0      bank to play: 0 is A, 1 is B. Reads the bank that plays
-                  after any pending change.
-``LEN_A``  7:0    length of bank A minus one (1 to 256 rows)
-``LEN_B``  7:0    length of bank B minus one
-``KSEL``   4:0    kernel set to load. A write is a kernel request.
-``KMEM``   0      active kernel SRAM, the one that sets are loaded from
-``MARKn``  7:0    row that fires ``marker_out[n]``
-``MARKn``  31     enable of ``marker_out[n]``
-=========  =====  ============================================================
+==========  =====  ============================================================
+register    bits   meaning
+==========  =====  ============================================================
+``BANK``    0      bank to play: 0 is A, 1 is B. Reads the bank that plays
+                   after any pending change.
+``LEN_A``   7:0    length of bank A minus one (1 to 256 rows)
+``LEN_B``   7:0    length of bank B minus one
+``KSEL``    4:0    kernel set to load. A write is a kernel request.
+``KMEM``    0      active kernel SRAM, the one that sets are loaded from
+``MARKn``   7:0    row that fires ``marker_out[n]``
+``MARKn``   31     enable of ``marker_out[n]``
+``PASSES``  15:0   passes that a start plays, 0 plays until stopped (see
+                   Bursts)
+``PLAYED``  15:0   passes completed since the last start, saturating at
+                   0xFFFF
+==========  =====  ============================================================
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -239,14 +249,14 @@ Memory windows
 The SRAMs have no byte or word enables, so a row is collected in a staging
 register in the ``reg_clk`` domain and written whole.
 
-==========  =========================  ====================================
+==========  ==========================  ====================================
 window      address of word w of row r  commit word
-==========  =========================  ====================================
+==========  ==========================  ====================================
 pattern A   0x2000 + 0x20 r + 4 w       w = 5 writes row bits 191:0
 pattern B   0x4000 + 0x20 r + 4 w       w = 5
 kernel K0   0x6000 + 0x20 r + 4 w       w = 7 writes word bits 255:0
 kernel K1   0x6800 + 0x20 r + 4 w       w = 7
-==========  =========================  ====================================
+==========  ==========================  ====================================
 
 Word w holds bits 32w+31:32w of the row or kernel SRAM word. A write of a
 lower word only fills the staging register and always succeeds. The commit
@@ -269,11 +279,12 @@ codes of the row whose address leaves the sequencer at edge A appear on
 cycles against the specification's 18.
 
 A pass reads rows 0 to LEN-1 of the play bank, and passes repeat until
-stopped. The boundary of a pass lies between its row LEN-1 and row 0 of the
-next pass. Before the first pass the sequencer reads row LEN-1 once
-(pre-roll), and after the last pass it reads row 0 of the same bank once
-(post-roll). Those two rows only feed the windows of their neighbours. Their
-codes are 128, and ``trig_out`` and the markers stay low for them.
+stopped or until a burst has played its last pass (see Bursts). The boundary
+of a pass lies between its row LEN-1 and row 0 of the next pass. Before the
+first pass the sequencer reads row LEN-1 once (pre-roll), and after the last
+pass it reads row 0 of the same bank once (post-roll). Those two rows only
+feed the windows of their neighbours. Their codes are 128, and ``trig_out``
+and the markers stay low for them.
 
 While one bank plays, every pass gives exactly the periodic output, the
 first and the last included. Whenever no row is shown, every code is 128.
@@ -314,6 +325,51 @@ or later.
   row and the head of the new bank's row 0).
 - A bank change pending at a stop is completed without playing: the
   post-roll reads the old bank, and the new bank plays at the next start.
+
+Bursts
+~~~~~~
+
+``PASSES`` sets the number of passes that a start plays. With ``PASSES`` =
+N, from 1 to 65535, the start plays exactly N passes and the boundary after
+pass N acts as a stop. The post-roll reads row 0 of the bank that played
+pass N, ``playing`` clears after the post-roll address has left, and
+``trig_out`` has fired once for each of the N passes. Latency and codes are
+those of a stop. With ``PASSES`` at 0, its reset value, a start plays until
+you stop it.
+
+A pass is completed at the edge at which the address of its row LEN-1 leaves
+the sequencer, for every LEN from 1 to 256. ``PLAYED`` counts the passes
+completed since the last start and holds at 0xFFFF. The pre-roll and the
+post-roll are not passes. A read of ``PLAYED`` performed at the edge that
+completes a pass returns the old count, and one performed at the next edge
+returns the new count.
+
+The start takes ``PASSES`` and clears ``PLAYED`` at edge S+1, where it also
+latches the pass length. A ``PASSES`` write performed at S or earlier
+applies to that start, and one performed later applies to the next start.
+A ``PLAYED`` read performed at S+1 still returns the count of the previous
+start. You can write ``PASSES`` while armed or playing.
+
+``stop_pending`` rises at the edge at which row 0 of pass N leaves (S+3 for
+N = 1) and clears with ``playing``. A ``BANK`` write performed at that edge
+or later is refused, as with a pending stop. Note that a write performed at
+that very edge is refused too, although a ``STATUS`` read performed there
+still shows ``stop_pending`` low. With one-row passes no boundary follows
+that edge for the change to apply at.
+
+The special cases follow the rules for a stop:
+
+- A ``STOP`` that applies at an earlier boundary ends the burst there, and
+  ``PLAYED`` keeps the passes completed until then. A ``STOP`` that applies
+  at the burst's last boundary gives a single post-roll.
+- A bank change applies at its boundary as usual, and passes of either bank
+  count, each with its own bank's length. A change still pending at the
+  burst's last boundary is completed without playing.
+- A kernel swap at or after the burst's last boundary behaves as at a stop
+  (see Kernel loading).
+- With ``PASSES`` at 0, ``PLAYED`` stays at 0xFFFF after 65535 passes while
+  the pattern plays on. A burst of 65535 passes ends with ``PLAYED`` at
+  0xFFFF.
 
 Kernel loading
 ~~~~~~~~~~~~~~
@@ -385,7 +441,8 @@ pattern commit (word 5)           its bank is in use
 pattern word 6 or 7               always, at once without a transfer
 ``LEN_A``, ``LEN_B`` write        that bank is in use
 ``BANK`` write                    ``armed``, ``bank_pending`` or
-                                  ``stop_pending``
+                                  ``stop_pending``, and at the edge at
+                                  which a burst raises ``stop_pending``
 kernel commit (word 7)            its SRAM is the active one (``kmem``)
 ``KMEM`` write                    ``kernel_pending``
 ``KSEL`` write                    ``armed``
@@ -393,6 +450,7 @@ kernel commit (word 7)            its SRAM is the active one (``kmem``)
                                   ``kernel_pending``
 ``CTRL`` ``ARM``                  ``playing`` or ``kernel_pending``
 ``CTRL`` with two or more bits    always
+``PLAYED`` write                  always, at once without a transfer
 any core access                   the core is in reset
 ================================  ==========================================
 
@@ -418,17 +476,17 @@ reset          minimum asserted length                what it clears
 =============  =====================================  =======================
 
 A core reset alone stops the pattern at once without a post-roll, returns
-every core register to its reset value, clears the active kernel to zero,
-and ends with every code at 128 and ``trig_out`` and ``marker_out`` low
-within 16 ``clk`` cycles of ``rst_n`` falling. While the core is in reset,
-every access that needs the core ends with ``apb_pslverr``, an access that
-was already waiting included, unless the core performed it before the
-synchronized reset reached it (at most three ``clk`` cycles after ``rst_n``
-falls). From three ``reg_clk`` cycles after ``rst_n`` falls until it rises,
-such an access ends in its access phase with no wait state. Core registers
-have no copy in the
-``reg_clk`` domain, so a read after the reset returns the reset values. The
-staging register keeps its words. ``trig_in`` is ignored.
+every core register to its reset value (``PASSES`` and ``PLAYED`` to 0),
+clears the active kernel to zero, and ends with every code at 128 and
+``trig_out`` and ``marker_out`` low within 16 ``clk`` cycles of ``rst_n``
+falling. While the core is in reset, every access that needs the core ends
+with ``apb_pslverr``, an access that was already waiting included, unless
+the core performed it before the synchronized reset reached it (at most
+three ``clk`` cycles after ``rst_n`` falls). From three ``reg_clk`` cycles
+after ``rst_n`` falls until it rises, such an access ends in its access
+phase with no wait state. Core registers have no copy in the ``reg_clk``
+domain, so a read after the reset returns the reset values. The staging
+register keeps its words. ``trig_in`` is ignored.
 
 A register reset alone holds ``apb_pready`` low, clears the staging register
 and ends any access in flight. Such an access is either performed by the
@@ -455,3 +513,26 @@ kernel K0, K1           fakeram7_64x256  33.25 x 46.8  32 sets each
 The pattern SRAMs of the bank that plays are read every cycle. The host's
 writes go only to a bank that is not in use and to the kernel SRAM that is
 not active, so an SRAM never sees a host write and a read in one cycle.
+
+Revisions
+---------
+
+Release 1.1 adds the burst length. With ``PASSES`` at 0, its reset value,
+release 1.1 plays exactly as release 1.0, so software written for release
+1.0 runs on it unchanged. Read ``ID`` bits 15:8 to tell the revisions apart
+before you use ``PASSES``.
+
+================================  ======================  ======================
+behaviour                         release 1.0             release 1.1
+================================  ======================  ======================
+``ID`` bits 15:8                  0x01                    0x02
+any access to 0x0028 or 0x002C    ends at once with       ``PASSES`` and
+                                  ``apb_pslverr``         ``PLAYED``
+end of playing                    after a ``STOP``        also after pass N with
+                                                          ``PASSES`` = N
+``stop_pending`` set by           ``STOP``                also row 0 of a
+                                                          burst's last pass
+``BANK`` write refused            ``armed``,              also at the edge at
+                                  ``bank_pending``,       which a burst raises
+                                  ``stop_pending``        ``stop_pending``
+================================  ======================  ======================

@@ -187,3 +187,53 @@ minimum), so it is not excluded from coverage, and it is listed here instead.
 The coverage exclusion in ``dpd_regs`` covers the core's refusal arms that
 no write reaches, because the port refuses writes of ``ID``, ``STATUS`` and
 unmapped addresses itself.
+
+Release 1.1
+-----------
+
+``signoff run signoff/dpd_top_burst.toml --only
+lock,design,bench,coverage,mutants`` on the patched copy of the sources
+(run b1) draws the mutants again on release 1.1's RTL. Both bars are met,
+with the burst tests folded into release 1.0's twelve runs.
+
+=============  ============  ===========  ===========  ===========
+configuration  all mutants   control      lines        branches
+=============  ============  ===========  ===========  ===========
+dpd_top_burst  29 of 30      17 of 20     97.8%        97.6%
+=============  ============  ===========  ===========  ===========
+
+The four survivors were worked through by hand, and none can be shown at
+the ports by a legal sequence (both clocks at their periods in any phase,
+each reset held at least its minimum length). Each argument was also run
+in a side-by-side simulation of the original and the mutated module under
+random legal stimulus, outside the repository, with a control mutant that
+did show at the outputs.
+
+- Survivor 96, the core-reset arm of ``PORT_LAUNCH`` in the logic of
+  ``request_toggle`` (``dpd_regs``). The port enters ``PORT_LAUNCH`` only
+  from ``PORT_IDLE`` while its answer toggle differs from its request
+  toggle. Between resets the request toggle flips only at the edge that
+  enters ``PORT_WAIT``, and the port leaves ``PORT_WAIT`` only once the
+  answer toggle matches, so the handshake is idle at every ``PORT_DONE``
+  and ``PORT_IDLE`` edge. A register reset of its minimum length (four
+  ``reg_clk`` cycles) outlasts the core's copy of the toggle (three ``clk``
+  edges) and its synchroniser, so the first edge out of reset also sees
+  the handshake idle. ``PORT_LAUNCH`` is unreachable, and so are the
+  uncovered lines and branches of that state in the coverage report. With
+  a register reset shorter than its minimum the state is reached and the
+  mutant shows.
+- Survivors 92 and 106, ``request_write`` cleared when an access is refused
+  in core reset, and loaded while ``apb_psel`` is low (``dpd_regs``).
+  ``request_write`` is read only at the ``PORT_WAIT`` edge that ends an
+  access and by the core while its request is pending. Since
+  ``PORT_LAUNCH`` is unreachable, every ``PORT_WAIT`` follows the
+  ``PORT_IDLE`` edge that loaded ``request_write`` and flipped the toggle,
+  and no ``PORT_IDLE`` edge falls while the core's request is pending. The
+  value that either mutant writes is always overwritten before it is read.
+- Survivor 2, bit 1 of ``hold_count - 1`` inverted in tile 3
+  (``dpd_tile``). ``hold_count`` reaches the outputs only through
+  ``hold_count != 0``. Tile 3 loads 8 at a wake, and the mutant counts 8,
+  5, 6, 7, 4, 1, 2, 3, 0 where the design counts down from 8: both are
+  nonzero for exactly eight edges, so the clock enable is the same at
+  every edge. In tiles 0, 2, 4, 6 and 7 the same change shows, but the
+  draw placed it in tile 3.

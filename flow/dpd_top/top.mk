@@ -78,7 +78,7 @@ top-synth: top-stub
 	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys) $(TOP_SYNTH_INPUTS)
 	@grep -B1 -A1 "Chip area" $(TOP_REPORTS)/synth_stat.txt | head -3
 
-top-views:
+top-views: tile-final
 	@$(call top_stage,views,$(TOP_VIEWS)/dpd_tile_fast.lib,$(call view_session,slow,$(TILE_SLOW_LIBS)) \
 	  && $(call view_session,typical,$(TILE_TYPICAL_LIBS)) && $(call view_session,fast,$(TILE_FAST_LIBS))) \
 	  $(TOP_VIEW_INPUTS)

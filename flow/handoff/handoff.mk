@@ -1,12 +1,13 @@
 # Handoff views
 
-# The views are written from the final databases of a tile and a top build.
-# No handoff target builds them, so run tile-final and top-final first, or
-# name other builds with TILE_BUILD and TOP_BUILD (or the results folders
-# with HANDOFF_TILE_RESULTS and HANDOFF_TOP_RESULTS).
+# The views are written from the final databases of the tile of release 1.0
+# and the ECO'd top of release 1.1. No handoff target builds them, so run
+# tile-final and eco-final first, or name other results folders with
+# HANDOFF_TILE_RESULTS and HANDOFF_TOP_RESULTS (release 1.0's top:
+# HANDOFF_TOP_RESULTS=build/dpd_top/results/asap7/dpd_top/base).
 HANDOFF_DIR ?= $(DPD_ROOT)/build/handoff
 HANDOFF_TILE_RESULTS ?= $(TILE_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_CORES ?= 3
 export HANDOFF_CORES
 
@@ -59,7 +60,7 @@ handoff-top: handoff-top-gds handoff-top-lef handoff-top-netlist handoff-top-spe
 # that a handoff never starts a stage of the flow.
 handoff-inputs:
 	@for file in $(HANDOFF_TILE_DB) $(HANDOFF_TILE_RESULTS)/6_final.gds $(HANDOFF_TOP_DB) $(HANDOFF_TOP_RESULTS)/6_final.gds; do \
-	  if [ ! -s $$file ]; then echo "handoff: FAIL no $$file (make tile-final, top-final)"; exit 1; fi; \
+	  if [ ! -s $$file ]; then echo "handoff: FAIL no $$file (make tile-final, eco-final)"; exit 1; fi; \
 	done
 	@echo "handoff: tile from $(HANDOFF_TILE_RESULTS)"
 	@echo "handoff: top from $(HANDOFF_TOP_RESULTS)"
