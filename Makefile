@@ -95,7 +95,7 @@ step-own-scan step-own-targets-top: eco-final
 step-own-targets-tile: tile-final
 step-own-fourstate step-own-skew step-own-flat-timing step-own-power: step-signoff-tile step-signoff-burst
 step-own-%:
-	@$(call signoff_step,own-$*,$(MAKE) --no-print-directory own-$* $(ECO_OWN))
+	@$(call signoff_step,own-$*,$(MAKE) --no-print-directory own-$* $(BURST_OWN))
 
 step-handoff: eco-final
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
