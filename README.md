@@ -80,7 +80,12 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `make tile-final`, `make top-final` | a level through detailed routing, fill, its final report and GDS; the tile's passes through its ECO round and slew stage, the top's through its slew stage |
 | `make tile-slew`, `make top-slew` | the slew stage on the routed level (`flow/lib/eco_slew.tcl`): drivers of nets with a pin over 300 ps on the extracted wires upsized in place, only their nets routed again |
 | `make tile-eco`, `make top-eco` | one ECO round on the routed level (`flow/lib/eco.tcl`): output port buffers, slew, setup and hold repair on the extracted wires (new nets on their global routes), and the level routed again; the tile's is in its chain, the top's not (see below) |
-| `make signoff` | every level to GDS, `signoff run` at the tile and the top, the own checks and the hand-off views; fails at the end if any step failed |
+| `make signoff` | release 1.0's tile and top to GDS, the ECO of release 1.1 on the top, `signoff run` of the tile and of the ECO'd top (`signoff/dpd_top_burst.toml`), the own checks on the tile and the ECO'd top, and the hand-off views, with independent steps side by side (`SIGNOFF_JOBS`, 3); fails at the end if any step failed or could not run |
+| `make signoff-top` | `signoff run` of release 1.0's top (`signoff/dpd_top.toml`) |
+| `make eco-source` | the sources of release 1.1: a copy of `rtl/`, `tb/`, `model/`, `tests/`, `constraints/` and the rest in `build/eco/src`, with the patches in `eco/` applied |
+| `make eco-synth` | synthesis of release 1.1's RTL with release 1.0's settings (the ECO configuration's `files.synth`) |
+| `make eco-stage`, `make eco-final` | the functional ECO on release 1.0's routed top (`flow/eco/run.sh`, `flow/eco/README.rst`), then the final report and GDS of the ECO'd top in `build/dpd_top_burst` |
+| `make eco-model-test`, `make ci-function-burst` | the model tests and the function groups of release 1.1 on the patched copy |
 | `make own-fourstate`, `own-scan`, `own-targets-tile`, `own-targets-top`, `own-skew`, `own-flat-timing`, `own-power` | the project's own checks of what `signoff` does not measure (`scripts/own/README.rst`) |
 | `make own-bad` | each own check on its bad input, which must fail |
 | `make handoff` | the views for the chip (below) |
@@ -103,11 +108,13 @@ every mode, stands in for it.
 
 `make handoff` writes the views that the chip needs of both levels into
 `build/handoff/`, which is not committed. They come from the final databases
-(`6_final.odb`, `6_final.gds`) of one tile build and one top build, by
-default `build/dpd_tile` and `build/dpd_top`. The target never runs the
-flow, so you build both levels first, or point it at other builds:
+(`6_final.odb`, `6_final.gds`) of the tile of release 1.0
+(`build/dpd_tile`) and of the ECO'd top of release 1.1
+(`build/dpd_top_burst`). The target never runs the flow, so you build both
+first (`make eco-final`), or point it at other results folders, for
+example release 1.0's top:
 
-    make handoff TILE_BUILD=$PWD/build/dpd_tile TOP_BUILD=$PWD/build/dpd_top
+    make handoff HANDOFF_TOP_RESULTS=$PWD/build/dpd_top/results/asap7/dpd_top/base HANDOFF_DIR=$PWD/build/handoff_1.0
 
 Each view is written in an openroad session of its own, on at most
 `HANDOFF_CORES` threads (3 by default), and is checked as soon as it is
