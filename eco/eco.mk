@@ -61,13 +61,12 @@ ci-function-burst: eco-model-test
 BURST_THREADS = 8
 BURST_STAGE = $(DPD_ROOT)/flow/stage.sh $(BURST_TOP_BUILD)
 BURST_STAGE_INPUTS = $(TOP_STAMPS)/final.sha $(BURST_SYNTH_BUILD)/stamps/synth.sha $(BURST_SOURCE)/constraints/dpd_top.sdc \
-  $(sort $(wildcard $(BURST_FLOW)/*)) $(DPD_ROOT)/flow/handoff/spef.tcl $(DPD_ROOT)/flow/handoff/parasitics.tcl \
+  $(filter-out $(BURST_FLOW)/frozen_table.sh,$(sort $(wildcard $(BURST_FLOW)/*))) $(DPD_ROOT)/flow/handoff/spef.tcl $(DPD_ROOT)/flow/handoff/parasitics.tcl \
   $(DPD_ROOT)/scripts/own/scan.sh
 burst_session = ECO_NEW_NETLIST=$(BURST_SYNTH) ECO_OUT=$(BURST_TOP_BUILD)/eco ECO_THREADS=$(BURST_THREADS) \
   ECO_SDC=$(BURST_SOURCE)/constraints/dpd_top.sdc ECO_WATCH='trig_in scan_en' $(BURST_FLOW)/run.sh \
   && mkdir -p $(BURST_RESULTS) && cp $(BURST_TOP_BUILD)/eco/eco.odb $(BURST_RESULTS)/6_1_fill.odb \
-  && cp $(BURST_TOP_BUILD)/eco/eco.sdc $(BURST_RESULTS)/6_1_fill.sdc \
-  && $(BURST_FLOW)/frozen_table.sh $(BURST_TOP_BUILD)/eco/eco_frozen_except.toml > $(BURST_TOP_BUILD)/frozen.toml
+  && cp $(BURST_TOP_BUILD)/eco/eco.sdc $(BURST_RESULTS)/6_1_fill.sdc
 
 .PHONY: eco-stage eco-final
 eco-stage: top-final eco-synth
@@ -78,3 +77,4 @@ eco-final: eco-stage
 	@cd $(DPD_ROOT) && $(BURST_STAGE) final $(BURST_RESULTS)/6_final.gds \
 	  "$(call top_command,TMPDIR=/tmp $(BURST_ORFS) DONT_USE_CELLS='$(DONT_USE_BASE)' do-6_report do-gds)" -- \
 	  $(BURST_TOP_BUILD)/stamps/eco.sha $(TOP_FINAL_INPUTS)
+	@$(BURST_FLOW)/frozen_table.sh $(BURST_TOP_BUILD)/eco/eco_frozen_except.toml > $(BURST_TOP_BUILD)/frozen.toml

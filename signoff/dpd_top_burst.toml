@@ -134,3 +134,29 @@ scheme = "reset"
 from = ["reg_rst_n", "rst_n"]
 modes = ["func"]
 reason = "reg_rst_n and rst_n enter only the reset synchronisers of both domains"
+
+# The ECO's own targets on the frozen figures. No start cell moves or
+# changes size. Cells added: the patch's 978 cells (924 gates, 54 flops),
+# 13 clock, scan enable and port buffers, and at most 9 repair buffers.
+# Cells removed: the gates, buffers and ties that the patch leaves without
+# a load. Nets rerouted: the 1,308 nets that the ECO touches and the
+# neighbours that the router moves to make room for them.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 301
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1750
