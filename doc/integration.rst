@@ -17,6 +17,41 @@ again; p10 or s13 for the earlier top where stated) and are kept in tables
 of their own, so that they can be replaced from a later run. Both levels
 are signed off in run m2 and released (see the README).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the burst length to the register map: ``PASSES`` at
+0x0028 and ``PLAYED`` at 0x002C, and ``ID`` reads 0x4450_02NN. With
+``PASSES`` at 0, its reset value, the block plays as release 1.0 did. The
+interface document gives the behaviour and what differs between the
+releases (Interface of dpd_top, Bursts and Revisions).
+
+The change was made as a functional ECO on release 1.0's routed top, so
+what you place is the same block with the same outline, pins, LEF abstract
+and tile (run e3). Every start cell of release 1.0 stands where it stood.
+What differs for the chip:
+
+- 997 cells were added and 301 removed in the sequencer column and the
+  register port's area (run b2), so the top's netlist, SPEF, GDS and timing
+  views are new. Take all of them from release 1.1's hand-off.
+- Chain 8 holds 951 flops (release 1.0: 900) and chain 9 holds 301 (298),
+  38,468 flops in all. The longest chain, 4,656 flops, sets the shift
+  length as before.
+- The input budget of ``trig_in`` is met with about a picosecond less
+  margin than in release 1.0 (run b2: setup +31.62 ps at SS, hold +11.51 ps
+  at FF in the ECO's timing, against +32.64 and +12.12 ps before), because
+  the new flops' clock buffers load the sequencer's clock feeds. No new
+  logic reads ``trig_in``.
+- The ECO's constraints time ``scan_en`` against the 10 ns shift period,
+  and its worst path from the port to an enable pin has 6.1 ns of slack
+  against that bound at SS (run b2). Sign-off still holds ``scan_en`` by
+  case analysis in each mode.
+
+The clock insertion delays and supply currents under Figures from the runs
+are release 1.0's (runs n6 and s15) and were not measured again on the
+ECO'd top. Its sign-off figures are in the README and in the run record of
+the ECO.
+
 Outline and placement
 ---------------------
 
@@ -302,7 +337,7 @@ at SS on run n6), and sign-off judges that limit.
      - scan in
      - scan out
      - clock
-     - flops (run n2 with n1)
+     - flops (release 1.1, run b2)
    * - 0 to 7
      - ``scan_in[0]`` to ``[7]``, west
      - ``scan_out[0]`` to ``[7]``, east
@@ -313,16 +348,17 @@ at SS on run n6), and sign-off judges that limit.
      - ``scan_in[8]``, west
      - ``scan_out[8]``, west
      - ``clk``
-     - 900, the top's ``clk`` registers
+     - 951, the top's ``clk`` registers (900 in release 1.0)
    * - 9
      - ``scan_in[9]``, west
      - ``scan_out[9]``, west
      - ``reg_clk``
-     - 298, the top's ``reg_clk`` registers
+     - 301, the top's ``reg_clk`` registers (298 in release 1.0)
 
-The lengths are those of the project's own scan shift check on n2 with the
-tile of n1 (38,414 flops in all, every scan flop of the netlists). The
-longest chain sets the shift length, 4,656 cycles.
+The lengths are those of the project's own scan shift check on the ECO'd
+top of run b2 with the tile of e3 (38,468 flops in all, every scan flop of
+the netlists; 38,414 in release 1.0). The longest chain sets the shift
+length, 4,656 cycles.
 
 Power grid
 ----------

@@ -847,3 +847,58 @@ that decided something has a record beside this table.
      - 
      - 
      - every group passed in 1,223 s, beside m2 and r3
+   * - e3, n6 (rebuilt)
+     - both
+     - ``make tile-final`` and ``make top-final`` from an empty ``build/`` on ``5648efa``, 8 threads
+     - +25.96 (tile), +40.17 (top)
+     - 0.0
+     - +10.30 (tile, FF), +12.33 (top, FF)
+     - 
+     - 0 router violations at both levels
+     - 6,669 (tile)
+     - 
+     - release 1.0 rebuilt with its recorded figures: tile flow 1 h 59 min (route 36 min, ECO round 41 min, slew stage 19 min), top flow 42 min (route 28 min); the tile's sign-off s21 repeats s18's slack, power and area exactly, and the top's timing run s22 m2's slack
+   * - s21
+     - tile
+     - ``signoff run signoff/dpd_tile.toml`` on the rebuilt e3, 6 cores
+     - +25.96
+     - 0.0
+     - +10.30 (FF)
+     - 
+     - drc passes
+     - 6,669
+     - 46,210 synthesized
+     - **SIGNOFF PASS dpd_tile** (28 checks), 22 min at 6 cores beside the top's flow; the ``levels`` check of the top reads it
+   * - s22
+     - top
+     - ``signoff run --only parasitics,slack,electrical,clocks,corners`` on the rebuilt n6
+     - +40.17
+     - 0.0
+     - +12.33 (FF)
+     - 
+     - 
+     - 
+     - 
+     - the ECO's start: 5 checks pass with release 1.0's figures
+   * - b1
+     - top 1.1
+     - ``signoff run signoff/dpd_top_burst.toml --only lock,design,bench,coverage,mutants`` on the patched copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 12 runs pass (the burst tests folded into release 1.0's runs), lines 97.8%, branches 97.6%, mutants 29 of 30 and 17 of 20 (``mutants.rst``); 15 min at 3 cores
+   * - b2
+     - top 1.1
+     - ``make eco-final`` on commit ``9eaa1d6``: the ECO of release 1.1 on the rebuilt n6, 8 threads
+     - +31.62 (flow constraints)
+     - 0.0
+     - +11.51 (FF, ``trig_in``)
+     - 
+     - 0 router violations
+     - 
+     - 997 added, 301 removed
+     - 88 changed endpoints and 54 new flops, 924 gates copied; no start cell moved or resized; ``trig_in`` loses about 1 ps of setup and hold; 44 min 44 s, and 1 min 41 s for the final report and GDS. See ``eco_burst.rst``

@@ -36,3 +36,22 @@ dpd_top,setup_slack_ns,0.040172
 dpd_top,synth_cells,6772
 dpd_top,timed_endpoints,12612
 dpd_top,wire_length_um,130265
+dpd_top_burst,bench_idle_end_ns,5025.5
+dpd_top_burst,bench_idle_start_ns,4224.48
+dpd_top_burst,bench_latency_cycles,16
+dpd_top_burst,bench_load_end_ns,4145.18
+dpd_top_burst,bench_load_start_ns,2303.76
+dpd_top_burst,bench_symbols_per_cycle,96
+dpd_top_burst,cell_area_um2,1250.99
+dpd_top_burst,core_area_um2,126429
+dpd_top_burst,die_area_um2,127330
+dpd_top_burst,excepted_endpoints,4268
+dpd_top_burst,exceptions,8
+dpd_top_burst,hold_slack_ns,0.012525
+dpd_top_burst,max_delays_ns,10.889
+dpd_top_burst,period_ns,0.889
+dpd_top_burst,power_mw,147.077
+dpd_top_burst,setup_slack_ns,0.035269
+dpd_top_burst,synth_cells,7206
+dpd_top_burst,timed_endpoints,12834
+dpd_top_burst,wire_length_um,141426

@@ -64,6 +64,9 @@ Steps
 
    * - script
      - step
+   * - ``changed.sh``, ``changed.tcl``
+     - Lists the endpoints whose function changed between the two
+       netlists (``changed/changed.txt``).
    * - ``cone_diff.py``
      - Compares the cone of every endpoint (flop and clock-gate inputs,
        macro inputs, outputs) of both netlists and writes the patch
@@ -103,10 +106,17 @@ inferred type (``$_SDFFE_PN0P_``), since the type can change with the RTL.
 The leaves of a cone are flop outputs, clock-gate outputs, macro outputs,
 inputs and constants. Its hash covers the cell types and their pin order.
 Buffers count as wire, because synthesis buffers a net by its fanout and so
-buffers differently once a nearby net gains or loses loads. The comparison
-is conservative, so a cone that is restructured but equal in function is
-copied all the same. ``cone_diff.py`` stops on every line, cell or leaf that
-it cannot map.
+buffers differently once a nearby net gains or loses loads. The hash alone
+is conservative: flat synthesis restructures cones whose function did not
+change (508 endpoints differ by hash in release 1.1, 88 by function). So
+``changed.sh`` first compares every endpoint's function, with every flop,
+clock gate, SRAM and tile cut open (Yosys ``equiv_make``, ``equiv_simple``
+and ``equiv_induct``), and ``cone_diff.py --changed`` copies only the cones
+of the endpoints that it lists and of the new flops. An endpoint whose cone
+differs by hash but not by function keeps its gates in the database. The
+proof of the patched netlist against the new one catches an endpoint that
+the list misses. ``cone_diff.py`` stops on every line, cell or leaf that it
+cannot map.
 
 Placement and routing
 ---------------------

@@ -1,0 +1,100 @@
+Release 1.1 ECO on the routed top
+=================================
+
+Release 1.1 adds the burst length (``PASSES``, ``PLAYED``, ID 0x4450_02NN)
+to the top as a functional ECO on release 1.0's routed database. The tile
+does not change. Run b2 is ``make eco-final`` on commit ``9eaa1d6`` of this
+checkout, on the top of release 1.0 rebuilt by make in the same session
+(tile e3 and top n6 rebuilt from ``5648efa``: the tile's sign-off run s21
+and the top's timing run s22 repeat their recorded figures exactly).
+
+Patch
+-----
+
+``flow/eco/changed.sh`` compares every endpoint of the two synthesized
+netlists as a function of flops, macros and ports (Yosys ``equiv_make``,
+``equiv_simple`` and ``equiv_induct`` with every flop cut open). 88 existing
+endpoints changed function: 81 flops of the register port (request, answer
+and read data, port state), four of the sequencer (``stop_pending``,
+``stop_ready``, ``play_bank``, ``bank_pending``) and the three
+``apb_prdata`` outputs that were tied low. The flops that read ``trig_in``
+(``armed``, ``start_stage``, ``playing``) are proven unchanged.
+
+A structural comparison alone had marked 508 endpoints, 312 of them only
+restructured by synthesis (224 ``kernel_data`` bits and ``playing``,
+``start_stage`` and ``armed`` among them). Copying those cones would have
+put new gates on ``trig_in``'s path, so only the 88 endpoints and the 54 new
+flops take cones from the new netlist.
+
+=====================================  ==========
+item                                   run b2
+=====================================  ==========
+endpoints changed or new               196
+gates copied (buffers counted)         924
+new flops (scan flops)                 54
+clock, scan enable and port buffers    13
+repair buffers                         6
+start cells removed                    301 (285 gates, 13 buffers, 3 ties)
+start cells moved or resized           0
+fill removed and put back              1,093 and 1,076
+nets rerouted (ECO count)              1,308
+routing violations                     0 (2,084 to 0 in five passes, the repair's reroute 48 to 0)
+wall time                              44 min 44 s at 8 threads, final report and GDS 1 min 41 s
+=====================================  ==========
+
+The patched netlist and the netlist written from the ECO'd database are
+each proven equal to the new synthesis at all 6,646 points, and sign-off's
+``equiv`` proves the final netlist against the same synthesis. The flow's
+own scan shift passes on the ECO'd top with 38,468 flops: 51 new flops in
+chain 8 (now 951) and 3 in chain 9 (now 301). The whole top flow of release
+1.0 took 59 min in a clean rebuild, so the ECO saves about a quarter of it
+and keeps every start cell where it stood.
+
+What failed on the way
+----------------------
+
+- The first trial hung each new flop on the clock leaf of its nearest
+  start flop. The added clock load delayed the sequencer's leaves, and the
+  hold repair that followed put a buffer on ``trig_in``'s path: setup from
+  ``trig_in`` fell from +32.64 to +14.17 ps at SS. The 16 ``PASSES`` flops
+  on one ``scan_en`` leaf also took it to 342 ps, over the 320 ps limit.
+  The new flops now take their clock from three leaf buffers of their own,
+  and their scan enable from seven buffers of their own, and port nets are
+  not touched by the repair.
+- The repair's ``repair_design`` crashes or stops (RSZ-0074) on a routed
+  database read from disk, so slew is repaired by upsizing the patch's own
+  drivers only. No net was over the limit on b2.
+- Extraction drops the router's patch shapes from the wires in memory, so
+  every extraction runs in a session that writes no database.
+
+Timing before and after
+-----------------------
+
+Extracted wires, flow constraints of the ECO (``scan_en`` bounded at the
+10 ns shift period), setup at SS and hold at FF, in ps.
+
+=====================================  ==========  ==========
+path or endpoints                      before      after
+=====================================  ==========  ==========
+``trig_in``, setup (SS)                +32.64      +31.62
+``trig_in``, hold (FF)                 +12.12      +11.51
+unchanged endpoints, worst setup (SS)  +32.64      +31.62
+changed and new endpoints, setup (SS)              +153.51 (``played[9]``)
+changed and new endpoints, hold (FF)               +26.83 (``request_address[7]``)
+``scan_en``, setup against 10 ns (SS)  +6,209.2    +6,119.8
+``scan_en``, hold (SS)                 -58.86      +40.60
+``scan_en``, hold (FF)                 -45.96      +2.43
+=====================================  ==========  ==========
+
+No new load lands on ``trig_in``. Its paths lose about a picosecond because
+the three new clock buffers are one more load each on the sequencer's clock
+feeds, which moves the register that its input budget is referenced to.
+The sequencer's changed flops lose setup to the new burst logic
+(``stop_ready`` from +537.8 to +185.8 ps) and keep at least +150 ps.
+
+With its own paths bounded, ``scan_en`` is timed and repaired in the ECO
+for the first time. Its worst setup slack against the 10 ns bound is
+6,119.8 ps at SS, so its worst arrival, with the setup time of the enable
+pin, is about 3.9 ns. Its hold from the port was 58.9 ps short in release
+1.0, where no mode timed it; the repair's six buffers bring it to +2.4 ps
+at FF. Sign-off still holds ``scan_en`` by case analysis in both modes.

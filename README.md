@@ -9,59 +9,64 @@ row, and the top (`dpd_top`) holds six pattern SRAMs, two kernel SRAMs, the
 sequencer, the kernel store, the triggers and markers and an APB3 register
 port at the west end.
 
-![routed dpd_top, run n6: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top_n6.png)
+![routed dpd_top of release 1.1, run b2: pattern and kernel SRAMs at the west, eight tiles](runs/layout_top_b2.png)
 
 The routed tile of run e3 (62.262 x 195.75 um, north up) is in
-`runs/layout_tile_e3.png`.
+`runs/layout_tile_e3.png`, and release 1.0's top (run n6) in
+`runs/layout_top_n6.png`.
 
-**Status: release 1.0, both levels signed off.** The RTL is frozen at
-`9a79964`, and both levels are routed at the outlines fixed at freeze (tile
-62.262 x 195.75 um, top 634.716 x 200.61 um). `make signoff` on a clean
-clone of `c400a83` (run m2) ends with **SIGNOFF PASS dpd_tile** (28 checks)
-on tile run e3 and **SIGNOFF PASS dpd_top** (31 checks) on top run n6, with
-nothing pending at either level; every own check passes on the same data,
-flat timing across the hierarchy among them, and the hand-off views are
-written from those databases and pass their checks. `signoff run
---release` passes at both levels from a clean clone of `cf2a891` (runs r4
-and r3). What is still open is listed under Closed and open below.
+**Status: release 1.1 in progress, not signed off.** Release 1.1 adds a
+burst length: `PASSES` (0x0028) sets how many passes a start plays, and
+`PLAYED` (0x002C) counts them; `ID` reads 0x4450_02NN (interface document,
+Bursts and Revisions). The tile does not change. The change is a functional
+ECO on release 1.0's routed top: the RTL, bench, model and constraint
+changes are patches in `eco/`, and `flow/eco/` copies the changed cones
+into the routed database (run b2: 88 changed endpoints and 54 new flops,
+997 cells added, 301 removed, no start cell moved, 0 routing violations;
+`runs/eco_burst.rst`). On the ECO'd top, `signoff run
+signoff/dpd_top_burst.toml --record` with every check but `drc` passes all
+30 of them (run b3), the tile's sign-off passes on the same build (run s21),
+and the own checks pass on the ECO'd top (listed below). The top's `drc`,
+a whole sign-off run with `make signoff` and the release run of the ECO
+configuration have not run yet, so release 1.1 is not signed off.
+
+Release 1.0 (commit `5648efa`) stays signed off and rebuildable: `make
+tile-final top-final` rebuilds it from the unchanged sources, and this
+session's rebuild repeated its figures exactly (runs s21 and s22).
 
 ## Targets against results
 
 Each figure names its run (see `runs/README.rst`) and the commit it came
-from. Tile figures come from run e3 (RTL of `9a79964`, flow of `34dc35f`
-with the slew stage of `d793484`), top figures from run n6 (flow of
-`c400a83`: the slew stage of `1924b04` and the views' transition limit,
-tile views of e3) unless stated. Sign-off and own-check figures come from
-`make signoff` run m2 on commit `c400a83` (its tile run repeats s18's
-figures), at the slow corner (SS) with extracted parasitics unless stated.
+from. Release 1.1's top figures come from run b3 (sign-off of the ECO'd top
+of run b2, commit `4321bc7`), the tile's from run s21 (tile e3 rebuilt on
+`5648efa`, equal to s18 and m2), at the slow corner (SS) with extracted
+parasitics unless stated. Release 1.0's figures are in
+`runs/make_signoff_m2.txt` and the runs table.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| throughput | 96 symbols per cycle | 96 | bench workload run in m2, both levels |
-| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run in m2, both levels |
-| core clock, tile, setup | 889 ps at SS with OCV | met: +25.96 ps, both modes (n1: -14.97 ps) | m2 on e3 (as s18) |
-| core clock, tile, hold | no violation at any corner | met: +10.3 ps (FF) | m2 on e3 (as s18) |
-| slew, tile | Liberty limit, 320 ps | met (s16 on n3: 2 pins at 348.6 and 323.9 ps, fixed by the slew stage) | m2 on e3 |
-| core clock, top, setup and hold | 889 ps at SS with OCV; no hold violation | met: setup +40.17 ps (SS), hold +12.33 ps (FF), both modes, on `trig_in` (e4 in s20: +41.4 and +8.75 ps) | m2 on n6 |
-| slew, top | 320 ps, the tiles' input pins included; clock pins 60 ps | met: worst 289.9 ps (SS), tile inputs at most 198.7 ps (e4: `scan_en` at 811 ps, judged by no limit then); clock slew 40.9 ps | m2 on n6 |
-| IR drop | top 2.5%, tile 0.5% | tile met: 0.18% on VDD, 0.25% on VSS; top met: 1.47% on VDD, 0.84% on VSS, bumps modelled over 16 um pads | m2 on e3 and n6 |
-| outline | tile 12,175 to 12,200 um2, top 127,200 to 127,460 um2 | tile 12,188 um2, top 127,330 um2 | m2 (`goals`) |
-| tile utilization | 54% | 53.4% placed (57.3% routed) | own targets in m2, on e3 |
-| channels between tiles | at most 8 um | 4.266 um | own targets in m2, on n6 |
+| throughput | 96 symbols per cycle | 96 | bench workload run in b3 |
+| latency, SRAM address to DAC code | at most 18 cycles | 16 | bench workload run in b3 |
+| core clock, tile, setup | 889 ps at SS with OCV | met: +25.96 ps, both modes | s21 on e3 |
+| core clock, tile, hold | no violation at any corner | met: +10.3 ps (FF) | s21 on e3 |
+| core clock, top, setup and hold | 889 ps at SS with OCV; no hold violation | met: setup +35.27 ps (SS, `trig_in` to `playing`; release 1.0: +40.17 ps), hold +12.53 ps (FF, `trig_in`; 1.0: +12.33 ps) | b3 on b2 |
+| slew, top | 320 ps, the tiles' input pins included; clock pins 60 ps | met: worst 289.9 ps (SS); clock slew 55.5 ps at TT on the new flops' leaf (1.0: 40.9 ps) | b3 on b2 |
+| IR drop | top 2.5%, tile 0.5% | tile met: 0.18% on VDD, 0.25% on VSS (s21); top met: 1.48% on VDD, 0.84% on VSS | s21, b3 |
+| outline | tile 12,175 to 12,200 um2, top 127,200 to 127,460 um2 | tile 12,188 um2, top 127,330 um2 (unchanged by the ECO) | s21, b3 (`goals`) |
+| DRC | no class of error beyond a stock block's | tile passes (s21); ECO'd top not yet judged (release 1.0's top passed in m2) | s21 |
+| tile utilization | 54% | 53.4% placed (57.3% routed) | own targets on e3 (rebuilt) |
+| channels between tiles | at most 8 um | 4.266 um (unchanged by the ECO) | own targets on b2 |
 | tile size | 24,000 cells planned, TERMS 6 to 14 | 46,210 cells synthesized at TERMS = 6, 48,645 routed | e3 |
-| top size | 12,000 cells planned | 6,772 cells of its own synthesized, 9,885 placed and routed (1,804 of them hold buffers, 4,012 on p10) | m2 on n6 |
-| layers | tile M6, top M7 | tile routed on M2 to M6, top on M2 to M7, no router violation | e3, n6 |
-| hold buffers | under 8% of tile cell area | 4.20% (3,845 buffers) | own targets in m2, on e3 |
-| SLVT share | at most 35% of cells | 0% at both levels | own targets in m2, on e3 and n6 |
-| power | see `doc/plan.rst` | tile 12.41 mW, top 147.01 mW on the bench's workload, estimates since the SRAMs' views are typical only (`runs/power.rst`) | m2 on e3 and n6 |
-| array skew | at most 100 ps | met: 33.0 ps over the 37,216 tile registers at SS (24.1 ps at FF); neighbours' hop registers 11.9 to 20.5 ps apart at SS | own skew in m2 |
-| flat timing across the hierarchy | no violation | met at SS and FF in `func` and `shift`: setup +35.1 ps (SS, n4: -19.7 ps), hold +6.9 ps (FF, the thinnest figure of the design; e4: +2.8 ps on `trig_in`); every hop has +139.6 ps of setup and +130.3 ps of hold or more (`runs/own_checks.rst`) | own flat timing in m2 |
-| idle-to-full power | at most 15% | met: 1.21% (standard cells 2.78 mW idle, 230.60 mW loaded, 98.5% of pins from the bench's SAIF) | own power in m2 |
-
-The tile is 93% over its cell estimate even at the smallest accepted
-`TERMS`, because the first phase register must hold the carry-save rows of
-the whole term select at 889 ps (`runs/tile_sizing.rst`), and each phase
-pair keeps its own copy of the active term positions (`runs/kernel_copy.rst`).
+| layers | tile M6, top M7 | tile routed on M2 to M6, the ECO'd top on M2 to M7, no router violation | e3, b2 |
+| hold buffers | under 8% of tile cell area | 4.20% (3,845 buffers) | own targets on e3 (rebuilt) |
+| slew, tile | Liberty limit, 320 ps | met | s21 on e3 |
+| ECO frozen figures | no start cell moved or resized; cells and nets bounded by the patch | 0 moved, 0 resized, 997 added (at most 1,000), 301 removed (at most 301), 1,728 nets rerouted (at most 1,750) | b3 (`frozen`, `goals`) |
+| top size | 12,000 cells planned | 7,206 cells of its own synthesized for release 1.1, 10,581 placed and routed | b3 |
+| SLVT share | at most 35% of cells | 0% at both levels | own targets on b2 and e3 |
+| power | see `doc/plan.rst` | tile 12.41 mW, top 147.08 mW on the bench's workload (1.0: 147.01 mW), estimates since the SRAMs' views are typical only | s21, b3 |
+| array skew | at most 100 ps | met: 33.0 ps over the 37,216 tile registers at SS (24.1 ps at FF) | own skew on b2 |
+| flat timing across the hierarchy | no violation | see Closed and open | own flat timing on b2 |
+| idle-to-full power | at most 15% | see Closed and open | own power on b2 |
 
 ## Using the repository
 
