@@ -215,9 +215,10 @@ top.
        or later is refused, as with a pending stop. The burst sets the ready
        flag itself as row LEN-1 of pass N leaves, so the boundary after
        pass N gives the post-roll for every LEN.
-     - ``test=burst_edges`` (``BANK`` writes placed at and before that
-       edge and ``STOP`` placed around the last boundary, LEN 1 and 256),
-       ``test=burst`` (LEN 1, 2 and 256, one to three passes, ``trig_out``
+     - ``test=triggers`` of release 1.1's bench, its burst edge part
+       (``BANK`` writes placed at and before that edge and ``STOP`` placed
+       around the last boundary, LEN 1 and 256), and ``test=startstop``,
+       its burst part (LEN 1, 2 and 256, one to three passes, ``trig_out``
        counted)
    * - E2
      - Taking ``PASSES`` or clearing ``PLAYED`` under the trigger puts new
@@ -230,8 +231,11 @@ top.
        registered start, where the pass length is latched, and the burst
        ends through the stop's post-roll path. The armed state, the start
        stages and ``playing`` keep their release 1.0 logic in the ECO.
-     - the ECO's sign-off timing run on the ECO'd top (setup and hold slack
-       on ``trig_in`` at SS and FF, before and after the ECO)
+     - runs b2 and b3 on the ECO'd top: the function comparison proves the
+       armed state, the start stages and ``playing`` unchanged, and no new
+       load lands on ``trig_in``. Its sign-off slack moved from +40.17 to
+       +35.27 ps (setup, SS) and from +12.33 to +12.53 ps (hold, FF), since
+       the new flops' clock buffers load the sequencer's clock feeds
    * - E3
      - A write of the read-only ``PLAYED`` had no defined answer. The
        sentence that every access to a core register is a transfer made it
@@ -241,8 +245,9 @@ top.
      - A write of ``PLAYED`` ends at once with ``apb_pslverr`` and no
        transfer, as a write of ``STATUS`` does. The interface's Registers
        section names the accesses to core registers that end at once.
-     - ``test=burst_edges`` (``PLAYED`` written while stopped and while
-       playing, the count read back), model test of the register port
+     - ``test=triggers``, its burst edge part (``PLAYED`` written while
+       stopped and while playing, the count read back), model test of the
+       register port
    * - E4
      - The top's ``scan_en`` transition is timed in no mode. Both sign-off
        modes hold it by case analysis, and the flow's constraints set it
@@ -251,5 +256,6 @@ top.
      - medium
      - The ECO's constraints bound the paths through ``scan_en`` at the
        10 ns shift period, as the tile's flow constraints do.
-     - the ECO's timing run on the ECO'd top, with the paths through
-       ``scan_en`` checked against the bound
+     - run b2: the worst path through ``scan_en`` has 6,119.8 ps of slack
+       against the bound at SS, and its hold from the port, 58.9 ps short
+       before, is repaired to +2.4 ps at FF

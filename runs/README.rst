@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow or of a trial synthesis, in the order they
 were made. ``runs/signoff.csv`` holds each level's main sign-off figures as
-``signoff run --record`` wrote them (the tile's from run s18, the top's from
-run v1); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
+``signoff run --record`` wrote them (the tile's from run s18, release 1.0's
+top from run v1, release 1.1's ECO'd top, ``dpd_top_burst``, from run b3); ``signoff`` compares later runs with it. Slack is at the slow corner in ``func`` with ideal clocks unless
 the stage says otherwise. Area is standard-cell area without macros. A run
 that decided something has a record beside this table.
 
@@ -893,7 +893,7 @@ that decided something has a record beside this table.
      - bench 12 runs pass (the burst tests folded into release 1.0's runs), lines 97.8%, branches 97.6%, mutants 29 of 30 and 17 of 20 (``mutants.rst``); 15 min at 3 cores
    * - b2
      - top 1.1
-     - ``make eco-final`` on commit ``9eaa1d6``: the ECO of release 1.1 on the rebuilt n6, 8 threads
+     - ``make eco-final`` started on ``0a151cf`` (judge of ``9eaa1d6``, see ``eco_burst.rst``): the ECO of release 1.1 on the rebuilt n6, 8 threads
      - +31.62 (flow constraints)
      - 0.0
      - +11.51 (FF, ``trig_in``)
@@ -902,3 +902,36 @@ that decided something has a record beside this table.
      - 
      - 997 added, 301 removed
      - 88 changed endpoints and 54 new flops, 924 gates copied; no start cell moved or resized; ``trig_in`` loses about 1 ps of setup and hold; 44 min 44 s, and 1 min 41 s for the final report and GDS. See ``eco_burst.rst``
+   * - b3
+     - top 1.1
+     - ``signoff run signoff/dpd_top_burst.toml --record`` with every check but ``drc``, on b2
+     - +35.27
+     - 0.0
+     - +12.53 (FF)
+     - 
+     - 
+     - 1,251
+     - 10,581 placed and routed
+     - 30 checks pass (``frozen``: 0 moved or resized, 997 added, 301 removed, 1,728 nets rerouted; drop 1.48% and 0.84%; 147.08 mW; clock slew 55.5 ps at TT); the row of ``dpd_top_burst`` in ``signoff.csv``; not a sign-off, since ``drc`` did not run; 10 min at 8 cores
+   * - b4
+     - top 1.1
+     - ``signoff run signoff/dpd_top_burst.toml --only drc`` on b2 (``--out build/signoff_drc/dpd_top_burst``)
+     - 
+     - 
+     - 
+     - 
+     - not finished
+     - 
+     - 
+     - started beside b3 at 2 cores; release 1.0's top took 85 min for the same check in m2
+   * - ci (1.1)
+     - both
+     - ``.ci/run`` on a clean clone of ``3a3a5b6``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 827 s, release 1.1's function groups among them, beside b4 and the own checks

@@ -3,8 +3,12 @@ Release 1.1 ECO on the routed top
 
 Release 1.1 adds the burst length (``PASSES``, ``PLAYED``, ID 0x4450_02NN)
 to the top as a functional ECO on release 1.0's routed database. The tile
-does not change. Run b2 is ``make eco-final`` on commit ``9eaa1d6`` of this
-checkout, on the top of release 1.0 rebuilt by make in the same session
+does not change. Run b2 is ``make eco-final``, started on commit
+``0a151cf``; its judge step ran the reporting of ``9eaa1d6``, which was
+committed while the stage ran and changes no database. The stage's hash was
+then taken again for ``4321bc7``, where the frozen table moved out of the
+stage, so that make keeps b2 for the committed scripts. It ran on the top
+of release 1.0 rebuilt by make in the same session
 (tile e3 and top n6 rebuilt from ``5648efa``: the tile's sign-off run s21
 and the top's timing run s22 repeat their recorded figures exactly).
 
@@ -98,3 +102,32 @@ for the first time. Its worst setup slack against the 10 ns bound is
 pin, is about 3.9 ns. Its hold from the port was 58.9 ps short in release
 1.0, where no mode timed it; the repair's six buffers bring it to +2.4 ps
 at FF. Sign-off still holds ``scan_en`` by case analysis in both modes.
+
+Sign-off of the ECO'd top
+-------------------------
+
+Run b3 runs ``signoff/dpd_top_burst.toml`` (the locked limits, the power
+settings of release 1.0, the ``[frozen]`` table and the ECO's own goals) on
+the ECO'd top with every check but ``drc``, and all 30 pass. The
+``drc`` run b4 had not finished when these records were written. The check
+lines are in ``signoff_top_burst_b3.txt``, and the ECO stage's progress
+lines in ``eco_b2.txt``.
+
+========================================  ===========  ===========
+figure                                    1.0 (m2)     1.1 (b3)
+========================================  ===========  ===========
+setup, SS (``trig_in`` to ``playing``)    +40.17 ps    +35.27 ps
+hold, FF (``trig_in``)                    +12.33 ps    +12.53 ps
+drop, VDD and VSS                         1.47, 0.84%  1.48, 0.84%
+power on the workload                     147.01 mW    147.08 mW
+clock slew, TT                            40.9 ps      55.5 ps
+cells placed and routed                   9,885        10,581
+frozen: moved, resized                                 0, 0
+frozen: added, removed                                 997, 301
+frozen: nets rerouted                                  1,728
+========================================  ===========  ===========
+
+Sign-off loses 4.9 ps of setup on ``trig_in``, where the ECO's own timing
+on the flow's constraints saw 1 ps. The gap between the two was not
+traced. The worst clock slew is the new flops' leaf, 48 flops on one
+buffer of the cell that drives the neighbouring leaves.

@@ -65,8 +65,8 @@ parasitics unless stated. Release 1.0's figures are in
 | SLVT share | at most 35% of cells | 0% at both levels | own targets on b2 and e3 |
 | power | see `doc/plan.rst` | tile 12.41 mW, top 147.08 mW on the bench's workload (1.0: 147.01 mW), estimates since the SRAMs' views are typical only | s21, b3 |
 | array skew | at most 100 ps | met: 33.0 ps over the 37,216 tile registers at SS (24.1 ps at FF) | own skew on b2 |
-| flat timing across the hierarchy | no violation | see Closed and open | own flat timing on b2 |
-| idle-to-full power | at most 15% | see Closed and open | own power on b2 |
+| flat timing across the hierarchy | no violation | met at SS and FF in `func` and `shift`: setup +35.1 ps (SS), hold +3.4 ps (FF, release 1.0: +6.9 ps) | own flat timing on b2 with b3's extraction |
+| idle-to-full power | at most 15% | met: 1.19% (standard cells 2.74 mW idle, 230.61 mW loaded) | own power on b2 |
 
 ## Using the repository
 
@@ -126,8 +126,9 @@ Each view is written in an openroad session of its own, on at most
 written; a failed check fails the target. A view is written again only when
 the content of one of its inputs changes. `make handoff-check` runs every
 check again without writing anything. The views in `build/handoff/` now
-come from tile run e3 and top run n6, the databases that run m2 signed off
-(`make handoff` as the last step of m2: every view written again from e3 and n6 in about 10 minutes, each checked as written: 328 check lines passed, none failed).
+come from tile run e3 and the ECO'd top of run b2 (`make handoff` after b3:
+every view written, each checked as written, 328 check lines passed, none
+failed).
 
 | view | target | file in `build/handoff/` | built from |
 |---|---|---|---|
@@ -161,51 +162,61 @@ mean clock arrival as its reference pin.
 
 ## Closed and open
 
-Closed: the specification and review (with cases C3 to C6), the reference
-model, the RTL of both levels at full size, frozen at `9a79964`, the
-testbench (12 runs, all passing, with coverage and mutants at both levels)
-and a second tile bench that checks the tile clock gate, the constraints of
-both modes, both levels routed at the frozen outlines and signed off by
-`make signoff` from a clean checkout with nothing pending (run m2: tile e3,
-top n6), the release runs at both levels (r4 and r3), the tile's setup (the
-reset and swap broadcasts built as trees at placement,
-`runs/tile_outline.rst`), the slew of both levels (a slew stage after
-routing that upsizes the drivers of slow nets and routes only their nets
-again, and a 320 ps limit on every input pin of the tile's views, so that
-the top repairs and sign-off judges the transition at the tiles' pins), the
-top's hold at every corner in sign-off and flat, the top's registers on a
-replica of the tile strip so that the two clock branches track across
-corners, aligned on global routes at the scale that extraction gives
-(`runs/top_clock.rst`), flat timing across the hierarchy at both corners in
-both modes, the top's hold margin set from the measured gap between the
-flow and sign-off, and the hand-off views. Every target above that the
-table marks as met was measured on the named run.
+Closed for release 1.0 (commit `5648efa`): the specification and review,
+the reference model, the RTL of both levels at full size, frozen at
+`9a79964`, the testbench with coverage and mutants, the constraints of both
+modes, both levels routed at the frozen outlines and signed off by `make
+signoff` from a clean checkout (run m2), the release runs (r4 and r3), and
+the hand-off views. Release 1.0's figures and open items stand in the runs
+table and in `runs/make_signoff_m2.txt`.
+
+Closed for release 1.1: the change in the interface document with the
+review's rows E1 to E4, the model and the bench (burst tests folded into
+the twelve runs; coverage and mutants drawn again, four survivors argued in
+`runs/mutants.rst`), the patches in `eco/` with release 1.0's sources
+unchanged, the ECO of run b2 on the routed top (function comparison, cone
+copy, sweep, scan stitching, placement around locked start cells, routing,
+repair and fill in one scripted stage, each patch proven equal to the new
+synthesis before and after layout), every sign-off check but `drc` on the
+ECO'd top (b3), the frozen table with the ECO's own goals, `scan_en` timed
+in the ECO's constraints, `make signoff` rebuilt as steps that run side by
+side, and the hand-off of the ECO'd top by `make handoff`.
+
+Own checks on the ECO'd top of b2 with the tile of e3 (sign-off data of b3
+and s21), from the patched copy of the scripts, each seen to fail on its
+bad input: targets, four-state reset, array skew (33.0 ps at SS, 24.1 ps
+at FF), flat timing across the hierarchy (setup +35.1 ps at SS, hold
++3.4 ps at FF, release 1.0: +6.9 ps) and idle-to-full power (1.19%, 1.0:
+1.21%) pass, and so does the scan shift through all ten chains (38,468
+flops; chain 8 now 951 flops, chain 9 301).
 
 Open:
 
-- The thinnest timing figure is the input hold from `trig_in` into the
-  sequencer at FF: +12.33 ps in m2's sign-off of the top and +6.9 ps as the
-  worst flat hold. Routed, the top's registers stand 12.6 ps (SS) and
-  9.6 ps (FF) behind the tiles'; the delay cells that the alignment adds
-  shrink less than the wires, which its scale does not count.
-- The top's ECO round (`make top-eco`) stays out of the chain. The M3
-  strip at the SRAM pin edges removes the cause of its last violation
-  (a window reroute settled in 3 iterations instead of 15), but no whole
-  ECO round has run since, and it would take up every wire for 14 tied
-  `apb_prdata` ports. The top's slew stage, which routes only the nets it
-  changes, is in the chain instead.
-- The slew stage takes the thread count into its own command, so a run at
-  another `NUM_CORES` than the default 8 redoes it.
-- At a release, the tile's mutants 3 and 91 count as survivors, since the
-  second bench that kills them is not used there (`runs/mutants.rst`);
-  the tile's release run r4 passes with them within its bar.
-- Rows are cut by two pieces of odb code of the same shape
-  (`flow/dpd_top/macros.tcl`, `flow/dpd_top/tapcell.tcl`), the top's
-  branch balancing (`flow/dpd_top/clock_procs.tcl`) repeats the tile's
-  (`flow/dpd_tile/clock.tcl`), and the slew stage counts the router's
-  violations as the ECO round does (`flow/lib/eco_slew.tcl`,
-  `flow/lib/eco.tcl`).
-- `make signoff` took 3 h 43 min (m1) and 3 h 30 min (m2) with its flow
-  stages kept and other runs beside it; from an empty `build/` it would
-  also run both flows (about 1.5 h for the tile, 1.3 h for the top at 8
-  threads), which has not been timed as one run.
+- The top's `drc` on the ECO'd GDS has not finished (run b4, started beside
+  b3), so no single sign-off run of release 1.1 has given SIGNOFF PASS.
+  `make signoff` from a clean checkout and `signoff run --release` of
+  `signoff/dpd_top_burst.toml` have not run, and the wall time of a clean
+  build with the side-by-side steps is not measured.
+- The input setup from `trig_in` fell from +40.17 to +35.27 ps at sign-off
+  (SS): no new logic or load is on its path, but the three clock buffers of
+  the new flops load the sequencer's clock feeds. Hanging them higher in
+  the tree, or from a feed of their own, was not tried. Its hold is
+  +12.53 ps at FF.
+- The new flops' clock leaf (48 flops on one buffer) has the top's worst
+  clock slew, 55.5 ps at TT against the 60 ps limit.
+- The ECO copies every cone of a changed endpoint from the new netlist,
+  with no reuse of equal sub-cones that the database already holds, and it
+  repairs slew only by upsizing its own drivers, since `repair_design`
+  stops on a routed database read from disk (`runs/eco_burst.rst`).
+- Each detailed route of the ECO sweeps the whole die (about 20 min at 8
+  threads), so the stage takes 45 min against 42 min for the whole top
+  flow of release 1.0 in this rebuild.
+- The ECO scripts repeat the router's violation count of the ECO round and
+  the slew stage, and read Liberty as the own checks do (duplicate code).
+- The thinnest flat hold, +3.4 ps at FF, is 3.5 ps under release 1.0's;
+  the path was not read out.
+- The clock insertion delays and supply currents in the integration notes
+  are release 1.0's and were not measured again on the ECO'd top.
+- Open items of release 1.0 that still stand: the top's ECO round
+  (`make top-eco`) stays out of the chain, the slew stage's command carries
+  the thread count, and duplicate odb code in the flow.
