@@ -26,13 +26,15 @@ into the routed database (run b2: 88 changed endpoints and 54 new flops,
 `runs/eco_burst.rst`). On the ECO'd top, `signoff run
 signoff/dpd_top_burst.toml --record` with every check but `drc` passes all
 30 of them (run b3), the tile's sign-off passes on the same build (run s21),
-and the own checks pass on the ECO'd top (listed below). The top's `drc`,
-a whole sign-off run with `make signoff` and the release run of the ECO
-configuration have not run yet, so release 1.1 is not signed off.
+and the own checks pass on the ECO'd top (listed below). The top's `drc`
+(run b4) has not finished, and neither a whole sign-off run with `make
+signoff` nor the release run of the ECO configuration has run, so release
+1.1 is not signed off.
 
 Release 1.0 (commit `5648efa`) stays signed off and rebuildable: `make
-tile-final top-final` rebuilds it from the unchanged sources, and this
-session's rebuild repeated its figures exactly (runs s21 and s22).
+tile-final top-final` rebuilds it from the unchanged sources, and a
+rebuild from an empty `build/` repeated its figures exactly (runs s21 and
+s22).
 
 ## Targets against results
 
