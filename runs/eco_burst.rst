@@ -8,7 +8,7 @@ does not change. Run b2 is ``make eco-final``, started on commit
 committed while the stage ran and changes no database. The stage's hash was
 then taken again for ``4321bc7``, where the frozen table moved out of the
 stage, so that make keeps b2 for the committed scripts. It ran on the top
-of release 1.0 rebuilt by make in the same session
+of release 1.0 rebuilt by make from an empty ``build/``
 (tile e3 and top n6 rebuilt from ``5648efa``: the tile's sign-off run s21
 and the top's timing run s22 repeat their recorded figures exactly).
 
