@@ -68,6 +68,9 @@ ci-top: ci-top-synth
 SIGNOFF_CORES ?= 8
 SIGNOFF_JOBS ?= 3
 SIGNOFF_TILE_CORES ?= 6
+# The ECO'd top's run is the longest step (drc in windows) and has the
+# machine nearly to itself: the tile's sign-off and the flows are done.
+SIGNOFF_BURST_CORES ?= 12
 SIGNOFF_STATUS = $(DPD_ROOT)/build/signoff_steps
 OWN_FINAL = own-fourstate own-scan own-targets-tile own-targets-top own-skew own-flat-timing own-power own-bad
 SIGNOFF_STEPS = step-signoff-tile step-signoff-burst $(addprefix step-,$(OWN_FINAL)) step-handoff
@@ -89,7 +92,7 @@ step-signoff-tile: tile-final
 	@$(call signoff_step,signoff-tile,$(SIGNOFF) run signoff/dpd_tile.toml -j $(SIGNOFF_TILE_CORES))
 
 step-signoff-burst: eco-final
-	@$(call signoff_step,signoff-burst,$(SIGNOFF) run signoff/dpd_top_burst.toml -j $(SIGNOFF_CORES))
+	@$(call signoff_step,signoff-burst,$(SIGNOFF) run signoff/dpd_top_burst.toml -j $(SIGNOFF_BURST_CORES))
 
 step-own-scan step-own-targets-top: eco-final
 step-own-targets-tile: tile-final
