@@ -97,7 +97,9 @@ step-signoff-burst: eco-final
 step-own-scan step-own-targets-top: eco-final
 step-own-targets-tile: tile-final
 step-own-fourstate step-own-skew step-own-flat-timing step-own-power: step-signoff-tile step-signoff-burst
-step-own-%:
+step-own-bad: eco-final
+# a static pattern rule, since make searches no implicit rule for a phony target
+$(addprefix step-,$(OWN_FINAL)): step-own-%:
 	@$(call signoff_step,own-$*,$(MAKE) --no-print-directory own-$* $(BURST_OWN))
 
 step-handoff: eco-final

@@ -37,6 +37,14 @@ if [ -f "$output" ] && [ -f "$hash_file" ] && [ "$(cat "$hash_file")" = "$digest
   exit 0
 fi
 
+# A stage's command runs its own steps in order. Under a parallel make
+# (make signoff), the jobserver in MAKEFLAGS would reach the flow's make and
+# start the steps of one stage side by side, each before its input exists.
+if [ -n "${MAKEFLAGS:-}" ]; then
+  MAKEFLAGS=$(printf ' %s' "$MAKEFLAGS" | sed -E 's/ --jobserver-(auth|fds)=[^ ]*//g; s/ -j[0-9]*//g')
+  export MAKEFLAGS
+fi
+
 # run it, and keep the hash only on success
 echo "stage $stage: running"
 rm -f "$hash_file"
