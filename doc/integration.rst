@@ -37,19 +37,23 @@ What differs for the chip:
 - Chain 8 holds 951 flops (release 1.0: 900) and chain 9 holds 301 (298),
   38,468 flops in all. The longest chain, 4,656 flops, sets the shift
   length as before.
-- The input budget of ``trig_in`` is met with about a picosecond less
-  margin than in release 1.0 (run b2: setup +31.62 ps at SS, hold +11.51 ps
-  at FF in the ECO's timing, against +32.64 and +12.12 ps before), because
-  the new flops' clock buffers load the sequencer's clock feeds. No new
-  logic reads ``trig_in``.
+- The input budget of ``trig_in`` is met with less margin than in release
+  1.0: sign-off gives setup +35.27 ps at SS (1.0: +40.17 ps) and hold
+  +12.53 ps at FF (1.0: +12.33 ps), run b3; the ECO's own timing gave
+  +31.62 and +11.51 ps (run b2). No new logic reads ``trig_in``. The
+  budget is referenced to the register nearest the core clock's mean
+  arrival, and after the ECO that is a register 9.4 ps later at SS; the
+  ECO's routing also lengthened two nets of the path (4.6 ps). The run
+  record of the ECO sets the path out part by part.
 - The ECO's constraints time ``scan_en`` against the 10 ns shift period,
   and its worst path from the port to an enable pin has 6.1 ns of slack
   against that bound at SS (run b2). Sign-off still holds ``scan_en`` by
   case analysis in each mode.
 
-The clock insertion delays and supply currents under Figures from the runs
-are release 1.0's (runs n6 and s15) and were not measured again on the
-ECO'd top. Its sign-off figures are in the README and in the run record of
+The clock insertion delays under Figures from the runs are the ECO'd
+top's (run k1); the bump currents are release 1.0's (run s15) and were not
+measured again on the ECO'd top. Its rail current, its sign-off power at 0.7 V, is 210.1 mA
+(147.08 mW, run b3) against 209.8 mA. Its sign-off figures are in the README and in the run record of
 the ECO.
 
 Outline and placement
@@ -477,12 +481,13 @@ out how the two relate.
 Figures from the runs
 ---------------------
 
-Clock insertion delay, measured on the routed database of run n6 (its
-slew stage changed nothing), extracted with the kit's rules in a session of
-its own (the extraction of its slew stage), one corner a session, in
+Clock insertion delay of the ECO'd top (run k1, ``scripts/clock_insertion.sh``):
+the netlist and extraction of its sign-off run b3, one corner a session, in
 ``func``, midway between the early and the late arrival. The tile's own
 tree comes from the views of e3, and the tiles' registers are their clock
-pins plus that tree.
+pins plus that tree. The same script on release 1.0's top (n6, with the
+extraction of run s22) gives, at the top's registers, 718.0, 554.8 and
+461.1 ps, the figures that this table held for release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -491,38 +496,49 @@ pins plus that tree.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - top ``clk`` registers (900), mean (min to max)
-     - 718.0 (706.5 to 734.0)
-     - 554.8 (544.7 to 569.2)
-     - 461.1 (451.7 to 474.7)
+   * - top ``clk`` registers (951), mean (min to max)
+     - 724.5 (711.5 to 744.7)
+     - 560.2 (549.1 to 577.3)
+     - 465.9 (455.6 to 482.0)
    * - SRAM clock pins (8), mean (min to max)
-     - 736.5 (731.2 to 749.0)
-     - 568.2 (562.7 to 579.3)
-     - 471.4 (465.3 to 481.9)
+     - 741.8 (736.2 to 755.5)
+     - 572.8 (566.8 to 584.9)
+     - 475.6 (469.0 to 487.0)
    * - sequencer clock gate
-     - 555.0
-     - 433.7
-     - 363.4
+     - 559.5
+     - 437.7
+     - 367.0
    * - tile clock pins (8), mean (min to max)
-     - 445.6 (438.4 to 452.5)
-     - 345.7 (339.7 to 351.2)
-     - 288.7 (283.4 to 293.3)
+     - 446.5 (439.3 to 453.3)
+     - 346.5 (340.5 to 352.0)
+     - 289.4 (284.1 to 294.0)
    * - tile's own tree, clock pin to registers (e3)
      - 259.8
      - 198.2
      - 162.8
    * - tile registers
-     - 698.2 to 712.3
-     - 537.9 to 549.4
-     - 446.2 to 456.1
-   * - ``reg_clk`` registers (298), mean (min to max)
-     - 142.5 (136.7 to 162.7)
-     - 103.9 (98.3 to 121.1)
-     - 81.5 (75.9 to 97.2)
+     - 699.1 to 713.1
+     - 538.7 to 550.2
+     - 446.9 to 456.8
+   * - ``reg_clk`` registers (301), mean (min to max)
+     - 145.0 (137.9 to 168.4)
+     - 105.6 (99.1 to 125.2)
+     - 82.7 (76.5 to 100.4)
 
-The top's registers stand 12.6 ps after the mean of the tiles' registers at
-SS, 10.9 ps at TT and 9.6 ps at FF (run n5: 14.1, 11.7 and 10.0 ps after
-them; run n4: 33.4, 22.3 and 16.3 ps before them).
+Release 1.0 (n6, s22): top ``clk`` registers (900) 718.0, 554.8 and
+461.1 ps; SRAM clock pins 736.5, 568.2 and 471.4 ps; the sequencer clock
+gate 555.0, 433.7 and 363.4 ps; tile clock pins 445.6, 345.7 and 288.7 ps;
+``reg_clk`` registers (298) 142.5, 103.9 and 81.5 ps, at SS, TT and FF
+(``runs/clock_insertion_k1.txt``). After the ECO the top's ``clk``
+registers are 4.8 to 6.5 ps later, the SRAMs and the sequencer's clock gate
+3.6 to 5.3 ps, the ``reg_clk`` registers 1.2 to 2.5 ps and the tiles' clock
+pins under 1 ps; the new flops and their clock buffers load the same
+trees.
+
+The top's registers stand 18.2 ps after the mean of the tiles' registers at
+SS, 15.5 ps at TT and 13.7 ps at FF (release 1.0, n6: 12.6, 10.9 and
+9.6 ps; run n5: 14.1, 11.7 and 10.0 ps after them; run n4: 33.4, 22.3 and
+16.3 ps before them).
 
 Supply current, from the static drop analysis of sign-off run s15 at the
 typical corner (0.7 V) and its 146.85 mW. These are estimates, because the

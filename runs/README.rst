@@ -935,3 +935,25 @@ that decided something has a record beside this table.
      - 
      - 
      - every group passed in 827 s, release 1.1's function groups among them, beside b4 and the own checks
+   * - b4 (end)
+     - top 1.1
+     - b4 as above
+     - 
+     - 
+     - 
+     - 
+     - not judged
+     - 
+     - 
+     - ended by the session's stop before its verdict, about 40 min in; release 1.1's ``drc`` is judged in the runs below
+   * - k1
+     - top 1.1
+     - ``scripts/clock_insertion.sh`` on b2 with b3's netlist and extraction, and on n6 with s22's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock insertion at SS, TT and FF (``clock_insertion_k1.txt``): the top's ``clk`` registers 724.5 ps at SS (n6: 718.0 ps, the integration notes' earlier figure exactly), the tiles' clock pins 446.5 ps (445.6 ps); table in the integration notes

@@ -128,6 +128,37 @@ frozen: nets rerouted                                  1,728
 ========================================  ===========  ===========
 
 Sign-off loses 4.9 ps of setup on ``trig_in``, where the ECO's own timing
-on the flow's constraints saw 1 ps. The gap between the two was not
-traced. The worst clock slew is the new flops' leaf, 48 flops on one
+on the flow's constraints saw 1 ps. The worst path of each run
+(``timing/func/SS/setup.rpt`` of the 1.0 sign-off on n6 and of b3, read
+side by side) splits the loss in three, in ps:
+
+=============================================  ======  ======  ======
+part of the path                               1.0     1.1     loss
+=============================================  ======  ======  ======
+launch: clock at the input budget's reference  766.3   775.7   -9.4
+data from ``trig_in`` to ``playing``           197.3   201.9   -4.6
+capture: clock at ``playing``                  1552.0  1560.1  +8.1
+setup time of ``playing``                      31.2    30.2    +1.0
+=============================================  ======  ======  ======
+
+- The input budget is referenced to the register whose clock arrival lies
+  nearest the core clock's mean arrival at every corner at once (the
+  constraints' ``at_mean_arrival clk``, written out in each run's
+  ``effective.sdc``). After the ECO that register is
+  ``u_kstore.kernel_read[181]``, on the sequencer's branch, 9.4 ps later at
+  SS than release 1.0's ``u_trig.mark_1[0]``: the new flops and their clock
+  buffers moved the arrivals and the mean enough to change the choice.
+- No pin on the data path changed, but two of its nets were routed again by
+  the ECO's detailed routing, which also moves neighbours of the nets that
+  it routes: the net after ``_08776_`` (OR3) went from 0.52 to 0.91 fF of
+  wire at SS, and the net after the hold buffer ``hold5349`` from 0.87 to
+  1.07 fF.
+- ``playing``'s own clock is 8.1 ps later: its branch buffer
+  (``clkbuf_3_5_0_sequencer_clk``) drives one of the new flops' leaf
+  buffers too (fanout 14 to 15, 16.0 to 19.2 fF), which gives back most of
+  the later launch.
+
+Why the ECO's own timing saw only 1 ps of this was not traced: it reads
+OpenROAD's extraction, not sign-off's, and its reference register may
+differ. The worst clock slew is the new flops' leaf, 48 flops on one
 buffer of the cell that drives the neighbouring leaves.

@@ -87,7 +87,7 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `make tile-final`, `make top-final` | a level through detailed routing, fill, its final report and GDS; the tile's passes through its ECO round and slew stage, the top's through its slew stage |
 | `make tile-slew`, `make top-slew` | the slew stage on the routed level (`flow/lib/eco_slew.tcl`): drivers of nets with a pin over 300 ps on the extracted wires upsized in place, only their nets routed again |
 | `make tile-eco`, `make top-eco` | one ECO round on the routed level (`flow/lib/eco.tcl`): output port buffers, slew, setup and hold repair on the extracted wires (new nets on their global routes), and the level routed again; the tile's is in its chain, the top's not (see below) |
-| `make signoff` | release 1.0's tile and top to GDS, the ECO of release 1.1 on the top, `signoff run` of the tile and of the ECO'd top (`signoff/dpd_top_burst.toml`), the own checks on the tile and the ECO'd top, and the hand-off views, with independent steps side by side (`SIGNOFF_JOBS`, 3); fails at the end if any step failed or could not run |
+| `make signoff` | release 1.0's tile and top to GDS, the ECO of release 1.1 on the top, `signoff run` of the tile and of the ECO'd top (`signoff/dpd_top_burst.toml`), the own checks on the tile and the ECO'd top, and the hand-off views, with independent steps side by side (`SIGNOFF_JOBS`, 3; the ECO'd top's sign-off at `SIGNOFF_BURST_CORES`, 12, the tile's at `SIGNOFF_TILE_CORES`, 6); fails at the end if any step failed or could not run |
 | `make signoff-top` | `signoff run` of release 1.0's top (`signoff/dpd_top.toml`) |
 | `make eco-source` | the sources of release 1.1: a copy of `rtl/`, `tb/`, `model/`, `tests/`, `constraints/` and the rest in `build/eco/src`, with the patches in `eco/` applied |
 | `make eco-synth` | synthesis of release 1.1's RTL with release 1.0's settings (the ECO configuration's `files.synth`) |
@@ -99,6 +99,7 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `python3 -m model` | rewrites the test vectors in `tests/cases` |
 | `scripts/layout_image.tcl` | writes the layout pictures in `runs/` from a final database |
 | `scripts/log_excerpt.sh` | writes the excerpt of a `make signoff` log kept in `runs/` |
+| `scripts/clock_insertion.sh` | the clock insertion delays of a routed top at SS, TT and FF from a sign-off run's netlist and extraction (the integration notes' table) |
 
 A trial layout in another build folder is judged with
 `signoff run signoff/dpd_top.toml -D top_build=FOLDER`, and a top built on
@@ -200,10 +201,15 @@ Open:
   `signoff/dpd_top_burst.toml` have not run, and the wall time of a clean
   build with the side-by-side steps is not measured.
 - The input setup from `trig_in` fell from +40.17 to +35.27 ps at sign-off
-  (SS): no new logic or load is on its path, but the three clock buffers of
-  the new flops load the sequencer's clock feeds. Hanging them higher in
-  the tree, or from a feed of their own, was not tried. Its hold is
-  +12.53 ps at FF.
+  (SS), with no new logic or load on its path. Read from the two sign-off
+  reports (`runs/eco_burst.rst`): the register to which the input budget
+  is referenced (the one nearest the clock's mean arrival) is now one
+  9.4 ps later at SS; the ECO's
+  detailed routing rerouted two of the path's nets, which costs 4.6 ps; and
+  `playing`'s own clock came 8.1 ps later, which gives most of it back.
+  Hanging the new flops' clock higher in the tree, or keeping the router
+  off the wires of untouched nets, was not tried. Its hold is +12.53 ps at
+  FF.
 - The new flops' clock leaf (48 flops on one buffer) has the top's worst
   clock slew, 55.5 ps at TT against the 60 ps limit.
 - The ECO copies every cone of a changed endpoint from the new netlist,
@@ -215,10 +221,16 @@ Open:
   flow of release 1.0 in this rebuild.
 - The ECO scripts repeat the router's violation count of the ECO round and
   the slew stage, and read Liberty as the own checks do (duplicate code).
-- The thinnest flat hold, +3.4 ps at FF, is 3.5 ps under release 1.0's;
-  the path was not read out.
-- The clock insertion delays and supply currents in the integration notes
-  are release 1.0's and were not measured again on the ECO'd top.
+- The thinnest flat hold, +3.4 ps at FF (3.5 ps under release 1.0's), is
+  `trig_in` to `u_seq.start_stage[0]`, the path of sign-off's thinnest hold
+  (+12.53 ps at FF), with the same data delays. The two differ in the input
+  budget's reference register, the one nearest the clock's mean arrival:
+  its clock arrives at 425.6 ps in the flat session against 434.8 ps
+  (`u_kstore.kernel_select[4]`) in sign-off's, read from a flat session of
+  the own check's inputs with the hold paths reported.
+- The bump currents in the integration notes are release 1.0's and were
+  not measured again on the ECO'd top (its clock insertion delays were, in
+  run k1).
 - Open items of release 1.0 that still stand: the top's ECO round
   (`make top-eco`) stays out of the chain, the slew stage's command carries
   the thread count, and duplicate odb code in the flow.
