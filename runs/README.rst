@@ -957,3 +957,25 @@ that decided something has a record beside this table.
      - 
      - 
      - clock insertion at SS, TT and FF (``clock_insertion_k1.txt``): the top's ``clk`` registers 724.5 ps at SS (n6: 718.0 ps, the integration notes' earlier figure exactly), the tiles' clock pins 446.5 ps (445.6 ps); table in the integration notes
+   * - r5
+     - top 1.1
+     - ``signoff run signoff/dpd_top_burst.toml --release`` on b2 from a clean clone of ``8c0a10c`` (``--out build/signoff_release/dpd_top_burst_r5``)
+     - +35.27
+     - 0.0
+     - +12.53 (FF)
+     - 
+     - drc passes (269 of 1,344 windows)
+     - 1,251
+     - 10,581 placed and routed
+     - **SIGNOFF PASS dpd_top_burst** at the release bars: 32 checks passed, ``record`` against b3, ``levels`` on s21, ``frozen`` and ``goals`` on the ECO's figures; mutant survivors 2, 92, 96 and 106 within the bar (``mutants.rst``); 47 min at 5 cores beside the tile flow of c1 and a CI run. Excerpt in ``release_top_burst_r5.txt``
+   * - ci (1.1, 2)
+     - both
+     - ``.ci/run`` on a clean clone of ``8c0a10c``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 905 s, beside r5 and the tile flow of c1

@@ -15,7 +15,8 @@ The routed tile of run e3 (62.262 x 195.75 um, north up) is in
 `runs/layout_tile_e3.png`, and release 1.0's top (run n6) in
 `runs/layout_top_n6.png`.
 
-**Status: release 1.1 in progress, not signed off.** Release 1.1 adds a
+**Status: release 1.1 signed off at the release bars; the timed clean
+`make signoff` is in progress.** Release 1.1 adds a
 burst length: `PASSES` (0x0028) sets how many passes a start plays, and
 `PLAYED` (0x002C) counts them; `ID` reads 0x4450_02NN (interface document,
 Bursts and Revisions). The tile does not change. The change is a functional
@@ -23,13 +24,11 @@ ECO on release 1.0's routed top: the RTL, bench, model and constraint
 changes are patches in `eco/`, and `flow/eco/` copies the changed cones
 into the routed database (run b2: 88 changed endpoints and 54 new flops,
 997 cells added, 301 removed, no start cell moved, 0 routing violations;
-`runs/eco_burst.rst`). On the ECO'd top, `signoff run
-signoff/dpd_top_burst.toml --record` with every check but `drc` passes all
-30 of them (run b3), the tile's sign-off passes on the same build (run s21),
-and the own checks pass on the ECO'd top (listed below). The top's `drc`
-(run b4) has not finished, and neither a whole sign-off run with `make
-signoff` nor the release run of the ECO configuration has run, so release
-1.1 is not signed off.
+`runs/eco_burst.rst`). `signoff run signoff/dpd_top_burst.toml --release`
+from a clean clone of `8c0a10c` gives **SIGNOFF PASS dpd_top_burst** with
+32 checks, `drc` among them (run r5, `runs/release_top_burst_r5.txt`); the
+tile's sign-off passes on the same build (run s21), and the own checks pass
+on the ECO'd top (listed below).
 
 Release 1.0 (commit `5648efa`) stays signed off and rebuildable: `make
 tile-final top-final` rebuilds it from the unchanged sources, and a
@@ -55,7 +54,7 @@ parasitics unless stated. Release 1.0's figures are in
 | slew, top | 320 ps, the tiles' input pins included; clock pins 60 ps | met: worst 289.9 ps (SS); clock slew 55.5 ps at TT on the new flops' leaf (1.0: 40.9 ps) | b3 on b2 |
 | IR drop | top 2.5%, tile 0.5% | tile met: 0.18% on VDD, 0.25% on VSS (s21); top met: 1.48% on VDD, 0.84% on VSS | s21, b3 |
 | outline | tile 12,175 to 12,200 um2, top 127,200 to 127,460 um2 | tile 12,188 um2, top 127,330 um2 (unchanged by the ECO) | s21, b3 (`goals`) |
-| DRC | no class of error beyond a stock block's | tile passes (s21); ECO'd top not yet judged (release 1.0's top passed in m2) | s21 |
+| DRC | no class of error beyond a stock block's | tile passes (s21); the ECO'd top passes (269 of 1,344 windows, r5) | s21, r5 |
 | tile utilization | 54% | 53.4% placed (57.3% routed) | own targets on e3 (rebuilt) |
 | channels between tiles | at most 8 um | 4.266 um (unchanged by the ECO) | own targets on b2 |
 | tile size | 24,000 cells planned, TERMS 6 to 14 | 46,210 cells synthesized at TERMS = 6, 48,645 routed | e3 |
@@ -195,11 +194,12 @@ flops; chain 8 now 951 flops, chain 9 301).
 
 Open:
 
-- The top's `drc` on the ECO'd GDS has not finished (run b4, started beside
-  b3), so no single sign-off run of release 1.1 has given SIGNOFF PASS.
-  `make signoff` from a clean checkout and `signoff run --release` of
-  `signoff/dpd_top_burst.toml` have not run, and the wall time of a clean
-  build with the side-by-side steps is not measured.
+- `make signoff` from a clean checkout with an empty `build/` (run c1)
+  had not ended when these lines were written, so the wall time of a clean
+  build with the side-by-side steps is not measured yet. Its first try
+  stopped after 10 s: under the parallel make, the flow's own make ran
+  the two synthesis steps of a stage side by side, and the own-check steps
+  had no rule (both fixed in `8c0a10c`).
 - The input setup from `trig_in` fell from +40.17 to +35.27 ps at sign-off
   (SS), with no new logic or load on its path. Read from the two sign-off
   reports (`runs/eco_burst.rst`): the register to which the input budget
