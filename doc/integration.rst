@@ -15,7 +15,9 @@ s18 for the tile's own earlier sign-off with the same figures; e4, n5, n4,
 n3, s16, s17, s20, n2, n1, s14 and s15 where a figure has not been measured
 again; p10 or s13 for the earlier top where stated) and are kept in tables
 of their own, so that they can be replaced from a later run. Both levels
-are signed off in run m2 and released (see the README).
+are signed off in run m2 and released (see the README). Release 1.1's
+ECO'd top is signed off in runs c1 (``make signoff`` from an empty build)
+and r5 (the release run).
 
 Release 1.1
 -----------

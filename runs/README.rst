@@ -945,7 +945,7 @@ that decided something has a record beside this table.
      - not judged
      - 
      - 
-     - ended by the session's stop before its verdict, about 40 min in; release 1.1's ``drc`` is judged in the runs below
+     - ended unfinished, about 40 min in, when the machine's runs were stopped; release 1.1's ``drc`` is judged in the runs below
    * - k1
      - top 1.1
      - ``scripts/clock_insertion.sh`` on b2 with b3's netlist and extraction, and on n6 with s22's
@@ -979,3 +979,25 @@ that decided something has a record beside this table.
      - 
      - 
      - every group passed in 905 s, beside r5 and the tile flow of c1
+   * - c0
+     - both
+     - ``make signoff`` on a clean clone of ``70a0fd4`` with an empty ``build/``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped after 10 s with rc 2: under ``make -j 3`` the jobserver reached the flow's make, which ran the tile's ``do-yosys`` beside ``do-yosys-canonicalize`` (no input yet); the own-check steps had no rule, since make searches no implicit rule for a phony target. Both fixed in ``8c0a10c`` (``flow/stage.sh`` takes the jobserver out of a stage's make; a static pattern rule)
+   * - c1
+     - both
+     - ``make signoff`` on a clean clone of ``8c0a10c`` with an empty ``build/`` and an empty ``HOME``, 15 cores
+     - +35.27 (top), +25.96 (tile)
+     - 0.0
+     - +12.53 (top, FF), +10.30 (tile, FF)
+     - 
+     - drc passes at both levels (top: 269 of 1,344 windows)
+     - 1,251 (top), 6,669 (tile)
+     - 
+     - rc 0 in 162 min 49 s (2 h 43 min); every database equal to the earlier build's (tile e3 and top n6 and the ECO's b2: the same ``6_final.odb`` bytes); tile flow 67 min (route 19 min, ECO round 20 min, slew stage 10 min), **SIGNOFF PASS dpd_tile** (28 checks, 10 min at 6 cores beside the top's flow), top flow 21 min, ECO 37 min, **SIGNOFF PASS dpd_top_burst** (32 checks, 20 min at 12 cores, drc 20 min), every own check passed with b3's figures (flat: setup +35.1 ps at SS, hold +3.4 ps at FF; skew 33.0 ps; idle-to-full 1.19%; scan 38,468 flops), every bad input failed as expected, the hand-off's 328 check lines passed; beside r5 for its first 47 min. Excerpt in ``make_signoff_c1.txt``

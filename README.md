@@ -15,8 +15,7 @@ The routed tile of run e3 (62.262 x 195.75 um, north up) is in
 `runs/layout_tile_e3.png`, and release 1.0's top (run n6) in
 `runs/layout_top_n6.png`.
 
-**Status: release 1.1 signed off at the release bars; the timed clean
-`make signoff` is in progress.** Release 1.1 adds a
+**Status: release 1.1 is signed off.** Release 1.1 adds a
 burst length: `PASSES` (0x0028) sets how many passes a start plays, and
 `PLAYED` (0x002C) counts them; `ID` reads 0x4450_02NN (interface document,
 Bursts and Revisions). The tile does not change. The change is a functional
@@ -24,11 +23,18 @@ ECO on release 1.0's routed top: the RTL, bench, model and constraint
 changes are patches in `eco/`, and `flow/eco/` copies the changed cones
 into the routed database (run b2: 88 changed endpoints and 54 new flops,
 997 cells added, 301 removed, no start cell moved, 0 routing violations;
-`runs/eco_burst.rst`). `signoff run signoff/dpd_top_burst.toml --release`
-from a clean clone of `8c0a10c` gives **SIGNOFF PASS dpd_top_burst** with
-32 checks, `drc` among them (run r5, `runs/release_top_burst_r5.txt`); the
-tile's sign-off passes on the same build (run s21), and the own checks pass
-on the ECO'd top (listed below).
+`runs/eco_burst.rst`). `make signoff` on a clean clone of `8c0a10c` with
+an empty `build/` rebuilt release 1.0's tile and top and the ECO, each
+database equal to b2's and its start's, and gave **SIGNOFF PASS dpd_tile**
+(28 checks) and **SIGNOFF PASS dpd_top_burst** (32 checks, `drc` among
+them), with every own check passing on the ECO'd top and the hand-off
+views written and checked, in 2 h 43 min on 15 cores (run c1,
+`runs/make_signoff_c1.txt`). `signoff run signoff/dpd_top_burst.toml
+--release` from a clean clone of `8c0a10c` gives **SIGNOFF PASS
+dpd_top_burst** at the release bars (run r5,
+`runs/release_top_burst_r5.txt`). Later commits change only records,
+documents and the clock insertion script (`scripts/clock_insertion.sh`),
+which no `make` target runs.
 
 Release 1.0 (commit `5648efa`) stays signed off and rebuildable: `make
 tile-final top-final` rebuilds it from the unchanged sources, and a
@@ -41,7 +47,9 @@ Each figure names its run (see `runs/README.rst`) and the commit it came
 from. Release 1.1's top figures come from run b3 (sign-off of the ECO'd top
 of run b2, commit `4321bc7`), the tile's from run s21 (tile e3 rebuilt on
 `5648efa`, equal to s18 and m2), at the slow corner (SS) with extracted
-parasitics unless stated. Release 1.0's figures are in
+parasitics unless stated. The clean build c1 and the release run r5 (both
+on `8c0a10c`) repeat every figure of b3 and s21 exactly, and of the own
+checks below. Release 1.0's figures are in
 `runs/make_signoff_m2.txt` and the runs table.
 
 | target | specification | result | run, commit |
@@ -179,10 +187,12 @@ the twelve runs; coverage and mutants drawn again, four survivors argued in
 unchanged, the ECO of run b2 on the routed top (function comparison, cone
 copy, sweep, scan stitching, placement around locked start cells, routing,
 repair and fill in one scripted stage, each patch proven equal to the new
-synthesis before and after layout), every sign-off check but `drc` on the
-ECO'd top (b3), the frozen table with the ECO's own goals, `scan_en` timed
-in the ECO's constraints, `make signoff` rebuilt as steps that run side by
-side, and the hand-off of the ECO'd top by `make handoff`.
+synthesis before and after layout), the sign-off of the ECO'd top (b3,
+then whole with `drc` in c1 and at the release bars in r5), the frozen
+table with the ECO's own goals, `scan_en` timed in the ECO's constraints,
+`make signoff` rebuilt as steps that run side by side (c1: 2 h 43 min from
+an empty `build/`), and the hand-off of the ECO'd top by `make handoff` (328 check
+lines pass in c1).
 
 Own checks on the ECO'd top of b2 with the tile of e3 (sign-off data of b3
 and s21), from the patched copy of the scripts, each seen to fail on its
@@ -194,12 +204,14 @@ flops; chain 8 now 951 flops, chain 9 301).
 
 Open:
 
-- `make signoff` from a clean checkout with an empty `build/` (run c1)
-  had not ended when these lines were written, so the wall time of a clean
-  build with the side-by-side steps is not measured yet. Its first try
-  stopped after 10 s: under the parallel make, the flow's own make ran
-  the two synthesis steps of a stage side by side, and the own-check steps
-  had no rule (both fixed in `8c0a10c`).
+- `make signoff`'s first try on a clean clone (of `70a0fd4`) stopped after
+  10 s: under the parallel make, the flow's own make ran the two synthesis
+  steps of a stage side by side, and the own-check steps had no rule. Both
+  are fixed in `8c0a10c`, and c1 is the first clean run of the parallel
+  target. Its steps are timed in `runs/make_signoff_c1.txt`; the tile's
+  flow took 67 min there against 1 h 59 min in the rebuild before run s21,
+  with the same databases, so its time depends on what else the machine
+  runs.
 - The input setup from `trig_in` fell from +40.17 to +35.27 ps at sign-off
   (SS), with no new logic or load on its path. Read from the two sign-off
   reports (`runs/eco_burst.rst`): the register to which the input budget
