@@ -202,16 +202,17 @@ at FF), flat timing across the hierarchy (setup +35.1 ps at SS, hold
 1.21%) pass, and so does the scan shift through all ten chains (38,468
 flops; chain 8 now 951 flops, chain 9 301).
 
+Failed on the way: `make signoff`'s first try on a clean clone (of
+`70a0fd4`, run c0) stopped after 10 s. Under the parallel make, the flow's
+own make ran the two synthesis steps of a stage side by side, and the
+own-check steps had no rule. Both are fixed in `8c0a10c`, and c1 is the
+first clean run of the parallel target. Its steps are timed in
+`runs/make_signoff_c1.txt`; the tile's flow took 67 min there against
+1 h 59 min in the rebuild before run s21, with the same databases, so its
+time depends on what else the machine runs.
+
 Open:
 
-- `make signoff`'s first try on a clean clone (of `70a0fd4`) stopped after
-  10 s: under the parallel make, the flow's own make ran the two synthesis
-  steps of a stage side by side, and the own-check steps had no rule. Both
-  are fixed in `8c0a10c`, and c1 is the first clean run of the parallel
-  target. Its steps are timed in `runs/make_signoff_c1.txt`; the tile's
-  flow took 67 min there against 1 h 59 min in the rebuild before run s21,
-  with the same databases, so its time depends on what else the machine
-  runs.
 - The input setup from `trig_in` fell from +40.17 to +35.27 ps at sign-off
   (SS), with no new logic or load on its path. Read from the two sign-off
   reports (`runs/eco_burst.rst`): the register to which the input budget
@@ -228,9 +229,11 @@ Open:
   with no reuse of equal sub-cones that the database already holds, and it
   repairs slew only by upsizing its own drivers, since `repair_design`
   stops on a routed database read from disk (`runs/eco_burst.rst`).
-- Each detailed route of the ECO sweeps the whole die (about 20 min at 8
-  threads), so the stage takes 45 min against 42 min for the whole top
-  flow of release 1.0 in this rebuild.
+- Each detailed route of the ECO sweeps the whole die (in c1, the step of
+  patch, placement and route took 17 min and the repair step with its
+  route 13 min, at 8 threads), so the stage took longer than the whole top flow of release
+  1.0: 45 against 42 min in the rebuild before s21, 37 against 21 min in
+  c1.
 - The ECO scripts repeat the router's violation count of the ECO round and
   the slew stage, and read Liberty as the own checks do (duplicate code).
 - The thinnest flat hold, +3.4 ps at FF (3.5 ps under release 1.0's), is
