@@ -109,9 +109,13 @@ Sign-off of the ECO'd top
 Run b3 runs ``signoff/dpd_top_burst.toml`` (the locked limits, the power
 settings of release 1.0, the ``[frozen]`` table and the ECO's own goals) on
 the ECO'd top with every check but ``drc``, and all 30 pass. The
-``drc`` run b4 had not finished when these records were written. The check
-lines are in ``signoff_top_burst_b3.txt``, and the ECO stage's progress
-lines in ``eco_b2.txt``.
+``drc`` run b4 did not finish. The whole configuration then passed twice:
+in the clean build c1 (``make signoff`` from an empty ``build/``, whose ECO
+wrote the same database as b2 in 37 min) and in the release run r5, each
+**SIGNOFF PASS dpd_top_burst** with 32 checks, ``drc`` among them (269 of
+1,344 windows). The check lines are in ``signoff_top_burst_b3.txt`` and
+``release_top_burst_r5.txt``, and the ECO stage's progress lines in
+``eco_b2.txt``.
 
 ========================================  ===========  ===========
 figure                                    1.0 (m2)     1.1 (b3)
