@@ -1001,3 +1001,14 @@ that decided something has a record beside this table.
      - 1,251 (top), 6,669 (tile)
      - 
      - rc 0 in 162 min 49 s (2 h 43 min); every database equal to the earlier build's (tile e3 and top n6 and the ECO's b2: the same ``6_final.odb`` bytes); tile flow 67 min (route 19 min, ECO round 20 min, slew stage 10 min), **SIGNOFF PASS dpd_tile** (28 checks, 10 min at 6 cores beside the top's flow), top flow 21 min, ECO 37 min, **SIGNOFF PASS dpd_top_burst** (32 checks, 20 min at 12 cores, drc 20 min), every own check passed with b3's figures (flat: setup +35.1 ps at SS, hold +3.4 ps at FF; skew 33.0 ps; idle-to-full 1.19%; scan 38,468 flops), every bad input failed as expected, the hand-off's 328 check lines passed; beside r5 for its first 47 min. Excerpt in ``make_signoff_c1.txt``
+   * - ci (1.1, 3)
+     - both
+     - ``.ci/run`` on a clean clone of ``ba82cdb``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 675 s on an otherwise idle machine
