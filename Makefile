@@ -12,6 +12,7 @@ include scripts/own/own.mk
 include flow/handoff/handoff.mk
 include eco/eco.mk
 -include tb/bench.mk
+include tests/survivors/survivors.mk
 
 # reference model
 .PHONY: model-test vectors-check

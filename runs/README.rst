@@ -1012,3 +1012,14 @@ that decided something has a record beside this table.
      - 
      - 
      - every group passed in 675 s on an otherwise idle machine
+   * - sv1
+     - top 1.1
+     - ``make survivors`` (``tests/survivors``): each survivor of release 1.1's mutants beside the unmodified module under random stimulus, 4 processes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 76 s: 92, 96 and 106 never differ at the port's outputs over 8 seeds of 160 ms with legal resets (``request_write`` differs inside at 1,903,899 and 5,764,375 edges, ``PORT_LAUNCH`` never reached), 96 shows with short register resets (140 edges); survivor 2 never changes tile 3's clock gate in 8,000,000 cycles; both controls differ. Tile 7 hides the change of survivor 2 too, which corrected the record's list of tiles (``mutants.rst``)

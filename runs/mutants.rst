@@ -204,10 +204,45 @@ dpd_top_burst  29 of 30      17 of 20     97.8%        97.6%
 
 The four survivors were worked through by hand, and none can be shown at
 the ports by a legal sequence (both clocks at their periods in any phase,
-each reset held at least its minimum length). Each argument was also run
-in a side-by-side simulation of the original and the mutated module under
-random legal stimulus, outside the repository, with a control mutant that
-did show at the outputs.
+each reset held at least its minimum length). The testbench in
+``tests/survivors`` checks each argument by simulation. It derives the
+mutated ``dpd_regs`` and ``dpd_tile`` from release 1.1's RTL, runs each
+beside the unmodified module under random stimulus with legal resets, and
+compares every output 1 ps after every clock edge. A control must differ:
+in the port, the immediate refusal in core reset answered without
+``apb_pslverr`` (the arm of survivor 92, not a mutant of the draw), and in
+the tile, the change of survivor 2 placed in tile 0. ``make survivors`` (run
+sv1) passed in 76 s on four processes. Every survivor's
+argument holds in the run: 92 and 106 change ``request_write`` without a
+difference at the outputs, ``PORT_LAUNCH`` is never reached, and the clock
+gate of tile 3 is the same at every edge. Only with register resets shorter
+than the minimum does 96 show. The run also corrected the item on survivor 2
+below, which had listed tile 7 among the tiles where the change shows. From
+its load value of 4, tile 7 counts 4, 1, 2, 3, 0, so its clock gate does
+not change either.
+
+========================  ========  ==========  ===============  ==========================
+mutant                    seeds     simulated   differing edges  inside the module
+========================  ========  ==========  ===============  ==========================
+port, control             1 to 8    160 ms      2,358,862        428,994 of 7,233,642
+                                                                 accesses refused at once
+                                                                 in core reset
+port, 92                  1 to 8    160 ms      0                ``request_write`` differs
+                                                                 at 1,903,899 edges
+port, 106                 1 to 8    160 ms      0                ``request_write`` differs
+                                                                 at 5,764,375 edges
+port, 96                  1 to 8    160 ms      0                ``PORT_LAUNCH`` at 0 edges
+port, 96, short resets    1 and 2   20 ms       140              ``PORT_LAUNCH`` at 2,285
+                                                                 edges
+tile 3, survivor 2        1 to 4    7.1 ms      0                hold count differs at
+                                                                 1,648,834 edges, clock
+                                                                 gate at none
+tile 0, control           1         178 us      75,591           clock gate at 9,858 edges
+tiles 1, 5, 7             1         178 us      0                clock gate at none
+                                    each
+tiles 2, 4, 6             1         178 us      74,183 to        clock gate at 10,025 to
+                                    each        93,127           13,885 edges
+========================  ========  ==========  ===============  ==========================
 
 - Survivor 96, the core-reset arm of ``PORT_LAUNCH`` in the logic of
   ``request_toggle`` (``dpd_regs``). The port enters ``PORT_LAUNCH`` only
@@ -235,5 +270,5 @@ did show at the outputs.
   ``hold_count != 0``. Tile 3 loads 8 at a wake, and the mutant counts 8,
   5, 6, 7, 4, 1, 2, 3, 0 where the design counts down from 8: both are
   nonzero for exactly eight edges, so the clock enable is the same at
-  every edge. In tiles 0, 2, 4, 6 and 7 the same change shows, but the
-  draw placed it in tile 3.
+  every edge. In tiles 0, 2, 4 and 6 the same change shows, and tiles 1, 5
+  and 7 hide it as tile 3 does, but the draw placed it in tile 3.
