@@ -53,10 +53,10 @@ What differs for the chip:
   case analysis in each mode.
 
 The clock insertion delays under Figures from the runs are the ECO'd
-top's (run k1); the bump currents are release 1.0's (run s15) and were not
-measured again on the ECO'd top. Its rail current, its sign-off power at 0.7 V, is 210.1 mA
-(147.08 mW, run b3) against 209.8 mA. Its sign-off figures are in the README and in the run record of
-the ECO.
+top's (run k1), and so are the bump currents (run bc1, read from the
+static drop analysis of its sign-off run b3). Its rail current, its
+sign-off power at 0.7 V, is 210.1 mA (147.08 mW) against 209.8 mA. Its
+sign-off figures are in the README and in the run record of the ECO.
 
 Outline and placement
 ---------------------
@@ -542,42 +542,46 @@ SS, 15.5 ps at TT and 13.7 ps at FF (release 1.0, n6: 12.6, 10.9 and
 9.6 ps; run n5: 14.1, 11.7 and 10.0 ps after them; run n4: 33.4, 22.3 and
 16.3 ps before them).
 
-Supply current, from the static drop analysis of sign-off run s15 at the
-typical corner (0.7 V) and its 146.85 mW. These are estimates, because the
+Supply current of the ECO'd top, from the static drop analysis of its
+sign-off run b3 at the typical corner (0.7 V) and its 147.08 mW, read by
+``scripts/bump_currents.py`` (run bc1). These are estimates, because the
 power includes the SRAMs' assumed 34 mW.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (s15)
+   * - figure (bc1 on b3)
      - VDD
      - VSS
    * - rail current
-     - 209.8 mA
-     - 209.8 mA
+     - 210.1 mA
+     - 210.1 mA
    * - bump sites
      - 80
      - 64
    * - mean current per bump
-     - 2.62 mA
+     - 2.63 mA
      - 3.28 mA
    * - highest bump over the tiles
-     - 3.01 mA
-     - 4.07 mA
-   * - highest bump over the SRAMs
-     - 12.07 mA at (30.54, 140) um
-     - 9.62 mA at (50.54, 80) um
+     - 3.03 mA at (270.54, 180) um
+     - 4.08 mA at (130.54, 40) um
+   * - highest bump west of the tiles
+     - 12.06 mA at (30.54, 140) um
+     - 9.64 mA at (50.54, 80) um
    * - bumps west of the tiles, together
-     - 64.7 mA on 10 bumps
-     - 67.9 mA on 12 bumps
-   * - worst static drop
-     - 1.42% (9.94 mV) at ``u_pattern_a1``
-     - 0.84% (5.88 mV) at ``u_pattern_b2``
+     - 64.80 mA on 10 bumps
+     - 67.96 mA on 12 bumps
+   * - worst static drop (b3)
+     - 1.48%
+     - 0.84%
 
-The bump currents are the currents out of each pad's ten feed points in
-that analysis. The top's sign-off in run m2 (on n6) read 1.47% (10.3 mV)
-on VDD, at the first buffer of the clock strip's replica beside the ``clk``
-pin, and 0.84% on VSS; its bump currents were not read out. With your bump map in place of the 40 um grid, the bumps
+A bump's current is what leaves the grid nodes that the analysis holds at
+the supply under its 16 um pad, through the vias beneath it and along the
+strap across the pad's edge. The script checks that the bumps of each net
+together carry the load that the analysis was given, within 0.5% (bc1:
+0.0002%), and fails on a feed point or bump that the run and the sources
+list do not share. Each figure of release 1.0's table (run s15) lies within
+0.1 mA of these. With your bump map in place of the 40 um grid, the bumps
 over the pattern banks will still carry the largest share.
 
 Power of the whole channel at the typical corner:

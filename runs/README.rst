@@ -1023,3 +1023,14 @@ that decided something has a record beside this table.
      - 
      - 
      - passed in 76 s: 92, 96 and 106 never differ at the port's outputs over 8 seeds of 160 ms with legal resets (``request_write`` differs inside at 1,903,899 and 5,764,375 edges, ``PORT_LAUNCH`` never reached), 96 shows with short register resets (140 edges); survivor 2 never changes tile 3's clock gate in 8,000,000 cycles; both controls differ. Tile 7 hides the change of survivor 2 too, which corrected the record's list of tiles (``mutants.rst``)
+   * - bc1
+     - top 1.1
+     - ``python3 scripts/bump_currents.py --ir build/signoff/dpd_top_burst/ir --sources signoff/dpd_top.power.toml`` on sign-off run b3's static drop analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS: the bumps carry 210.109 mA on VDD and 210.110 mA on VSS against a load of 210.110 mA (0.0002%); highest bump 12.06 mA (VDD, 30.54, 140 um) and 9.64 mA (VSS, 50.54, 80 um), west bumps together 64.80 and 67.96 mA; table in the integration notes. With the VDD bump at (30.54, 140) um taken out of the sources list it fails (800 feed squares in the run against 790, and 5.74% of the load missing)
