@@ -11,6 +11,7 @@ include flow/dpd_top/top.mk
 include scripts/own/own.mk
 include flow/handoff/handoff.mk
 include eco/eco.mk
+include flow/spare/spare.mk
 -include tb/bench.mk
 include tests/survivors/survivors.mk
 
@@ -58,30 +59,35 @@ ci-top: ci-top-synth
 	@echo "ci: dpd_top early sign-off on the synthesized netlist"
 	@$(SIGNOFF) run signoff/dpd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) --out $(CI_OUT)/dpd_top_early
 
-# Sign-off from a clean checkout: release 1.0's tile and top to GDS, the
-# tile's sign-off run (the levels check of the top reads it), the ECO of
-# release 1.1 on the routed top and its sign-off run, the project's own
-# scripts on the tile and the ECO'd top, and the hand-off views. Steps that
-# don't depend on each other run side by side, up to SIGNOFF_JOBS at once.
-# Every step whose inputs exist runs, and the target fails at the end if any
-# step failed or could not run. Release 1.0's top keeps its own target,
-# signoff-top.
+# Sign-off from a clean checkout: release 1.0's tile and top to GDS, the ECO
+# of release 1.1 on the routed top, the spare stages of release 1.2 on both
+# levels, the sign-off runs of both 1.2 levels (the top's levels check reads
+# the tile's), the project's own scripts on the 1.2 databases, and the
+# hand-off views. Steps that don't depend on each other run side by side, up
+# to SIGNOFF_JOBS at once. Every step whose inputs exist runs, and the
+# target fails at the end if any step failed or could not run. Releases 1.0
+# and 1.1 keep their own targets, signoff-tile, signoff-top and
+# signoff-burst.
 SIGNOFF_CORES ?= 8
 SIGNOFF_JOBS ?= 3
 SIGNOFF_TILE_CORES ?= 6
-# The ECO'd top's run is the longest step (drc in windows) and has the
-# machine nearly to itself: the tile's sign-off and the flows are done.
-SIGNOFF_BURST_CORES ?= 12
+# The top's run is the longest step (drc in windows) and has the machine
+# nearly to itself: the tile's sign-off and the flows are done.
+SIGNOFF_TOP_CORES ?= 12
 SIGNOFF_STATUS = $(DPD_ROOT)/build/signoff_steps
-OWN_FINAL = own-fourstate own-scan own-targets-tile own-targets-top own-skew own-flat-timing own-power own-bad
-SIGNOFF_STEPS = step-signoff-tile step-signoff-burst $(addprefix step-,$(OWN_FINAL)) step-handoff
+OWN_FINAL = own-fourstate own-scan own-targets-tile own-targets-top own-skew own-flat-timing own-power own-bad \
+  own-bad-spare
+SIGNOFF_STEPS = step-signoff-tile-spare step-signoff-top-spare $(addprefix step-,$(OWN_FINAL)) step-handoff
 
-.PHONY: signoff signoff-tile signoff-top $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-tile signoff-top signoff-burst $(SIGNOFF_STEPS)
 signoff-tile: tile-final
 	@$(SIGNOFF) run signoff/dpd_tile.toml -j $(SIGNOFF_CORES)
 
 signoff-top: top-final
 	@$(SIGNOFF) run signoff/dpd_top.toml -j $(SIGNOFF_CORES)
+
+signoff-burst: eco-final signoff-tile
+	@$(SIGNOFF) run signoff/dpd_top_burst.toml -j $(SIGNOFF_CORES)
 
 # Run one step and keep its outcome, so that a failed step does not keep
 # the steps after it from running.
@@ -89,21 +95,19 @@ signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "signoff: $(1) started $$(date
   if $(2); then echo passed > $(SIGNOFF_STATUS)/$(1); else echo failed > $(SIGNOFF_STATUS)/$(1); fi && \
   echo "signoff: $(1) $$(cat $(SIGNOFF_STATUS)/$(1)) $$(date -u +%H:%M:%S)"
 
-step-signoff-tile: tile-final
-	@$(call signoff_step,signoff-tile,$(SIGNOFF) run signoff/dpd_tile.toml -j $(SIGNOFF_TILE_CORES))
+step-signoff-tile-spare: spare-tile
+	@$(call signoff_step,signoff-tile-spare,$(SIGNOFF) run signoff/dpd_tile_spare.toml -j $(SIGNOFF_TILE_CORES))
 
-step-signoff-burst: eco-final
-	@$(call signoff_step,signoff-burst,$(SIGNOFF) run signoff/dpd_top_burst.toml -j $(SIGNOFF_BURST_CORES))
+step-signoff-top-spare: spare-top step-signoff-tile-spare
+	@$(call signoff_step,signoff-top-spare,$(SIGNOFF) run signoff/dpd_top_spare.toml -j $(SIGNOFF_TOP_CORES))
 
-step-own-scan step-own-targets-top: eco-final
-step-own-targets-tile: tile-final
-step-own-fourstate step-own-skew step-own-flat-timing step-own-power: step-signoff-tile step-signoff-burst
-step-own-bad: eco-final
+step-own-scan step-own-targets-top step-own-targets-tile step-own-bad step-own-bad-spare: spare-top
+step-own-fourstate step-own-skew step-own-flat-timing step-own-power: step-signoff-tile-spare step-signoff-top-spare
 # a static pattern rule, since make searches no implicit rule for a phony target
 $(addprefix step-,$(OWN_FINAL)): step-own-%:
-	@$(call signoff_step,own-$*,$(MAKE) --no-print-directory own-$* $(BURST_OWN))
+	@$(call signoff_step,own-$*,$(MAKE) --no-print-directory own-$* $(SPARE_OWN))
 
-step-handoff: eco-final
+step-handoff: spare-top
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 
 signoff:

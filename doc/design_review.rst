@@ -7,7 +7,7 @@ case, its severity, the fix that is now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 A second reading of the plan added C1 to C6. Rows E1 to E4 belong to the
 burst length of release 1.1 and to the ECO that takes it into the routed
-top.
+top. Rows S1 to S4 belong to the spare cells of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,47 @@ top.
      - run b2: the worst path through ``scan_en`` has 6,119.8 ps of slack
        against the bound at SS, and its hold from the port, 58.9 ps short
        before, is repaired to +2.4 ps at FF
+   * - S1
+     - A spare flop whose clock pin no clock reaches is an unclocked
+       register pin, which fails ``constrained``. Hung on the clock tree, it
+       is a new sink: at the top it moves the mean clock arrival, and with
+       it the register to which the input budgets are referenced.
+     - high
+     - Each spare flop takes its clock from the leaf net beside its cluster
+       (behind the clock gate in the tile), with D, SI and SE tied low and
+       no chain. At the top only the clusters beside a leaf of the top's
+       own registers hold a flop. The stage routes those leaf nets with the
+       tie nets, and reports the budget references and ``trig_in`` before
+       and after with sign-off's extraction and constraints.
+     - spare stage runs sp2 (tile) and sp3 (top), ``spare_report.md``;
+       sign-off ``constrained`` and ``clocks``; own skew and flat timing
+       on the databases with spares
+   * - S2
+     - The own scan check compares the flops that it shifts through the
+       chains with the scan flops of the netlist. Spare flops are in no
+       chain, so every spare would read as a broken chain.
+     - medium
+     - The check leaves flops named ``spare_*`` out of the count and prints
+       how many it left out. A flop that is not a spare and is in no chain
+       still fails it.
+     - ``make own-scan`` with the release 1.2 settings, and its bad input
+       ``own-bad-spare`` (one spare flop of the tile renamed, which must
+       fail)
+   * - S3
+     - The top's rows outside the west end (the DAC port buffer strip south
+       of the tiles, the clock feed rows north of them, the strip east of
+       tile 7 and the channels between the tiles) hold logic too, but a
+       grid of full clusters over them would cost area for little use.
+     - low
+     - Those rows get small clusters (two INVx1, two BUFx2, a NAND2x1 and a
+       NOR2x1 with their tie) at most 66.5 um apart along each strip.
+     - run sp3: 42 small clusters, 59.2 um apart in the strips south and
+       north of the tiles and 65.3 um in the east strip and the channels
+   * - S4
+     - The tile's utilization target is judged on the placed cells. With
+       the spares added to the routed tile, the figure could leave 54%.
+     - medium
+     - Utilization is judged as release 1.0's placed cells plus the spares
+       and their ties (under 125 um2 keeps it at 54%).
+     - own targets on the tile of run sp2: 86.2 um2 of spares and ties,
+       54.2% placed with them (53.4% without)

@@ -58,6 +58,28 @@ static drop analysis of its sign-off run b3). Its rail current, its
 sign-off power at 0.7 V, is 210.1 mA (147.08 mW) against 209.8 mA. Its
 sign-off figures are in the README and in the run record of the ECO.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels, so that a fix found after
+tape-out can be made in the metal and via layers alone (see Spare cells and
+metal-only changes). They were placed into the routed databases as a
+placement ECO: the tile of release 1.0 and the ECO'd top of release 1.1.
+The function, the outline, the pins and the LEF abstracts do not change,
+and ``ID`` keeps its revision byte 0x02. What differs for the chip:
+
+- Every tile holds 780 spares and ties in 65 clusters (86.2 um2, 1.28% of
+  its standard-cell area), among them 65 spare flops on the tile's clock
+  leaves (run sp2). The tile's clock tree has 65 more sinks, and its timing
+  views are written again from the tile with spares.
+- The tile's own slack moves by under 1 ps: setup +25.38 ps at SS
+  (release 1.0: +25.96 ps) and hold +10.10 ps at FF (+10.30 ps), as the
+  stage reads it with sign-off's extraction and constraints.
+- 781 of the tile's nets were routed again: the 65 leaf nets that take a
+  spare flop, 428 nets whose wires crossed metal of a spare, 11 nets in
+  the way of the spare nets and 277 that the clean-up route moved. Every
+  other wire is as it was.
+
 Outline and placement
 ---------------------
 
@@ -594,6 +616,53 @@ the eight tiles, 12.41 mW each (tile sign-off in m2)       99.3 mW
 the SRAMs, Liberty and assumed power, estimate             44.9 mW
 the top's own standard cells                               2.9 mW
 =========================================================  ===================
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells, so that a fix found after tape-out can be
+made in the metal and via layers alone. Each cluster holds its spares and a
+``TIELOx1`` that holds every spare input low; spare outputs are open.
+
+=====================  =============================================  ==========
+cluster                cells                                          flop
+=====================  =============================================  ==========
+full                   2 INVx1, 2 NAND2x1, 2 NOR2x1, AOI21x1,         SDFHx1
+                       OAI21x1, XOR2x1, BUFx2 (all ``_ASAP7_75t_L``)  where a
+                                                                      leaf is
+                                                                      near
+small                  2 INVx1, 2 BUFx2, NAND2x1, NOR2x1              none
+=====================  =============================================  ==========
+
+The tile has full clusters over its whole core, each with a flop. The top
+has full clusters over the west end and small ones along the strips south
+and north of the tile row, east of tile 7 and in the channels. A spare flop
+is clocked from the leaf net beside it (behind the clock gate in the tile)
+with D, SI and SE tied low, so its output never changes, and it is in no
+scan chain. The list of every spare with its cell, cluster and place is in
+``runs/spares_tile.tsv`` (and ``runs/spares_top.tsv`` once the top's stage
+has run), and the picture ``runs/spares_tile.png`` marks them in red.
+
+Every spare and tie is named ``spare_<cluster>_<cell>`` (the tie
+``spare_<cluster>_tielo``, its net ``spare_<cluster>_tie``), so
+``spare_*`` finds them. They are ``LOCKED`` and ``dont_touch`` in the
+databases, so that no repair step sizes, moves or removes them.
+
+A metal-only change on them goes as follows:
+
+1. Start from the level's released database (``6_final.odb``) and keep its
+   fill, cells and places as they are. Only wires and vias may change.
+2. Clear ``dont_touch`` on the spares that the fix uses. Disconnect each
+   used input from its cluster's tie net and connect it to the net of the
+   fix. A tie whose last load goes stays in place, unconnected.
+3. Route only the changed nets, with every other wire held, and then run
+   the clean-up route, as the spare stage does (``flow/spare/route.py``
+   with the list of changed nets, then ``flow/spare/clean.tcl``).
+4. Prove the result equal to the resynthesised RTL: set ``files.synth`` of
+   the level's configuration to the new netlist, so that ``equiv`` compares
+   against it, and add ``base_layers`` to the ``[frozen]`` keep list, so
+   that no cell, place or filler differs from the release.
+5. Run ``signoff run`` on the changed configuration, then ``--release``.
 
 Views
 -----

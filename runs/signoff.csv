@@ -17,6 +17,24 @@ dpd_tile,setup_slack_ns,0.025963
 dpd_tile,synth_cells,46210
 dpd_tile,timed_endpoints,19330
 dpd_tile,wire_length_um,253995
+dpd_tile_spare,bench_idle_end_ns,5021
+dpd_tile_spare,bench_idle_start_ns,4220
+dpd_tile_spare,bench_latency_cycles,16
+dpd_tile_spare,bench_load_end_ns,4145
+dpd_tile_spare,bench_load_start_ns,2303
+dpd_tile_spare,bench_symbols_per_cycle,96
+dpd_tile_spare,cell_area_um2,6755.09
+dpd_tile_spare,core_area_um2,11635.1
+dpd_tile_spare,die_area_um2,12187.8
+dpd_tile_spare,excepted_endpoints,0
+dpd_tile_spare,exceptions,2
+dpd_tile_spare,hold_slack_ns,0.010095
+dpd_tile_spare,period_ns,0.889
+dpd_tile_spare,power_mw,12.4517
+dpd_tile_spare,setup_slack_ns,0.025377
+dpd_tile_spare,synth_cells,46210
+dpd_tile_spare,timed_endpoints,19330
+dpd_tile_spare,wire_length_um,254757
 dpd_top,bench_idle_end_ns,5021
 dpd_top,bench_idle_start_ns,4220
 dpd_top,bench_latency_cycles,16

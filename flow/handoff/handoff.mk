@@ -1,13 +1,13 @@
 # Handoff views
 
-# The views are written from the final databases of the tile of release 1.0
-# and the ECO'd top of release 1.1. No handoff target builds them, so run
-# tile-final and eco-final first, or name other results folders with
-# HANDOFF_TILE_RESULTS and HANDOFF_TOP_RESULTS (release 1.0's top:
-# HANDOFF_TOP_RESULTS=build/dpd_top/results/asap7/dpd_top/base).
+# The views are written from the final databases of release 1.2, the tile
+# and the top with their spare cells. No handoff target builds them, so run
+# spare-top first, or name other results folders with HANDOFF_TILE_RESULTS
+# and HANDOFF_TOP_RESULTS (release 1.1's top:
+# HANDOFF_TOP_RESULTS=build/dpd_top_burst/results/asap7/dpd_top/base).
 HANDOFF_DIR ?= $(DPD_ROOT)/build/handoff
-HANDOFF_TILE_RESULTS ?= $(TILE_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(BURST_RESULTS)
+HANDOFF_TILE_RESULTS ?= $(SPARE_TILE_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(SPARE_TOP_RESULTS)
 HANDOFF_CORES ?= 3
 export HANDOFF_CORES
 

@@ -19,7 +19,7 @@ own_libs = $(filter-out $(TOP_VIEWS)/%,$(shell $(TOP_ORFS) print-$(1) | sed 's/^
 OWN_ENV = OWN_SLOW_LIBS="$(call own_libs,SLOW_LIB_FILES)" OWN_FAST_LIBS="$(call own_libs,FAST_LIB_FILES)" \
   OWN_TYPICAL_LIBS="$(call own_libs,TC_NLDM_LIB_FILES) $(call own_libs,ADDITIONAL_LIBS)" FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: own-fourstate own-scan own-targets-tile own-targets-top own-skew own-flat-timing own-power own-bad
+.PHONY: own-fourstate own-scan own-targets-tile own-targets-top own-skew own-flat-timing own-power own-bad own-bad-spare
 
 own-fourstate:
 	@$(OWN_SCRIPTS)/fourstate.sh $(OWN_BUILD)/fourstate_rtl rtl
@@ -84,3 +84,15 @@ own-bad:
 	  $(OWN_ENV) $(OWN_SCRIPTS)/power.sh $(OWN_BUILD)/bad/power $(OWN_CASES)/power_bad/dpd_top.v \
 	  $(OWN_CASES)/power_bad/dpd_tile.v $(OWN_CASES)/power_bad/load.saif $(OWN_CASES)/power_bad/idle.saif)
 	@echo "own-bad: every bad input failed as expected"
+
+# A tile netlist with spare flops, one of them renamed: an unchained flop
+# that is not a spare must fail the scan check.
+own-bad-spare:
+	@mkdir -p $(OWN_BUILD)/bad
+	@printf 'read_db %s\nwrite_verilog %s\n' $(OWN_TILE_DB) $(OWN_BUILD)/bad/scan_spare_raw.v > $(OWN_BUILD)/bad/scan_spare.tcl
+	@openroad -no_init -no_splash -exit $(OWN_BUILD)/bad/scan_spare.tcl > $(OWN_BUILD)/bad/scan_spare_db.log 2>&1 \
+	  || { echo "own-bad: FAIL cannot write the tile netlist"; exit 1; }
+	@grep -q -E '^\s*SDFH\S*\s+spare_' $(OWN_BUILD)/bad/scan_spare_raw.v || { echo "own-bad: FAIL no spare flop in $(OWN_TILE_DB)"; exit 1; }
+	@sed -E '0,/^(\s*SDFH\S*\s+)spare_/s//\1unchained_/' $(OWN_BUILD)/bad/scan_spare_raw.v > $(OWN_BUILD)/bad/scan_spare.v
+	@$(call own_expect_fail,scan_spare_bad,FAIL tile scan chains,\
+	  $(OWN_SCRIPTS)/scan.sh tile $(OWN_BUILD)/bad/scan_spare.v $(OWN_BUILD)/bad/scan_spare)

@@ -14,6 +14,9 @@ MAX_HOLD_PCT = 8.0
 TOP_MAX_LAYER = 7
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
+# Spare cells and their ties are named spare_<cluster>_<cell>.
+SPARE_PREFIX = "spare_"
+
 # OpenROAD's hold repair names each buffer it inserts hold<N>.
 HOLD_PREFIX = "hold"
 
@@ -39,19 +42,39 @@ def standard_cells(block):
             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(PHYSICAL_PREFIXES)]
 
 
-def check_utilization(block, judged=True):
+def check_utilization(block, judged=True, spare_area=0.0):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / dbu / dbu
-    cells = sum(area(block, inst.getMaster()) for inst in standard_cells(block))
+    cells = sum(area(block, inst.getMaster()) for inst in standard_cells(block)) + spare_area
     taps = sum(area(block, inst.getMaster()) for inst in block.getInsts()
                if inst.getMaster().getName().startswith("TAPCELL"))
     utilization = 100 * cells / core_area
-    note(f"utilization {utilization:.1f}% ({cells:.0f} um2 of cells in {core_area:.0f} um2 of core), "
+    with_spares = f", {spare_area:.1f} um2 of spares and ties among them" if spare_area else ""
+    note(f"utilization {utilization:.1f}% ({cells:.0f} um2 of cells in {core_area:.0f} um2 of core{with_spares}), "
          f"{100 * (cells + taps) / core_area:.1f}% with the {taps:.0f} um2 of taps")
     # The target is a whole percent, so judge the rounded figure
     if judged and round(utilization) > TILE_UTILIZATION_PCT:
         fail(f"utilization {utilization:.1f}% is over {TILE_UTILIZATION_PCT}%")
+
+
+# Spare cells and their ties (spare_*), by type
+def spares(block):
+    found = [inst for inst in block.getInsts() if inst.getName().startswith(SPARE_PREFIX)]
+    if not found:
+        return 0.0
+    by_type = {}
+    for inst in found:
+        name = inst.getMaster().getName()
+        count, total = by_type.get(name, (0, 0.0))
+        by_type[name] = (count + 1, total + area(block, inst.getMaster()))
+    spare_area = sum(total for count, total in by_type.values())
+    logic_area = sum(area(block, inst.getMaster()) for inst in standard_cells(block)) - spare_area
+    for name in sorted(by_type):
+        note(f"  {by_type[name][0]:5d} {name} {by_type[name][1]:8.3f} um2")
+    note(f"{len(found)} spares and ties, {spare_area:.3f} um2, {100 * spare_area / (logic_area + spare_area):.2f}% "
+         f"of the standard-cell area ({logic_area:.1f} um2 of logic)")
+    return spare_area
 
 
 def check_slvt(block):
@@ -157,6 +180,8 @@ def main():
 
     db, block = read_block(args.db, args.level)
 
+    note("spare cells")
+    spare_area = spares(block)
     note("threshold voltage")
     check_slvt(block)
     if args.level == "tile":
@@ -165,7 +190,9 @@ def main():
         note("utilization, taps left out of the cell area")
         if args.placed:
             placed_db, placed = read_block(args.placed, args.level)
-            check_utilization(placed)
+            if spare_area:
+                note("placed cells with the spares and ties of the final database:")
+            check_utilization(placed, spare_area=spare_area)
             note("routed, not judged:")
             check_utilization(block, judged=False)
         else:

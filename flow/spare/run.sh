@@ -1,0 +1,149 @@
+#!/usr/bin/env bash
+# Spare cells on a routed level
+set -u -o pipefail
+
+say() { echo "eco: $*"; }
+die() { echo "eco: FAIL $*"; exit 1; }
+
+SPARE_HOME=$(cd "$(dirname "$0")" && pwd)
+DPD_ROOT=$(cd "$SPARE_HOME/../.." && pwd)
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export FLOW_HOME
+export PYTHONDONTWRITEBYTECODE=1
+LEVEL=${SPARE_LEVEL:?set SPARE_LEVEL to tile or top}
+START_DB=${SPARE_START_DB:?set SPARE_START_DB to the routed database}
+START_SDC=${SPARE_START_SDC:-${START_DB%.odb}.sdc}
+MODE_SDC=${SPARE_MODE_SDC:?set SPARE_MODE_SDC to the functional mode constraints}
+OUT=${SPARE_OUT:?set SPARE_OUT to the build folder}
+THREADS=${SPARE_THREADS:-4}
+TIMEOUT=${SPARE_TIMEOUT:-7200}
+CONFIG=$DPD_ROOT/flow/dpd_$LEVEL/setup.mk
+PLATFORM_DIR=$FLOW_HOME/platforms/asap7
+RULES=$PLATFORM_DIR/rcx_patterns.rules
+case $LEVEL in
+  tile) LAYERS="M2 M4 M6" ;;
+  top) LAYERS="M2 M4 M7"
+    START_VIEWS=${SPARE_START_VIEWS:?set SPARE_START_VIEWS to the tile views of the start}
+    VIEWS=${SPARE_VIEWS:?set SPARE_VIEWS to the tile views of the result} ;;
+  *) die "unknown level $LEVEL" ;;
+esac
+
+for file in "$START_DB" "$START_SDC" "$MODE_SDC" "$RULES"; do
+  [ -f "$file" ] || die "missing $file"
+done
+mkdir -p "$OUT/logs" "$OUT/records" || die "cannot make $OUT"
+say "spares on $LEVEL from $START_DB, $THREADS threads, work in $OUT"
+stage_start=$(date +%s)
+
+step() { say "$(date -u +%H:%M:%S) $*"; }
+
+# Run an OpenROAD session, keep its log, print its progress lines.
+openroad_session() {
+  local name=$1
+  shift
+  timeout "$TIMEOUT" openroad -no_init -no_splash -threads "$THREADS" -exit "$@" > "$OUT/logs/$name.log" 2>&1
+  local status=$?
+  grep -E '^eco:' "$OUT/logs/$name.log" | sed 's/^/  /'
+  [ $status -eq 124 ] && die "$name timed out (see $OUT/logs/$name.log)"
+  if [ $status -ne 0 ] || grep -q '^eco: FAIL' "$OUT/logs/$name.log"; then
+    tail -5 "$OUT/logs/$name.log" | sed 's/^/  /'
+    die "$name exited with $status (see $OUT/logs/$name.log)"
+  fi
+}
+
+# Libraries, LEFs and fill as the level's flow takes them
+orfs_variable() {
+  make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$CONFIG" WORK_HOME="$OUT/orfs" \
+    DPD_ROOT="$DPD_ROOT" TOP_VIEWS="$1" "print-$2" 2>/dev/null | sed -n "s/^$2: //p"
+}
+views=${START_VIEWS:-none}
+START_SLOW=$(orfs_variable "$views" SLOW_LIB_FILES)
+START_FAST=$(orfs_variable "$views" FAST_LIB_FILES)
+views=${VIEWS:-none}
+SLOW_LIBS=$(orfs_variable "$views" SLOW_LIB_FILES)
+FAST_LIBS=$(orfs_variable "$views" FAST_LIB_FILES)
+FILL_CELLS=$(orfs_variable "$views" FILL_CELLS)
+for value in START_SLOW START_FAST SLOW_LIBS FAST_LIBS FILL_CELLS; do
+  [ -n "${!value}" ] || die "no $value from the flow"
+done
+for file in $START_SLOW $START_FAST $SLOW_LIBS $FAST_LIBS; do
+  [ -f "$file" ] || die "missing $file"
+done
+
+# Extract in a session of its own, then time one corner a session.
+judge() {
+  local db=$1 name=$2 slow=$3 fast=$4
+  SPARE_DB=$db SPARE_RULES=$RULES SPARE_SPEF=$OUT/$name.spef SPARE_PLATFORM_DIR=$PLATFORM_DIR \
+    openroad_session "extract_$name" "$SPARE_HOME/extract.tcl"
+  SPARE_DB=$db SPARE_SDC=$MODE_SDC SPARE_LIBS="$slow" SPARE_SPEF=$OUT/$name.spef SPARE_CORNER=SS \
+    SPARE_TABLE=$OUT/records/${name}_SS.tsv openroad_session "judge_${name}_SS" "$SPARE_HOME/judge.tcl"
+  SPARE_DB=$db SPARE_SDC=$MODE_SDC SPARE_LIBS="$fast" SPARE_SPEF=$OUT/$name.spef SPARE_CORNER=FF \
+    SPARE_TABLE=$OUT/records/${name}_FF.tsv openroad_session "judge_${name}_FF" "$SPARE_HOME/judge.tcl"
+}
+
+step "start timing"
+judge "$START_DB" start "$START_SLOW" "$START_FAST"
+
+step "placement"
+SPARE_LEVEL=$LEVEL SPARE_DB_IN=$START_DB SPARE_DB_OUT=$OUT/placed.odb SPARE_LAYERS="$LAYERS" \
+  SPARE_FILL_CELLS="$FILL_CELLS" SPARE_RECORDS=$OUT/records openroad_session place "$SPARE_HOME/place.tcl"
+
+step "route"
+route_start=$(date +%s)
+rm -f "$OUT/records/released.txt"
+rounds=${SPARE_ROUNDS:-4}
+for round in $(seq 1 "$rounds"); do
+  say "route round $round"
+  timeout "$TIMEOUT" env SPARE_DB_IN="$OUT/placed.odb" SPARE_DB_OUT="$OUT/routed.odb" \
+    SPARE_NETS="$OUT/records/route_nets.txt" SPARE_LAYERS="$LAYERS" SPARE_THREADS="$THREADS" \
+    SPARE_DRC="$OUT/records/route_drc.rpt" SPARE_RELEASED="$OUT/records/released.txt" \
+    SPARE_OVER="$OUT/records/over_spares.txt" \
+    SPARE_LAST_ROUND=$([ "$round" = "$rounds" ] && echo 1 || echo 0) \
+    openroad -no_init -no_splash -threads "$THREADS" -exit -python "$SPARE_HOME/route.py" \
+    > "$OUT/logs/route_$round.log" 2>&1
+  status=$?
+  grep -E '^eco:' "$OUT/logs/route_$round.log" | sed 's/^/  /'
+  [ $status -eq 0 ] && break
+  [ $status -eq 3 ] && [ "$round" != "$rounds" ] && continue
+  tail -5 "$OUT/logs/route_$round.log" | sed 's/^/  /'
+  die "route round $round exited with $status (see $OUT/logs/route_$round.log)"
+done
+touch "$OUT/records/released.txt"
+echo "route_rounds	$round" > "$OUT/records/route_rounds.tsv"
+
+# Repair the rules that the held route does not keep, with every net regular.
+# A try that stops on a pin without access point is run again with that
+# pin's net routed afresh.
+rm -f "$OUT/records/no_access.txt"
+for try in 1 2 3 4; do
+  say "clean-up route, try $try"
+  timeout "$TIMEOUT" env SPARE_DB_IN="$OUT/routed.odb" SPARE_DB_OUT="$OUT/spare.odb" SPARE_LAYERS="$LAYERS" \
+    SPARE_DRC="$OUT/records/clean_drc.rpt" SPARE_NO_ACCESS="$OUT/records/no_access.txt" \
+    openroad -no_init -no_splash -threads "$THREADS" -exit "$SPARE_HOME/clean.tcl" > "$OUT/logs/clean_$try.log" 2>&1
+  status=$?
+  grep -E '^eco:' "$OUT/logs/clean_$try.log" | sed 's/^/  /'
+  [ $status -eq 0 ] && break
+  pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$OUT/logs/clean_$try.log" | head -1)
+  if [ -z "$pin" ] || [ "$try" = 4 ]; then
+    tail -5 "$OUT/logs/clean_$try.log" | sed 's/^/  /'
+    die "clean-up route try $try exited with $status (see $OUT/logs/clean_$try.log)"
+  fi
+  echo "$pin" >> "$OUT/records/no_access.txt"
+done
+touch "$OUT/records/no_access.txt"
+echo "route_seconds	$(( $(date +%s) - route_start ))" > "$OUT/records/route_time.tsv"
+cp "$START_SDC" "$OUT/spare.sdc" || die "cannot copy the SDC"
+
+step "wires against the start"
+SPARE_START_DB=$START_DB SPARE_DB=$OUT/spare.odb SPARE_RECORDS=$OUT/records \
+  openroad_session compare -python "$SPARE_HOME/compare.py"
+
+step "result timing"
+judge "$OUT/spare.odb" result "$SLOW_LIBS" "$FAST_LIBS"
+
+step "report"
+echo "stage_seconds	$(( $(date +%s) - stage_start ))" > "$OUT/records/stage_time.tsv"
+python3 "$SPARE_HOME/summary.py" --level "$LEVEL" --records "$OUT/records" --report "$OUT/spare_report.md" \
+  --toml "$OUT/spare_frozen_except.toml" || die "timing or counts of the result (see $OUT/spare_report.md)"
+say "$(( ($(date +%s) - stage_start) / 60 )) minutes"
+say "passed"

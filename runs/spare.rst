@@ -1,0 +1,108 @@
+Release 1.2 spare cells
+=======================
+
+Release 1.2 places spare cells into the routed databases of the tile of
+release 1.0 (run e3) and of the ECO'd top of release 1.1 (run b2), with the
+stage in ``flow/spare`` (``make spare-tile``, ``make spare-top``). Runs sp1
+and sp2 are the tile's stage, t1 and t2 the tile's sign-off runs, and sp3
+the top's stage.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sp1
+     - sp2
+   * - clusters (all full, each with a flop)
+     - 65
+     - 65
+   * - spares and ties
+     - 780
+     - 780
+   * - area of spares and ties
+     - 86.2 um2
+     - 86.2 um2
+   * - fill removed, and put in the holes
+     - 939, 741
+     - 939, 741
+   * - farthest logic cell from a cluster
+     - 9.52 um
+     - 9.52 um
+   * - start cells moved, resized, removed
+     - 0, 0, 0
+     - 0, 0, 0
+   * - start nets rerouted
+     - 104
+     - 781
+   * - leaf nets that take a spare flop
+     - 65
+     - 65
+   * - nets over the spares' own metal
+     - held
+     - 428
+   * - held nets in the way of the spare nets
+     - 39
+     - 11
+   * - nets moved by the clean-up route
+     - no clean-up
+     - 277
+   * - route rounds
+     - 2
+     - 2, then the clean-up
+   * - route wall time
+     - 10 min
+     - 23 min
+   * - stage wall time
+     - 14 min
+     - 26 min
+   * - setup at SS, start and result
+     - +25.96 and +25.11 ps
+     - +25.96 and +25.38 ps
+   * - hold at FF, start and result
+     - +10.30 and +10.04 ps
+     - +10.30 and +10.10 ps
+   * - sign-off
+     - t1: FAIL (lvs, routing, drc)
+     - t2 (below)
+
+The stage's start timing equals sign-off's on e3 (setup +25.96 ps at SS,
+hold +10.30 ps at FF), because it extracts with the kit's rules and the
+platform's cut resistances and reads the mode's constraints, whose input
+budgets count from the register nearest the mean clock arrival, as
+sign-off does. The spare flops move that register at both corners (at SS
+from ``u_align/g_copy[9].window_last[4]`` to one of tile phase pair 2),
+which the tile's budgets allow for.
+
+Run sp1 routed the spare nets with every other wire held as special
+wiring, and changed no other wire but the 39 that the router reported in
+the way. Its sign-off run t1 failed three checks:
+
+::
+
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 92 shorts: kern_out[22] to the inside of spare_r02c4_flop, kern_out[21] to spare_r02c4_tie, ...
+    FAIL  routing      4 of 14 items passed
+            fail rules/Corner_Spacing/M2: 58 ... aligned_window[71] and spare_r09c1_tie at 19.326 142.389 um ...
+            fail rules/Lef58EolKeepOut/M2: 93 ... broadcast0_l0_26_net and inst:spare_r03c0_flop ...
+    FAIL  drc          3 of 5 items passed
+            fail rule/M2.S.6: 13 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+
+The spares stand where fill stood, and wires that the fill allowed ran
+over them on M1 and, over the flop, on M2. Held, those wires shorted
+through the cells' own metal. The router also keeps no corner or line-end
+spacing to special wiring. Run sp2 routes every net whose wire crosses a
+spare's metal on its own layer again with the spare nets (428 nets), and
+ends with one pass of the router over the whole tile with every net
+regular, which repaired the 61 violations that the held route left by
+moving 277 nets. That pass met no pin without an access point, the
+router's known stop on a routed block (``clean.tcl`` would run it again
+with that pin's net taken up).
+
+What is open
+------------
+
+- The clean-up pass sweeps the whole tile, as the ECO of release 1.1 did,
+  and moves 277 nets that the spares did not touch.
