@@ -1034,3 +1034,58 @@ that decided something has a record beside this table.
      - 
      - 
      - PASS: the bumps carry 210.109 mA on VDD and 210.110 mA on VSS against a load of 210.110 mA (0.0002%); highest bump 12.06 mA (VDD, 30.54, 140 um) and 9.64 mA (VSS, 50.54, 80 um), west bumps together 64.80 and 67.96 mA; table in the integration notes. With the VDD bump at (30.54, 140) um taken out of the sources list it fails (800 feed squares in the run against 790, and 5.74% of the load missing)
+   * - sp1
+     - tile 1.2
+     - ``make spare-tile`` (first version of ``flow/spare``): 65 full clusters, spare nets routed with every other wire held, 8 threads
+     - +25.11 (stage)
+     - 
+     - +10.04 (FF, stage)
+     - 
+     - router: 0 violations after two rounds
+     - 6,755
+     - 49,425
+     - 780 spares and ties (86.2 um2); 104 start nets rerouted (65 leaf nets, 39 held nets in the way); 14 min; two runs gave the same database. ``runs/spare.rst``
+   * - t1
+     - tile 1.2
+     - ``signoff run signoff/dpd_tile_spare.toml --record`` on sp1
+     - 
+     - 
+     - 
+     - 
+     - lvs, routing and drc fail
+     - 
+     - 
+     - **SIGNOFF FAIL dpd_tile_spare**: 92 shorts of held wires through the spares' own metal (M1, and M2 over the flop), 58 corner-spacing and 93 line-end violations of new wires against held ones, 27 deck markers (M2.S.6, M3.S.6); 26 checks passed
+   * - sp2
+     - tile 1.2
+     - ``make spare-tile`` on ``722fd54``: nets over the spares' metal routed again, then a clean-up pass of the router over the whole tile, 8 threads
+     - +25.38 (stage)
+     - 
+     - +10.10 (FF, stage)
+     - 
+     - router: 0 violations (clean-up 61 to 0)
+     - 6,755
+     - 49,425
+     - 781 start nets rerouted (65 leaf nets, 428 over the spares' metal, 11 in the way, 277 moved by the clean-up); no start cell moved, resized or removed; 26 min (route 23 min), final report and GDS 2 min. ``runs/spare.rst``
+   * - t2
+     - tile 1.2
+     - ``signoff run signoff/dpd_tile_spare.toml --record -j 6`` on sp2
+     - +25.38
+     - 0.0
+     - +10.10 (FF)
+     - 
+     - drc passes (36 of 140 windows)
+     - 6,755
+     - 49,425
+     - **SIGNOFF PASS dpd_tile_spare**: 29 checks, ``frozen`` (clock tree but the 65 spare flops) and ``goals`` on the stage's figures, figures recorded in ``signoff.csv``; power 12.45 mW (s21: 12.41 mW); 11 min at 6 cores
+   * - r6
+     - tile 1.2
+     - ``signoff run signoff/dpd_tile_spare.toml --release -j 6`` on sp2 from a clean clone of ``722fd54`` (``--out build/signoff_release/dpd_tile_spare_r6``)
+     - +25.38
+     - 0.0
+     - +10.10 (FF)
+     - 
+     - drc passes
+     - 6,755
+     - 49,425
+     - **SIGNOFF PASS dpd_tile_spare** at the release bars: 30 checks passed, ``record`` against t2; 15 min at 6 cores beside the top's stage. Excerpt in ``release_tile_spare_r6.txt``

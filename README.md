@@ -15,7 +15,24 @@ The routed tile of run e3 (62.262 x 195.75 um, north up) is in
 `runs/layout_tile_e3.png`, and release 1.0's top (run n6) in
 `runs/layout_top_n6.png`.
 
-**Status: release 1.1 is signed off.** Release 1.1 adds a
+**Status: release 1.2 is in progress; release 1.1 (commit `f46a2a2`) is
+signed off.** Release 1.2 adds spare cells to both levels, so that a fix
+found after tape-out can be made in the metal and via layers alone. They
+go in as a placement ECO on the routed databases that ship (the tile of
+release 1.0 and the ECO'd top of release 1.1), with no start cell moved
+and no change of function, so `ID` keeps 0x4450_02NN. The stage is
+`flow/spare/` (`make spare-tile`, `make spare-top`; `runs/spare.rst`):
+clusters of inverters, NAND2, NOR2, AOI21, OAI21, XOR2, a buffer and,
+beside a clock leaf, a scan flop, each cluster with its tie cell. The
+tile's stage (run sp2, commit `722fd54`) placed 780 spares and ties
+(86.2 um2, 54.2% placed utilization with them) and gives **SIGNOFF PASS
+dpd_tile_spare** (run t2: setup +25.38 ps at SS, hold +10.10 ps at FF;
+release 1.0: +25.96 and +10.30 ps), and at the release bars from a clean
+clone of `722fd54` (run r6, `runs/release_tile_spare_r6.txt`). The top's
+stage, its sign-off and release run, and `make signoff` from a clean
+checkout are open (see Closed and open).
+
+Release 1.1 adds a
 burst length: `PASSES` (0x0028) sets how many passes a start plays, and
 `PLAYED` (0x002C) counts them; `ID` reads 0x4450_02NN (interface document,
 Bursts and Revisions). The tile does not change. The change is a functional
@@ -94,19 +111,23 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `make tile-final`, `make top-final` | a level through detailed routing, fill, its final report and GDS; the tile's passes through its ECO round and slew stage, the top's through its slew stage |
 | `make tile-slew`, `make top-slew` | the slew stage on the routed level (`flow/lib/eco_slew.tcl`): drivers of nets with a pin over 300 ps on the extracted wires upsized in place, only their nets routed again |
 | `make tile-eco`, `make top-eco` | one ECO round on the routed level (`flow/lib/eco.tcl`): output port buffers, slew, setup and hold repair on the extracted wires (new nets on their global routes), and the level routed again; the tile's is in its chain, the top's not (see below) |
-| `make signoff` | release 1.0's tile and top to GDS, the ECO of release 1.1 on the top, `signoff run` of the tile and of the ECO'd top (`signoff/dpd_top_burst.toml`), the own checks on the tile and the ECO'd top, and the hand-off views, with independent steps side by side (`SIGNOFF_JOBS`, 3; the ECO'd top's sign-off at `SIGNOFF_BURST_CORES`, 12, the tile's at `SIGNOFF_TILE_CORES`, 6); fails at the end if any step failed or could not run |
-| `make signoff-top` | `signoff run` of release 1.0's top (`signoff/dpd_top.toml`) |
+| `make signoff` | release 1.0's tile and top to GDS, the ECO of release 1.1 on the top, the spare stages of release 1.2 on both levels, `signoff run` of both 1.2 levels (`signoff/dpd_tile_spare.toml`, `signoff/dpd_top_spare.toml`), the own checks on the 1.2 databases, and the hand-off views, with independent steps side by side (`SIGNOFF_JOBS`, 3; the top's sign-off at `SIGNOFF_TOP_CORES`, 12, the tile's at `SIGNOFF_TILE_CORES`, 6); fails at the end if any step failed or could not run |
+| `make signoff-tile`, `make signoff-top`, `make signoff-burst` | `signoff run` of release 1.0's tile and top and of release 1.1's ECO'd top (`signoff/dpd_top_burst.toml`) |
+| `make spare-tile`, `make spare-top` | the spare stage of release 1.2 (`flow/spare/README.rst`) on the routed tile and top, then their final report and GDS in `build/dpd_tile_spare` and `build/dpd_top_spare`; the top's takes the tile's views written again from the tile with spares |
+| `make spare-records` | the list of spares (`runs/spares_*.tsv`) and the pictures with the spares marked (`runs/spares_*.png`) from both stages |
+| `make survivors` | the surviving mutants of release 1.1 beside the unmodified modules (`tests/survivors/README.rst`) |
 | `make eco-source` | the sources of release 1.1: a copy of `rtl/`, `tb/`, `model/`, `tests/`, `constraints/` and the rest in `build/eco/src`, with the patches in `eco/` applied |
 | `make eco-synth` | synthesis of release 1.1's RTL with release 1.0's settings (the ECO configuration's `files.synth`) |
 | `make eco-stage`, `make eco-final` | the functional ECO on release 1.0's routed top (`flow/eco/run.sh`, `flow/eco/README.rst`), then the final report and GDS of the ECO'd top in `build/dpd_top_burst` |
 | `make eco-model-test`, `make ci-function-burst` | the model tests and the function groups of release 1.1 on the patched copy |
 | `make own-fourstate`, `own-scan`, `own-targets-tile`, `own-targets-top`, `own-skew`, `own-flat-timing`, `own-power` | the project's own checks of what `signoff` does not measure (`scripts/own/README.rst`) |
-| `make own-bad` | each own check on its bad input, which must fail |
+| `make own-bad`, `make own-bad-spare` | each own check on its bad input, which must fail; the second renames one spare flop of the tile, which the scan check must then reject |
 | `make handoff` | the views for the chip (below) |
 | `python3 -m model` | rewrites the test vectors in `tests/cases` |
 | `scripts/layout_image.tcl` | writes the layout pictures in `runs/` from a final database |
 | `scripts/log_excerpt.sh` | writes the excerpt of a `make signoff` log kept in `runs/` |
 | `scripts/clock_insertion.sh` | the clock insertion delays of a routed top at SS, TT and FF from a sign-off run's netlist and extraction (the integration notes' table) |
+| `scripts/bump_currents.py` | the current of every bump from a sign-off run's static drop analysis, checked against the load (the integration notes' supply table) |
 
 A trial layout in another build folder is judged with
 `signoff run signoff/dpd_top.toml -D top_build=FOLDER`, and a top built on
@@ -123,22 +144,22 @@ every mode, stands in for it.
 
 `make handoff` writes the views that the chip needs of both levels into
 `build/handoff/`, which is not committed. They come from the final databases
-(`6_final.odb`, `6_final.gds`) of the tile of release 1.0
-(`build/dpd_tile`) and of the ECO'd top of release 1.1
-(`build/dpd_top_burst`). The target never runs the flow, so you build both
-first (`make eco-final`), or point it at other results folders, for
-example release 1.0's top:
+(`6_final.odb`, `6_final.gds`) of release 1.2, the tile and the top with
+their spares (`build/dpd_tile_spare`, `build/dpd_top_spare`). The target
+never runs the flow, so you build both first (`make spare-top`), or point
+it at other results folders, for example release 1.1's top with release
+1.0's tile:
 
-    make handoff HANDOFF_TOP_RESULTS=$PWD/build/dpd_top/results/asap7/dpd_top/base HANDOFF_DIR=$PWD/build/handoff_1.0
+    make handoff HANDOFF_TILE_RESULTS=$PWD/build/dpd_tile/results/asap7/dpd_tile/base HANDOFF_TOP_RESULTS=$PWD/build/dpd_top_burst/results/asap7/dpd_top/base HANDOFF_DIR=$PWD/build/handoff_1.1
 
 Each view is written in an openroad session of its own, on at most
 `HANDOFF_CORES` threads (3 by default), and is checked as soon as it is
 written; a failed check fails the target. A view is written again only when
 the content of one of its inputs changes. `make handoff-check` runs every
-check again without writing anything. The views in `build/handoff/` now
-come from tile run e3 and the ECO'd top of run b2 (`make handoff` after b3:
-every view written, each checked as written, 328 check lines passed, none
-failed).
+check again without writing anything. The views were last written and
+checked from release 1.1 (tile run e3 and the ECO'd top of run b2: in c1,
+328 check lines passed, none failed); release 1.2's have not been written
+yet.
 
 | view | target | file in `build/handoff/` | built from |
 |---|---|---|---|
@@ -201,6 +222,49 @@ at FF), flat timing across the hierarchy (setup +35.1 ps at SS, hold
 +3.4 ps at FF, release 1.0: +6.9 ps) and idle-to-full power (1.19%, 1.0:
 1.21%) pass, and so does the scan shift through all ten chains (38,468
 flops; chain 8 now 951 flops, chain 9 301).
+
+Closed for release 1.2 so far (commit `722fd54`): the spare stage
+(`flow/spare/`, both levels), the tile's stage (run sp2: 65 full clusters
+at a pitch of 12.0 by 14.9 um, no logic cell farther than 9.52 um from
+one, 780 spares and ties, no start cell moved, resized or removed) and its
+sign-off (run t2, **SIGNOFF PASS dpd_tile_spare**, 29 checks, and at the
+release bars in run r6, with
+`frozen` on release 1.0's tile keeping pins, outline, placement and the
+clock tree but the 65 spare flops), the own targets of the tile (54.2%
+placed utilization with the spares), the own scan check that leaves
+spare flops out of its count, the sign-off configurations of both levels
+with their frozen tables and goals, the survivor testbench of release 1.1
+(`make survivors`, run sv1), and the bump currents of the ECO'd top (run
+bc1, `scripts/bump_currents.py`). The stage's timing equals sign-off's:
++25.38 ps setup and +10.10 ps hold in the stage, +25.38 and +10.10 ps in
+t2.
+
+Open for release 1.2:
+
+- The top's stage has not finished in a run that make reproduces, so the
+  top's sign-off (`signoff/dpd_top_spare.toml`), its own checks (scan
+  through every chain, four-state reset, skew, flat timing, power), the
+  bump currents on the 1.2 top, the hand-off views of 1.2 and the top's
+  list and picture of spares are open. A trial of the top's stage at 6
+  threads held 13,995 nets and let go of 3 to 8 more in each of four route
+  rounds, and was stopped in its fourth.
+- The top's release run (`signoff run signoff/dpd_top_spare.toml
+  --release`) and `make signoff` from a clean checkout have not run. The
+  tile's release run passes (r6).
+- The tile's first stage (run sp1) held every other wire, and its
+  sign-off t1 failed `lvs` (92 shorts through the spares' own metal),
+  `routing` and `drc` (corner and line-end spacing to held wires). Run sp2
+  routes the nets over the spares again and ends with a clean-up pass of
+  the router over the whole tile, which moved 277 nets that the spares did
+  not touch (`runs/spare.rst`).
+- Duplicate code: the stage's timing table repeats the ECO's report
+  (`flow/eco/report.tcl`), its run script the ECO's session wrapper, its
+  clean-up route the violation count of `flow/eco/common.tcl`, and
+  `route.py` walks a wire's shapes twice. The release 1.1 stage files are
+  inputs of that stage, so they were left as they are.
+- The own scan check's spare filter is a patch on the patched copy
+  (`eco/scan_spare.patch`), because `scripts/own/scan.sh` is an input of
+  release 1.1's ECO stage.
 
 Failed on the way: `make signoff`'s first try on a clean clone (of
 `70a0fd4`, run c0) stopped after 10 s. Under the parallel make, the flow's
