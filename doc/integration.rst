@@ -79,6 +79,15 @@ and ``ID`` keeps its revision byte 0x02. What differs for the chip:
   spare flop, 428 nets whose wires crossed metal of a spare, 11 nets in
   the way of the spare nets and 277 that the clean-up route moved. Every
   other wire is as it was.
+- The top holds 1,368 spares and ties in 136 clusters (124.0 um2, run sp3):
+  94 full clusters over the west end, 40 of them with a flop on a leaf of
+  the top's own registers, and 42 small ones along the strips and in the
+  channels between the tiles. 354 of its nets were routed again.
+- ``trig_in`` keeps the top's thinnest margins, with less of them: setup
+  +34.34 ps at SS (release 1.1: +35.27 ps) and hold +11.63 ps at FF
+  (+12.53 ps), as the stage reads them. The spare flops move the registers
+  to which the input budgets are referenced; at FF the register nearest
+  the mean ``reg_clk`` arrival is now a spare flop.
 
 Outline and placement
 ---------------------
@@ -640,8 +649,8 @@ and north of the tile row, east of tile 7 and in the channels. A spare flop
 is clocked from the leaf net beside it (behind the clock gate in the tile)
 with D, SI and SE tied low, so its output never changes, and it is in no
 scan chain. The list of every spare with its cell, cluster and place is in
-``runs/spares_tile.tsv`` (and ``runs/spares_top.tsv`` once the top's stage
-has run), and the picture ``runs/spares_tile.png`` marks them in red.
+``runs/spares_tile.tsv`` and ``runs/spares_top.tsv``, and the pictures
+``runs/spares_tile.png`` and ``runs/spares_top.png`` mark them in red.
 
 Every spare and tie is named ``spare_<cluster>_<cell>`` (the tie
 ``spare_<cluster>_tielo``, its net ``spare_<cluster>_tie``), so

@@ -1089,3 +1089,47 @@ that decided something has a record beside this table.
      - 6,755
      - 49,425
      - **SIGNOFF PASS dpd_tile_spare** at the release bars: 30 checks passed, ``record`` against t2; 15 min at 6 cores beside the top's stage. Excerpt in ``release_tile_spare_r6.txt``
+   * - ci (1.2)
+     - both
+     - ``.ci/run`` on a clean clone of ``145a950``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 708 s, beside the top's spare stage
+   * - sp3
+     - top 1.2
+     - ``make spare-top`` on ``722fd54`` with the tile of sp2: 94 full and 42 small clusters, 8 threads
+     - +34.34 (stage)
+     - 
+     - +11.63 (FF, stage)
+     - 
+     - router: 0 violations (four rounds, clean-up 59 to 0)
+     - 1,375
+     - 
+     - 1,368 spares and ties (124.0 um2, 40 flops on 38 leaf nets); 354 start nets rerouted (38 leaf nets, 123 over the spares' metal, 15 in the way, 178 moved by the clean-up); no start cell moved, resized or removed; the tile's abstract unchanged; 44 min, final report and GDS 1.5 min. ``runs/spare.rst``
+   * - u1
+     - top 1.2
+     - ``signoff run signoff/dpd_top_spare.toml --record -j 12`` on sp3
+     - +34.35
+     - 0.0
+     - +11.63 (FF)
+     - 
+     - drc passes (269 of 1,344 windows)
+     - 1,375
+     - 
+     - **SIGNOFF PASS dpd_top_spare**: 31 checks, ``levels`` on t2, ``frozen`` (clock tree but the 40 spare flops) and ``goals`` on the stage's figures, figures recorded in ``signoff.csv``; power 147.44 mW (b3: 147.08 mW); 20 min at 12 cores
+   * - o1
+     - both 1.2
+     - own checks on sp2 and sp3 with u1's netlists and extraction (``SPARE_OWN``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - targets pass (tile 54.2% placed with the spares, top channels and layers), scan through all ten chains (38,468 flops; 65 spare flops of the tile and 40 of the top left out of the count), four-state reset, array skew 34.3 ps at SS and 24.5 ps at FF over 37,736 tile registers (b2: 33.0 and 24.1 ps over 37,216); ``own-bad-spare`` fails as it must (4,652 flops on the chains against 4,653 in the netlist)

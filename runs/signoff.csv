@@ -73,3 +73,22 @@ dpd_top_burst,setup_slack_ns,0.035269
 dpd_top_burst,synth_cells,7206
 dpd_top_burst,timed_endpoints,12834
 dpd_top_burst,wire_length_um,141426
+dpd_top_spare,bench_idle_end_ns,5025.5
+dpd_top_spare,bench_idle_start_ns,4224.48
+dpd_top_spare,bench_latency_cycles,16
+dpd_top_spare,bench_load_end_ns,4145.18
+dpd_top_spare,bench_load_start_ns,2303.76
+dpd_top_spare,bench_symbols_per_cycle,96
+dpd_top_spare,cell_area_um2,1375.01
+dpd_top_spare,core_area_um2,126429
+dpd_top_spare,die_area_um2,127330
+dpd_top_spare,excepted_endpoints,4268
+dpd_top_spare,exceptions,8
+dpd_top_spare,hold_slack_ns,0.011633
+dpd_top_spare,max_delays_ns,10.889
+dpd_top_spare,period_ns,0.889
+dpd_top_spare,power_mw,147.442
+dpd_top_spare,setup_slack_ns,0.034345
+dpd_top_spare,synth_cells,7206
+dpd_top_spare,timed_endpoints,12834
+dpd_top_spare,wire_length_um,141907

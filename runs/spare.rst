@@ -4,8 +4,9 @@ Release 1.2 spare cells
 Release 1.2 places spare cells into the routed databases of the tile of
 release 1.0 (run e3) and of the ECO'd top of release 1.1 (run b2), with the
 stage in ``flow/spare`` (``make spare-tile``, ``make spare-top``). Runs sp1
-and sp2 are the tile's stage, t1 and t2 the tile's sign-off runs, and sp3
-the top's stage.
+and sp2 are the tile's stage, t1, t2 and r6 the tile's sign-off runs, and
+sp3 the top's stage (``make spare-top`` on ``722fd54``, with the tile of
+sp2).
 
 Tile
 ----
@@ -101,8 +102,65 @@ moving 277 nets. That pass met no pin without an access point, the
 router's known stop on a routed block (``clean.tcl`` would run it again
 with that pin's net taken up).
 
+Top
+---
+
+The top's stage takes the tile's GDS of sp2 and its timing views, written
+again from the tile with spares; the tile's LEF abstract comes out equal
+to the one that the top's database holds, so the top keeps its master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sp3
+   * - full clusters in the west end
+     - 94 on a grid of 14.4 by 14.3 um; 4 grid points inside SRAMs left out,
+       the others inside an SRAM moved to its edge
+   * - small clusters
+     - 9 south and 9 north of the tiles (59.2 um apart), 3 east of tile 7
+       and 3 in each of the 7 channels (65.3 um apart)
+   * - spare flops
+     - 40, on 38 leaf nets of the top's own registers
+   * - spares and ties
+     - 1,368 (124.0 um2)
+   * - farthest logic cell of the west end from a full cluster
+     - 10.03 um
+   * - fill removed, and put in the holes
+     - 962, 1,161
+   * - start cells moved, resized, removed
+     - 0, 0, 0
+   * - start nets rerouted
+     - 354: 38 leaf nets, 123 over the spares' metal, 15 in the way, 178
+       moved by the clean-up
+   * - route rounds
+     - 4, then the clean-up (59 violations to 0)
+   * - stage wall time
+     - 44 min (route 42 min) at 8 threads, final report and GDS 1.5 min
+   * - setup at SS, start and result
+     - +35.27 and +34.34 ps, both on ``trig_in``
+   * - hold at FF, start and result
+     - +12.53 and +11.63 ps, both on ``trig_in``
+   * - ``clk`` budget reference at SS
+     - ``u_kstore.kernel_read[181]`` before, ``u_kstore.kernel_read[48]``
+       after
+   * - ``reg_clk`` budget reference at FF
+     - ``u_regs.kernel_data[163]`` before, the spare flop
+       ``spare_w05c5_flop`` after
+
+The stage's start timing equals sign-off's on b2 (b3: +35.27 ps setup and
++12.53 ps hold on ``trig_in``). The 40 spare flops move the registers to
+which the input budgets are referenced, and at FF the register nearest the
+mean ``reg_clk`` arrival is now a spare flop. ``trig_in`` loses 0.93 ps of
+setup and 0.90 ps of hold, from the references and from its rerouted
+neighbours. The stage's route rounds let go of 3, 4 and 8 held nets before
+the fourth ended without a violation.
+
 What is open
 ------------
 
-- The clean-up pass sweeps the whole tile, as the ECO of release 1.1 did,
-  and moves 277 nets that the spares did not touch.
+- The clean-up pass sweeps the whole level, as the ECO of release 1.1 did,
+  and moves nets that the spares did not touch (277 in the tile, 178 at
+  the top).
+- The stage's table of the endpoints that lost most slack sorts the
+  unconstrained ones (infinite slack) among them.
