@@ -17,7 +17,9 @@ again; p10 or s13 for the earlier top where stated) and are kept in tables
 of their own, so that they can be replaced from a later run. Both levels
 are signed off in run m2 and released (see the README). Release 1.1's
 ECO'd top is signed off in runs c1 (``make signoff`` from an empty build)
-and r5 (the release run).
+and r5 (the release run). Release 1.2's spare cells come from the stage
+runs sp2 (tile) and sp3 (top), signed off in t2 and u1; release 1.2 is not
+released yet (see the README).
 
 Release 1.1
 -----------
@@ -87,7 +89,10 @@ and ``ID`` keeps its revision byte 0x02. What differs for the chip:
   +34.34 ps at SS (release 1.1: +35.27 ps) and hold +11.63 ps at FF
   (+12.53 ps), as the stage reads them. The spare flops move the registers
   to which the input budgets are referenced; at FF the register nearest
-  the mean ``reg_clk`` arrival is now a spare flop.
+  the mean ``reg_clk`` arrival is now a spare flop. Timed flat across the
+  hierarchy, ``trig_in``'s hold at FF is 1.7 ps short (release 1.1:
+  +3.4 ps), so the target of no violation in flat timing is not met in
+  release 1.2 yet.
 
 Outline and placement
 ---------------------

@@ -159,6 +159,13 @@ the fourth ended without a violation.
 What is open
 ------------
 
+- Timed flat across the hierarchy (own check, run o1), hold at FF fails
+  by 1.74 ps at ``u_seq.start_stage[0]`` and 0.18 ps at ``u_seq.playing``,
+  both from ``trig_in`` (release 1.1: +3.4 ps). Sign-off's hierarchical
+  hold on the same path is +11.63 ps. The data path is unchanged; the flat
+  session references the input budget to a register whose clock arrives
+  at 425.9 ps against a capture clock at 504.1 ps.
+
 - The clean-up pass sweeps the whole level, as the ECO of release 1.1 did,
   and moves nets that the spares did not touch (277 in the tile, 178 at
   the top).

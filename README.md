@@ -15,8 +15,10 @@ The routed tile of run e3 (62.262 x 195.75 um, north up) is in
 `runs/layout_tile_e3.png`, and release 1.0's top (run n6) in
 `runs/layout_top_n6.png`.
 
-**Status: release 1.2 is in progress; release 1.1 (commit `f46a2a2`) is
-signed off.** Release 1.2 adds spare cells to both levels, so that a fix
+**Status: release 1.2 passes sign-off at both levels, but its own flat
+timing check fails hold at FF by 1.7 ps, and its clean rebuild and the
+top's release run are open, so it is not released. Release 1.1 (commit
+`f46a2a2`) stays signed off.** Release 1.2 adds spare cells to both levels, so that a fix
 found after tape-out can be made in the metal and via layers alone. They
 go in as a placement ECO on the routed databases that ship (the tile of
 release 1.0 and the ECO'd top of release 1.1), with no start cell moved
@@ -24,13 +26,15 @@ and no change of function, so `ID` keeps 0x4450_02NN. The stage is
 `flow/spare/` (`make spare-tile`, `make spare-top`; `runs/spare.rst`):
 clusters of inverters, NAND2, NOR2, AOI21, OAI21, XOR2, a buffer and,
 beside a clock leaf, a scan flop, each cluster with its tie cell. The
-tile's stage (run sp2, commit `722fd54`) placed 780 spares and ties
-(86.2 um2, 54.2% placed utilization with them) and gives **SIGNOFF PASS
-dpd_tile_spare** (run t2: setup +25.38 ps at SS, hold +10.10 ps at FF;
-release 1.0: +25.96 and +10.30 ps), and at the release bars from a clean
-clone of `722fd54` (run r6, `runs/release_tile_spare_r6.txt`). The top's
-stage, its sign-off and release run, and `make signoff` from a clean
-checkout are open (see Closed and open).
+tile's stage (run sp2, commit `722fd54`) placed 780 spares and ties and
+gives **SIGNOFF PASS dpd_tile_spare** (run t2), also at the release bars
+from a clean clone of `722fd54` (run r6,
+`runs/release_tile_spare_r6.txt`). The top's stage (run sp3, on
+`722fd54` with the tile of sp2) placed 1,368 and gives **SIGNOFF PASS
+dpd_top_spare** (run u1, commit `aa2e8bf`), with `levels` on t2. `make signoff` from a
+clean checkout and the hand-off views of 1.2 have not run (see Closed and
+open). Every own check passes on the 1.2 databases but flat timing, whose
+hold at FF is -1.7 ps on two endpoints (run o1).
 
 Release 1.1 adds a
 burst length: `PASSES` (0x0028) sets how many passes a start plays, and
@@ -57,6 +61,34 @@ Release 1.0 (commit `5648efa`) stays signed off and rebuildable: `make
 tile-final top-final` rebuilds it from the unchanged sources, and a
 rebuild from an empty `build/` repeated its figures exactly (runs s21 and
 s22).
+
+## Targets of release 1.2
+
+Each figure names its run and commit: the tile's stage sp2 and sign-off t2
+(`722fd54`), the top's stage sp3 and sign-off u1 (`aa2e8bf`), and the own
+checks o1 on both. Release 1.1's figure (runs b3, s21 and the own checks on
+b2) stands beside it. Every target of release 1.1's table below that this
+table does not repeat is unchanged, since the outline, pins, layers and
+function do not change.
+
+| target | specification | release 1.2 | release 1.1 |
+|---|---|---|---|
+| tile setup | 889 ps at SS with OCV | met: +25.38 ps (t2) | +25.96 ps (s21) |
+| tile hold | no violation | met: +10.10 ps at FF (t2) | +10.30 ps |
+| top setup, `trig_in` at sign-off | 889 ps at SS | met: +34.35 ps (u1) | +35.27 ps (b3) |
+| top hold, `trig_in` at sign-off | no violation | met: +11.63 ps at FF (u1) | +12.53 ps |
+| flat timing across the hierarchy | no violation | **not met**: hold -1.7 ps at FF on 2 endpoints; setup +32.4 ps at SS, hold +26.3 ps at SS, setup +197.8 ps at FF (o1) | setup +35.1 ps (SS), hold +3.4 ps (FF) |
+| array skew | at most 100 ps | met: 34.3 ps at SS, 24.5 ps at FF over 37,736 registers (o1) | 33.0 and 24.1 ps over 37,216 |
+| IR drop | top 2.5%, tile 0.5% | met: tile 0.25% (t2), top 1.48% (u1) | tile 0.25%, top 1.48% |
+| clock slew, top | 60 ps at TT | met: 55.3 ps (u1) | 55.5 ps |
+| power on the bench's workload | see `doc/plan.rst` | tile 12.45 mW (t2), top 147.44 mW (u1), estimates | 12.41 mW, 147.08 mW |
+| tile utilization | 54% | 54.2% placed with 86.2 um2 of spares and ties (53.4% without; o1) | 53.4% |
+| spares, tile | clusters at most 15 um apart | 780 spares and ties in 65 clusters, 86.2 um2, 1.28% of the tile's cell area; farthest logic cell 9.52 um from a cluster (sp2) | none |
+| spares, top | west end at most 15 um apart, strips at most 66.5 um | 1,368 in 94 full and 42 small clusters, 124.0 um2, 9.02% of the top's cell area; farthest logic cell 10.03 um (sp3) | none |
+| frozen figures | no start cell moved, resized or removed | 0, 0, 0 at both levels; nets rerouted 781 (tile) and 354 (top), within the goals (t2, u1) | ECO: 0 moved, 0 resized |
+| scan | every chain | 38,468 flops through all ten chains, 105 spare flops left out (o1) | 38,468 |
+| SLVT share | at most 35% | 0% | 0% |
+| DRC and LVS | no class beyond a stock block's | pass at both levels (t2, u1) | pass |
 
 ## Targets against results
 
@@ -223,48 +255,54 @@ at FF), flat timing across the hierarchy (setup +35.1 ps at SS, hold
 1.21%) pass, and so does the scan shift through all ten chains (38,468
 flops; chain 8 now 951 flops, chain 9 301).
 
-Closed for release 1.2 so far (commit `722fd54`): the spare stage
-(`flow/spare/`, both levels), the tile's stage (run sp2: 65 full clusters
-at a pitch of 12.0 by 14.9 um, no logic cell farther than 9.52 um from
-one, 780 spares and ties, no start cell moved, resized or removed) and its
-sign-off (run t2, **SIGNOFF PASS dpd_tile_spare**, 29 checks, and at the
-release bars in run r6, with
-`frozen` on release 1.0's tile keeping pins, outline, placement and the
-clock tree but the 65 spare flops), the own targets of the tile (54.2%
-placed utilization with the spares), the own scan check that leaves
-spare flops out of its count, the sign-off configurations of both levels
-with their frozen tables and goals, the survivor testbench of release 1.1
-(`make survivors`, run sv1), and the bump currents of the ECO'd top (run
-bc1, `scripts/bump_currents.py`). The stage's timing equals sign-off's:
-+25.38 ps setup and +10.10 ps hold in the stage, +25.38 and +10.10 ps in
-t2.
+Closed for release 1.2: the spare stage (`flow/spare/`) on both levels,
+the tile's stage sp2 and its sign-off (t2, and at the release bars in r6,
+commit `722fd54`), the top's stage sp3 and its sign-off u1 (commit
+`aa2e8bf`), with `frozen` on each level's release database keeping pins,
+outline, placement and the clock tree but the spare flops, and the goals
+of no start cell moved, resized or removed. The stage's timing equals
+sign-off's at both levels (tile +25.38 and +10.10 ps, top +34.35 and
++11.63 ps in both), because the stage extracts and reads the constraints
+as sign-off does. These own checks pass on the 1.2 databases (run o1): targets (tile 54.2%
+placed with the spares), scan through all ten chains with the spare flops
+left out of the count, four-state reset and array skew; the scan check's
+bad input with a renamed spare fails as it must. Flat timing fails (see
+Open).
+Also closed: the survivor testbench of release 1.1 (`make survivors`, run
+sv1) and the bump currents of the ECO'd top (run bc1,
+`scripts/bump_currents.py`).
 
 Open for release 1.2:
 
-- The top's stage has not finished in a run that make reproduces, so the
-  top's sign-off (`signoff/dpd_top_spare.toml`), its own checks (scan
-  through every chain, four-state reset, skew, flat timing, power), the
-  bump currents on the 1.2 top, the hand-off views of 1.2 and the top's
-  list and picture of spares are open. A trial of the top's stage at 6
-  threads held 13,995 nets and let go of 3 to 8 more in each of four route
-  rounds, and was stopped in its fourth.
-- The top's release run (`signoff run signoff/dpd_top_spare.toml
-  --release`) and `make signoff` from a clean checkout have not run. The
-  tile's release run passes (r6).
+- `make signoff` from a clean checkout has not run, and neither has the
+  hand-off of 1.2 (`make handoff`), the bump currents on the 1.2 top or,
+  at the time of writing, the top's release run (see the runs table).
+- Flat timing across the hierarchy fails on the 1.2 databases: hold at FF
+  is -1.7 ps on two endpoints (release 1.1: +3.4 ps), while sign-off's
+  hierarchical hold is +11.63 ps. Its other corners and modes pass
+  (setup +32.4 ps at SS). The failing paths are read out in the runs
+  table (run o1). Idle-to-full power had not finished when this was
+  written.
 - The tile's first stage (run sp1) held every other wire, and its
   sign-off t1 failed `lvs` (92 shorts through the spares' own metal),
   `routing` and `drc` (corner and line-end spacing to held wires). Run sp2
   routes the nets over the spares again and ends with a clean-up pass of
-  the router over the whole tile, which moved 277 nets that the spares did
-  not touch (`runs/spare.rst`).
+  the router over the whole level, which moved 277 nets in the tile and
+  178 at the top that the spares did not touch (`runs/spare.rst`). The
+  stage took 26 min on the tile and 44 min on the top.
+- At FF the register nearest the mean `reg_clk` arrival, to which the
+  register port's input budgets are referenced, is now a spare flop.
+- `trig_in` lost 0.92 ps of setup and 0.90 ps of hold against release 1.1.
 - Duplicate code: the stage's timing table repeats the ECO's report
   (`flow/eco/report.tcl`), its run script the ECO's session wrapper, its
   clean-up route the violation count of `flow/eco/common.tcl`, and
-  `route.py` walks a wire's shapes twice. The release 1.1 stage files are
-  inputs of that stage, so they were left as they are.
+  `route.py` walks a wire's shapes twice. The stage's table of the
+  endpoints that lost most slack sorts unconstrained endpoints among them.
 - The own scan check's spare filter is a patch on the patched copy
   (`eco/scan_spare.patch`), because `scripts/own/scan.sh` is an input of
   release 1.1's ECO stage.
+- The top's spares take 9.0% of its standard-cell area (124.0 of 1,375
+  um2), since the west end is sparse and every grid point gets a cluster.
 
 Failed on the way: `make signoff`'s first try on a clean clone (of
 `70a0fd4`, run c0) stopped after 10 s. Under the parallel make, the flow's
