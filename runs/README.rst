@@ -1132,7 +1132,7 @@ that decided something has a record beside this table.
      - 
      - 
      - 
-     - targets pass (tile 54.2% placed with the spares, top channels and layers), scan through all ten chains (38,468 flops; 65 spare flops of the tile and 40 of the top left out of the count), four-state reset, array skew 34.3 ps at SS and 24.5 ps at FF over 37,736 tile registers (b2: 33.0 and 24.1 ps over 37,216); ``own-bad-spare`` fails as it must (4,652 flops on the chains against 4,653 in the netlist). Flat timing **fails**: hold at FF in ``func`` is -1.74 ps at ``u_seq.start_stage[0]`` and -0.18 ps at ``u_seq.playing``, both from ``trig_in`` (b2: +3.4 ps), while setup at SS (+32.4 ps; b2 +35.1 ps), hold at SS (+26.3 ps), setup at FF (+197.8 ps) and shift mode pass. The path read out at FF: the input budget's reference clock arrives at 425.9 ps and the capture clock at 504.1 ps, with the same data path as sign-off's (data at 515.3 ps, required 517.0 ps); sign-off's hierarchical hold on it is +11.63 ps (u1). Idle-to-full power was still running at the stop
+     - targets pass (tile 54.2% placed with the spares, top channels and layers), scan through all ten chains (38,468 flops; 65 spare flops of the tile and 40 of the top left out of the count), four-state reset, array skew 34.3 ps at SS and 24.5 ps at FF over 37,736 tile registers (b2: 33.0 and 24.1 ps over 37,216); ``own-bad-spare`` fails as it must (4,652 flops on the chains against 4,653 in the netlist). Flat timing **fails**: hold at FF in ``func`` is -1.74 ps at ``u_seq.start_stage[0]`` and -0.18 ps at ``u_seq.playing``, both from ``trig_in`` (b2: +3.4 ps), while setup at SS (+32.4 ps; b2 +35.1 ps), hold at SS (+26.3 ps), setup at FF (+197.8 ps) and shift mode pass. The path read out at FF: the input budget's reference clock arrives at 425.9 ps and the capture clock at 504.1 ps, with the same data path as sign-off's (data at 515.3 ps, required 517.0 ps); sign-off's hierarchical hold on it is +11.63 ps (u1). Idle-to-full power passes: 1.19% (b2: 1.19%)
    * - ci (1.2, 2)
      - both
      - ``.ci/run`` on a clean clone of ``aa2e8bf``
@@ -1147,11 +1147,11 @@ that decided something has a record beside this table.
    * - r7
      - top 1.2
      - ``signoff run signoff/dpd_top_spare.toml --release -j 12`` on sp3 from a clean clone of ``aa2e8bf`` (``--out build/signoff_release/dpd_top_spare_r7``)
+     - +34.35
+     - 0.0
+     - +11.63 (FF)
      - 
+     - drc passes (269 of 1,344 windows)
+     - 1,375
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - still running at the stop (28 checks passed, ``drc`` running); its verdict is not recorded here
+     - **SIGNOFF PASS dpd_top_spare** at the release bars: 32 checks passed, ``record`` against u1, ``levels`` on t2; 24 min at 12 cores beside CI and the own checks. Excerpt in ``release_top_spare_r7.txt``

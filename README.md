@@ -15,9 +15,9 @@ The routed tile of run e3 (62.262 x 195.75 um, north up) is in
 `runs/layout_tile_e3.png`, and release 1.0's top (run n6) in
 `runs/layout_top_n6.png`.
 
-**Status: release 1.2 passes sign-off at both levels, but its own flat
-timing check fails hold at FF by 1.7 ps, and its clean rebuild and the
-top's release run are open, so it is not released. Release 1.1 (commit
+**Status: release 1.2 passes sign-off at both levels, at the release bars
+too, but its own flat timing check fails hold at FF by 1.7 ps and its
+clean rebuild has not run, so it is not released. Release 1.1 (commit
 `f46a2a2`) stays signed off.** Release 1.2 adds spare cells to both levels, so that a fix
 found after tape-out can be made in the metal and via layers alone. They
 go in as a placement ECO on the routed databases that ship (the tile of
@@ -31,7 +31,9 @@ gives **SIGNOFF PASS dpd_tile_spare** (run t2), also at the release bars
 from a clean clone of `722fd54` (run r6,
 `runs/release_tile_spare_r6.txt`). The top's stage (run sp3, on
 `722fd54` with the tile of sp2) placed 1,368 and gives **SIGNOFF PASS
-dpd_top_spare** (run u1, commit `aa2e8bf`), with `levels` on t2. `make signoff` from a
+dpd_top_spare** (run u1, commit `aa2e8bf`), with `levels` on t2, also
+at the release bars from a clean clone of `aa2e8bf` (run r7,
+`runs/release_top_spare_r7.txt`). `make signoff` from a
 clean checkout and the hand-off views of 1.2 have not run (see Closed and
 open). Every own check passes on the 1.2 databases but flat timing, whose
 hold at FF is -1.7 ps on two endpoints (run o1).
@@ -81,6 +83,7 @@ function do not change.
 | array skew | at most 100 ps | met: 34.3 ps at SS, 24.5 ps at FF over 37,736 registers (o1) | 33.0 and 24.1 ps over 37,216 |
 | IR drop | top 2.5%, tile 0.5% | met: tile 0.25% (t2), top 1.48% (u1) | tile 0.25%, top 1.48% |
 | clock slew, top | 60 ps at TT | met: 55.3 ps (u1) | 55.5 ps |
+| idle-to-full power | at most 15% | met: 1.19% (o1) | 1.19% |
 | power on the bench's workload | see `doc/plan.rst` | tile 12.45 mW (t2), top 147.44 mW (u1), estimates | 12.41 mW, 147.08 mW |
 | tile utilization | 54% | 54.2% placed with 86.2 um2 of spares and ties (53.4% without; o1) | 53.4% |
 | spares, tile | clusters at most 15 um apart | 780 spares and ties in 65 clusters, 86.2 um2, 1.28% of the tile's cell area; farthest logic cell 9.52 um from a cluster (sp2) | none |
@@ -257,15 +260,16 @@ flops; chain 8 now 951 flops, chain 9 301).
 
 Closed for release 1.2: the spare stage (`flow/spare/`) on both levels,
 the tile's stage sp2 and its sign-off (t2, and at the release bars in r6,
-commit `722fd54`), the top's stage sp3 and its sign-off u1 (commit
-`aa2e8bf`), with `frozen` on each level's release database keeping pins,
+commit `722fd54`), the top's stage sp3 and its sign-off u1 (and at the
+release bars in r7, commit `aa2e8bf`), with `frozen` on each level's release database keeping pins,
 outline, placement and the clock tree but the spare flops, and the goals
 of no start cell moved, resized or removed. The stage's timing equals
 sign-off's at both levels (tile +25.38 and +10.10 ps, top +34.35 and
 +11.63 ps in both), because the stage extracts and reads the constraints
 as sign-off does. These own checks pass on the 1.2 databases (run o1): targets (tile 54.2%
 placed with the spares), scan through all ten chains with the spare flops
-left out of the count, four-state reset and array skew; the scan check's
+left out of the count, four-state reset, array skew and idle-to-full power
+(1.19%); the scan check's
 bad input with a renamed spare fails as it must. Flat timing fails (see
 Open).
 Also closed: the survivor testbench of release 1.1 (`make survivors`, run
@@ -275,14 +279,12 @@ sv1) and the bump currents of the ECO'd top (run bc1,
 Open for release 1.2:
 
 - `make signoff` from a clean checkout has not run, and neither has the
-  hand-off of 1.2 (`make handoff`), the bump currents on the 1.2 top or,
-  at the time of writing, the top's release run (see the runs table).
+  hand-off of 1.2 (`make handoff`) or the bump currents on the 1.2 top.
 - Flat timing across the hierarchy fails on the 1.2 databases: hold at FF
   is -1.7 ps on two endpoints (release 1.1: +3.4 ps), while sign-off's
   hierarchical hold is +11.63 ps. Its other corners and modes pass
   (setup +32.4 ps at SS). The failing paths are read out in the runs
-  table (run o1). Idle-to-full power had not finished when this was
-  written.
+  table (run o1).
 - The tile's first stage (run sp1) held every other wire, and its
   sign-off t1 failed `lvs` (92 shorts through the spares' own metal),
   `routing` and `drc` (corner and line-end spacing to held wires). Run sp2
