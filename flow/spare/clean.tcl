@@ -1,13 +1,35 @@
 # Spare stage clean-up route
 
 source [file join [file dirname [info script]] .. eco common.tcl]
-foreach name {SPARE_DB_IN SPARE_DB_OUT SPARE_LAYERS SPARE_DRC SPARE_NO_ACCESS} {
+foreach name {SPARE_DB_IN SPARE_DB_OUT SPARE_LAYERS SPARE_DRC SPARE_NO_ACCESS SPARE_ROUTED SPARE_KEEP} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     eco_fail "$name is not set"
   }
 }
 read_db $::env(SPARE_DB_IN)
 set block [ord::get_db_block]
+if {$::env(SPARE_KEEP) ni {clock untouched}} {
+  eco_fail "SPARE_KEEP is $::env(SPARE_KEEP), not clock or untouched"
+}
+
+# The nets that the stage routed: the spare nets, the nets over the spares'
+# own metal and the held nets that the route let go.
+set routed [dict create]
+foreach file $::env(SPARE_ROUTED) {
+  if {![file exists $file]} {
+    eco_fail "missing $file"
+  }
+  set handle [open $file]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name ne ""} {
+      dict set routed $name 1
+    }
+  }
+  close $handle
+}
+if {[dict size $routed] == 0} {
+  eco_fail "no routed nets listed in $::env(SPARE_ROUTED)"
+}
 
 # A pin that the router found without an access point in an earlier try
 # stops it again, on a net that the stage never touched. That net's wire is
@@ -24,6 +46,7 @@ if {[file exists $::env(SPARE_NO_ACCESS)]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    dict set routed [$net getName] 1
     puts "eco: [$net getName] routed again for pin $pin"
   }
   close $handle
@@ -31,8 +54,32 @@ if {[file exists $::env(SPARE_NO_ACCESS)]} {
 
 # The router keeps no spacing to the corners and line ends of special
 # wiring as it does to regular wires, so one pass over the whole block,
-# with every net regular again, repairs what the held route left. It moves
-# only the nets of the violations that it finds.
+# with every net regular again, repairs what the held route left. It rips
+# up the nets of the violations that it finds, and the nets of the new
+# violations that its own repairs make, so on the top of run sp3 it moved
+# the root net of the sequencer's clock onto a detour through M2 (5 ps of
+# its latency, flat hold at FF then missed by 1.7 ps). The router rips up
+# no net without guides: the nets to keep (the clock nets, or every net
+# that the stage did not route) give up their guides for the pass and get
+# them back after. They stay regular wiring, so the router keeps every
+# rule to them, and repairs a violation by moving the other net.
+set kept [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} {
+    continue
+  }
+  if {$::env(SPARE_KEEP) eq "clock" && [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set kept [$net getName] $guides
+  $net clearGuides
+}
+puts "eco: [dict size $kept] nets kept from the clean-up ($::env(SPARE_KEEP)), [dict size $routed] routed by the stage"
 lassign $::env(SPARE_LAYERS) bottom clock_bottom top
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 file delete -force $::env(SPARE_DRC)
@@ -50,6 +97,16 @@ if {[file exists $::env(SPARE_DRC)]} {
   close $handle
 }
 puts "eco: clean-up route ends with $violations violations"
+dict for {name guides} $kept {
+  set net [$block findNet $name]
+  foreach entry $guides {
+    lassign $entry layer via_layer box congested jumper at_term
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $at_term
+  }
+}
+puts "eco: guides of [dict size $kept] kept nets restored"
 if {$violations > 0} {
   eco_fail "routing violations remain, see $::env(SPARE_DRC)"
 }

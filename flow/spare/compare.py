@@ -58,6 +58,11 @@ cleanup = sorted(set(changed) - routed - released - over)
 print(f"eco: {len(changed)} start nets rerouted: {len(set(changed) & routed)} leaf nets that take a spare flop, "
       f"{len(set(changed) & over)} over the spares' own metal, {len(set(changed) & released)} held nets in the way, "
       f"{len(cleanup)} moved by the clean-up route; {len(new_nets)} new nets", flush=True)
+# Clock nets rerouted beyond the leaf nets that take a spare flop: each one
+# moves the clock arrival of the registers below it.
+clock_moved = sorted(name for name in changed if name not in routed and start.findNet(name).getSigType() == "CLOCK")
+print(f"eco: {len(clock_moved)} clock nets rerouted beyond the leaf nets that take a spare flop"
+      + (f": {' '.join(clock_moved[:20])}" if clock_moved else ""), flush=True)
 if unrouted:
     fail(f"{len(unrouted)} nets without a wire: {unrouted[:10]}")
 
@@ -94,6 +99,7 @@ with open(os.path.join(records, "compare_counts.tsv"), "w") as handle:
     handle.write(f"over_spares\t{len(set(changed) & over)}\n")
     handle.write(f"router_moved\t{len(set(changed) & released)}\n")
     handle.write(f"cleanup_moved\t{len(cleanup)}\n")
+    handle.write(f"clock_nets_moved\t{len(clock_moved)}\n")
     handle.write(f"new_nets\t{len(new_nets)}\n")
     handle.write(f"cells_added\t{len(added_spares)}\n")
     handle.write(f"fill_added\t{added_fill}\n")

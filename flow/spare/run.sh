@@ -16,6 +16,9 @@ START_SDC=${SPARE_START_SDC:-${START_DB%.odb}.sdc}
 MODE_SDC=${SPARE_MODE_SDC:?set SPARE_MODE_SDC to the functional mode constraints}
 OUT=${SPARE_OUT:?set SPARE_OUT to the build folder}
 THREADS=${SPARE_THREADS:-4}
+# The clean-up route keeps its hands off these nets: every net that the stage
+# did not route (untouched), or only the clock nets among them (clock).
+KEEP=${SPARE_KEEP:-untouched}
 TIMEOUT=${SPARE_TIMEOUT:-7200}
 CONFIG=$DPD_ROOT/flow/dpd_$LEVEL/setup.mk
 PLATFORM_DIR=$FLOW_HOME/platforms/asap7
@@ -111,15 +114,16 @@ done
 touch "$OUT/records/released.txt"
 echo "route_rounds	$round" > "$OUT/records/route_rounds.tsv"
 
-# Repair the rules that the held route does not keep, with every net regular.
-# A try that stops on a pin without access point is run again with that
-# pin's net routed afresh.
+# Repair the rules that the held route does not keep, with every net regular
+# and the nets to keep out of the router's reach. A try that stops on a pin
+# without access point is run again with that pin's net routed afresh.
 rm -f "$OUT/records/no_access.txt"
 for try in 1 2 3 4; do
   say "clean-up route, try $try"
   timeout "$TIMEOUT" env SPARE_DB_IN="$OUT/routed.odb" SPARE_DB_OUT="$OUT/spare.odb" SPARE_LAYERS="$LAYERS" \
     SPARE_DRC="$OUT/records/clean_drc.rpt" SPARE_NO_ACCESS="$OUT/records/no_access.txt" \
-    openroad -no_init -no_splash -threads "$THREADS" -exit "$SPARE_HOME/clean.tcl" > "$OUT/logs/clean_$try.log" 2>&1
+    SPARE_ROUTED="$OUT/records/route_nets.txt $OUT/records/over_spares.txt $OUT/records/released.txt" \
+    SPARE_KEEP="$KEEP" openroad -no_init -no_splash -threads "$THREADS" -exit "$SPARE_HOME/clean.tcl" > "$OUT/logs/clean_$try.log" 2>&1
   status=$?
   grep -E '^eco:' "$OUT/logs/clean_$try.log" | sed 's/^/  /'
   [ $status -eq 0 ] && break

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import math
 import os
 import sys
 from collections import Counter, defaultdict
@@ -87,6 +88,7 @@ lines += ["| figure | count |", "|---|---|",
           f"| of them nets with wires over the spares' own metal | {compare['over_spares']} |",
           f"| of them held nets in the way of the spare nets | {compare['router_moved']} |",
           f"| of them nets that the clean-up route moved | {compare['cleanup_moved']} |",
+          f"| clock nets rerouted beyond the leaf nets that take a spare flop | {compare['clock_nets_moved']} |",
           f"| new tie nets | {compare['new_nets']} |",
           f"| route wall time (s) | {route_time['route_seconds']} |",
           f"| stage wall time (s) | {stage_time['stage_seconds']} |", ""]
@@ -115,8 +117,11 @@ for corner in ("SS", "FF"):
         if pin not in after[corner]["end"]:
             continue
         new_setup, new_hold = after[corner]["end"][pin]
-        worst.append((new_setup - setup, corner, "setup", pin, setup, new_setup))
-        worst.append((new_hold - hold, corner, "hold", pin, hold, new_hold))
+        # An unconstrained check (infinite slack) has no change to rank: inf
+        # minus inf is NaN, which no sort can place.
+        for check, old, new in (("setup", setup, new_setup), ("hold", hold, new_hold)):
+            if math.isfinite(old) and math.isfinite(new):
+                worst.append((new - old, corner, check, pin, old, new))
 worst.sort()
 lines += ["| endpoint | check | start (ps) | result (ps) |", "|---|---|---|---|"]
 for change, corner, check, pin, old, new in worst[:10]:
