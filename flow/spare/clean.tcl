@@ -1,7 +1,7 @@
 # Spare stage clean-up route
 
 source [file join [file dirname [info script]] .. eco common.tcl]
-foreach name {SPARE_DB_IN SPARE_DB_OUT SPARE_LAYERS SPARE_DRC SPARE_NO_ACCESS SPARE_ROUTED SPARE_KEEP} {
+foreach name {SPARE_DB_IN SPARE_DB_OUT SPARE_LAYERS SPARE_DRC SPARE_NO_ACCESS SPARE_ROUTED SPARE_KEEP SPARE_LET_GO SPARE_LAST_TRY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     eco_fail "$name is not set"
   }
@@ -62,10 +62,25 @@ if {[file exists $::env(SPARE_NO_ACCESS)]} {
 # no net without guides: the nets to keep (the clock nets, or every net
 # that the stage did not route) give up their guides for the pass and get
 # them back after. They stay regular wiring, so the router keeps every
-# rule to them, and repairs a violation by moving the other net.
+# rule to them, and repairs a violation by moving the other net. A kept net
+# that takes part in a violation which the router can't mend so (next to a
+# spare's pin, say) is let go in a try of its own: a first try stops after
+# a few iterations, lists the kept nets of the violations that remain, and
+# the stage runs a last try on its result with those nets free.
+set let_go [dict create]
+if {[file exists $::env(SPARE_LET_GO)]} {
+  set handle [open $::env(SPARE_LET_GO)]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name ne ""} {
+      dict set let_go $name 1
+    }
+  }
+  close $handle
+}
 set kept [dict create]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]
+      || [dict exists $let_go [$net getName]]} {
     continue
   }
   if {$::env(SPARE_KEEP) eq "clock" && [$net getSigType] ne "CLOCK"} {
@@ -79,24 +94,39 @@ foreach net [$block getNets] {
   dict set kept [$net getName] $guides
   $net clearGuides
 }
-puts "eco: [dict size $kept] nets kept from the clean-up ($::env(SPARE_KEEP)), [dict size $routed] routed by the stage"
+puts "eco: [dict size $kept] nets kept from the clean-up ($::env(SPARE_KEEP)), [dict size $routed] routed by the stage,\
+  [dict size $let_go] let go"
+set last [expr {$::env(SPARE_LAST_TRY) eq "1"}]
+# The first try's violations stop falling after six iterations on the top.
+set iterations [expr {$last ? "" : "-droute_end_iter 8"}]
 lassign $::env(SPARE_LAYERS) bottom clock_bottom top
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 file delete -force $::env(SPARE_DRC)
-if {[catch {detailed_route -no_pin_access -output_drc $::env(SPARE_DRC) -verbose 1} message]} {
+if {[catch {detailed_route -no_pin_access -output_drc $::env(SPARE_DRC) {*}$iterations -verbose 1} message]} {
   eco_fail "detailed_route stopped: $message"
 }
 set violations 0
+set stuck [dict create]
 if {[file exists $::env(SPARE_DRC)]} {
   set handle [open $::env(SPARE_DRC)]
   foreach line [split [read $handle] \n] {
     if {[string match "violation type:*" $line]} {
       incr violations
     }
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {![dict exists $kept $name]} {
+          set name [string map {\\ {}} $name]
+        }
+        if {[dict exists $kept $name]} {
+          dict set stuck $name 1
+        }
+      }
+    }
   }
   close $handle
 }
-puts "eco: clean-up route ends with $violations violations"
+puts "eco: clean-up route ends with $violations violations, [dict size $stuck] kept nets among them"
 dict for {name guides} $kept {
   set net [$block findNet $name]
   foreach entry $guides {
@@ -107,8 +137,17 @@ dict for {name guides} $kept {
   }
 }
 puts "eco: guides of [dict size $kept] kept nets restored"
-if {$violations > 0} {
+if {$violations > 0 && $last} {
   eco_fail "routing violations remain, see $::env(SPARE_DRC)"
 }
 write_db $::env(SPARE_DB_OUT)
 puts "eco: wrote [file tail $::env(SPARE_DB_OUT)]"
+if {$violations > 0} {
+  set handle [open $::env(SPARE_LET_GO) a]
+  foreach name [lsort [dict keys $stuck]] {
+    puts $handle $name
+  }
+  close $handle
+  puts "eco: [dict size $stuck] kept nets let go for the last try: [lsort [dict keys $stuck]]"
+  exit 3
+}

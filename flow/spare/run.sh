@@ -117,23 +117,34 @@ echo "route_rounds	$round" > "$OUT/records/route_rounds.tsv"
 # Repair the rules that the held route does not keep, with every net regular
 # and the nets to keep out of the router's reach. A try that stops on a pin
 # without access point is run again with that pin's net routed afresh.
-rm -f "$OUT/records/no_access.txt"
-for try in 1 2 3 4; do
+rm -f "$OUT/records/no_access.txt" "$OUT/records/let_go.txt"
+clean_in=$OUT/routed.odb
+last=0
+for try in 1 2 3 4 5; do
   say "clean-up route, try $try"
-  timeout "$TIMEOUT" env SPARE_DB_IN="$OUT/routed.odb" SPARE_DB_OUT="$OUT/spare.odb" SPARE_LAYERS="$LAYERS" \
+  timeout "$TIMEOUT" env SPARE_DB_IN="$clean_in" SPARE_DB_OUT="$OUT/spare.odb" SPARE_LAYERS="$LAYERS" \
     SPARE_DRC="$OUT/records/clean_drc.rpt" SPARE_NO_ACCESS="$OUT/records/no_access.txt" \
     SPARE_ROUTED="$OUT/records/route_nets.txt $OUT/records/over_spares.txt $OUT/records/released.txt" \
-    SPARE_KEEP="$KEEP" openroad -no_init -no_splash -threads "$THREADS" -exit "$SPARE_HOME/clean.tcl" > "$OUT/logs/clean_$try.log" 2>&1
+    SPARE_KEEP="$KEEP" SPARE_LET_GO="$OUT/records/let_go.txt" SPARE_LAST_TRY=$last \
+    openroad -no_init -no_splash -threads "$THREADS" -exit "$SPARE_HOME/clean.tcl" > "$OUT/logs/clean_$try.log" 2>&1
   status=$?
   grep -E '^eco:' "$OUT/logs/clean_$try.log" | sed 's/^/  /'
   [ $status -eq 0 ] && break
+  if [ $status -eq 3 ] && [ $last = 0 ] && [ "$try" != 5 ]; then
+    # violations left with kept nets in them: the last try starts from this one
+    mv "$OUT/spare.odb" "$OUT/clean_first.odb" || die "cannot keep the first try's result"
+    clean_in=$OUT/clean_first.odb
+    last=1
+    continue
+  fi
   pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$OUT/logs/clean_$try.log" | head -1)
-  if [ -z "$pin" ] || [ "$try" = 4 ]; then
+  if [ -z "$pin" ] || [ "$try" = 5 ]; then
     tail -5 "$OUT/logs/clean_$try.log" | sed 's/^/  /'
     die "clean-up route try $try exited with $status (see $OUT/logs/clean_$try.log)"
   fi
   echo "$pin" >> "$OUT/records/no_access.txt"
 done
+touch "$OUT/records/let_go.txt"
 touch "$OUT/records/no_access.txt"
 echo "route_seconds	$(( $(date +%s) - route_start ))" > "$OUT/records/route_time.tsv"
 cp "$START_SDC" "$OUT/spare.sdc" || die "cannot copy the SDC"
