@@ -25,6 +25,12 @@ vectors-check:
 	@echo "model: vectors in tests/cases against the generator"
 	@$(PYTHON) -m model --check
 
+# the spare stage's sorting of the router's violations, on a report of trial
+# x3 and on bad ones
+.PHONY: spare-markers-test
+spare-markers-test:
+	@openroad -no_init -no_splash -exit tests/spare/markers_test.tcl
+
 # sign-off groups that need only the sources
 CI_OUT ?= build/ci
 CI_CORES ?= 3
@@ -124,5 +130,5 @@ signoff:
 
 # what every landing runs, as .ci/run does it side by side
 .PHONY: ci
-ci: model-test vectors-check lock ci-top ci-function-top ci-function-tile ci-function-burst ci-tile-flow check-floorplan-bad ci-tile-early
+ci: model-test vectors-check spare-markers-test lock ci-top ci-function-top ci-function-tile ci-function-burst ci-tile-flow check-floorplan-bad ci-tile-early
 	@echo "ci: done"

@@ -1,6 +1,7 @@
 # Spare stage clean-up route
 
 source [file join [file dirname [info script]] .. eco common.tcl]
+source [file join [file dirname [info script]] markers.tcl]
 foreach name {SPARE_DB_IN SPARE_DB_OUT SPARE_LAYERS SPARE_DRC SPARE_NO_ACCESS SPARE_ROUTED SPARE_KEEP SPARE_LET_GO SPARE_LAST_TRY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     eco_fail "$name is not set"
@@ -97,36 +98,31 @@ foreach net [$block getNets] {
 puts "eco: [dict size $kept] nets kept from the clean-up ($::env(SPARE_KEEP)), [dict size $routed] routed by the stage,\
   [dict size $let_go] let go"
 set last [expr {$::env(SPARE_LAST_TRY) eq "1"}]
-# The first try's violations stop falling after six iterations on the top.
-set iterations [expr {$last ? "" : "-droute_end_iter 8"}]
+# Only the stage's own violations are the pass's to mend (below), and on the
+# top of sp3 they were gone after six iterations; the router would go on for
+# up to 64 against the ones that it may not mend.
+set iterations [expr {$last ? 12 : 8}]
 lassign $::env(SPARE_LAYERS) bottom clock_bottom top
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 file delete -force $::env(SPARE_DRC)
-if {[catch {detailed_route -no_pin_access -output_drc $::env(SPARE_DRC) {*}$iterations -verbose 1} message]} {
+if {[catch {detailed_route -no_pin_access -output_drc $::env(SPARE_DRC) -droute_end_iter $iterations -verbose 1} message]} {
   eco_fail "detailed_route stopped: $message"
 }
-set violations 0
-set stuck [dict create]
-if {[file exists $::env(SPARE_DRC)]} {
-  set handle [open $::env(SPARE_DRC)]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-    if {[regexp {^\s*srcs:} $line]} {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        if {![dict exists $kept $name]} {
-          set name [string map {\\ {}} $name]
-        }
-        if {[dict exists $kept $name]} {
-          dict set stuck $name 1
-        }
-      }
-    }
-  }
-  close $handle
+
+# The violations that remain, by owner (markers.tcl)
+if {[catch {spare_markers $::env(SPARE_DRC) $kept $block} result]} {
+  eco_fail $result
 }
-puts "eco: clean-up route ends with $violations violations, [dict size $stuck] kept nets among them"
+lassign $result own left stuck
+set left_file [file join [file dirname $::env(SPARE_DRC)] clean_left.tsv]
+set handle [open $left_file w]
+foreach marker $left {
+  puts $handle [join $marker \t]
+}
+close $handle
+puts "eco: clean-up route ends with [llength $markers] violations: [llength $own] of the stage,\
+  [llength $left] among kept nets, supply wiring and start cells only (left, in [file tail $left_file]);\
+  [llength $stuck] kept nets in the stage's"
 dict for {name guides} $kept {
   set net [$block findNet $name]
   foreach entry $guides {
@@ -137,17 +133,17 @@ dict for {name guides} $kept {
   }
 }
 puts "eco: guides of [dict size $kept] kept nets restored"
-if {$violations > 0 && $last} {
-  eco_fail "routing violations remain, see $::env(SPARE_DRC)"
+if {[llength $own] > 0 && $last} {
+  eco_fail "[llength $own] violations of the stage remain, see $::env(SPARE_DRC)"
 }
 write_db $::env(SPARE_DB_OUT)
 puts "eco: wrote [file tail $::env(SPARE_DB_OUT)]"
-if {$violations > 0} {
+if {[llength $own] > 0} {
   set handle [open $::env(SPARE_LET_GO) a]
-  foreach name [lsort [dict keys $stuck]] {
+  foreach name [lsort $stuck] {
     puts $handle $name
   }
   close $handle
-  puts "eco: [dict size $stuck] kept nets let go for the last try: [lsort [dict keys $stuck]]"
+  puts "eco: [llength $stuck] kept nets let go for the last try: [lsort $stuck]"
   exit 3
 }

@@ -56,6 +56,10 @@ place = counts(os.path.join(records, "place_counts.tsv"))
 compare = counts(os.path.join(records, "compare_counts.tsv"))
 route_time = counts(os.path.join(records, "route_time.tsv"))
 stage_time = counts(os.path.join(records, "stage_time.tsv"))
+with open(os.path.join(records, "clean_left.tsv")) as handle:
+    left = [line for line in handle if line.strip()]
+with open(os.path.join(records, "let_go.txt")) as handle:
+    let_go = [line for line in handle if line.strip()]
 before = {corner: timing(os.path.join(records, f"start_{corner}.tsv")) for corner in ("SS", "FF")}
 after = {corner: timing(os.path.join(records, f"result_{corner}.tsv")) for corner in ("SS", "FF")}
 
@@ -89,6 +93,8 @@ lines += ["| figure | count |", "|---|---|",
           f"| of them held nets in the way of the spare nets | {compare['router_moved']} |",
           f"| of them nets that the clean-up route moved | {compare['cleanup_moved']} |",
           f"| clock nets rerouted beyond the leaf nets that take a spare flop | {compare['clock_nets_moved']} |",
+          f"| kept nets let go by the clean-up route | {len(let_go)} |",
+          f"| router violations left among kept nets, supply wiring and start cells | {len(left)} |",
           f"| new tie nets | {compare['new_nets']} |",
           f"| route wall time (s) | {route_time['route_seconds']} |",
           f"| stage wall time (s) | {stage_time['stage_seconds']} |", ""]

@@ -149,6 +149,7 @@ project's sign-off. Python tests need `pytest` (Debian `python3-pytest`).
 | `make signoff` | release 1.0's tile and top to GDS, the ECO of release 1.1 on the top, the spare stages of release 1.2 on both levels, `signoff run` of both 1.2 levels (`signoff/dpd_tile_spare.toml`, `signoff/dpd_top_spare.toml`), the own checks on the 1.2 databases, and the hand-off views, with independent steps side by side (`SIGNOFF_JOBS`, 3; the top's sign-off at `SIGNOFF_TOP_CORES`, 12, the tile's at `SIGNOFF_TILE_CORES`, 6); fails at the end if any step failed or could not run |
 | `make signoff-tile`, `make signoff-top`, `make signoff-burst` | `signoff run` of release 1.0's tile and top and of release 1.1's ECO'd top (`signoff/dpd_top_burst.toml`) |
 | `make spare-tile`, `make spare-top` | the spare stage of release 1.2 (`flow/spare/README.rst`) on the routed tile and top, then their final report and GDS in `build/dpd_tile_spare` and `build/dpd_top_spare`; the top's takes the tile's views written again from the tile with spares |
+| `make spare-markers-test` | the spare stage's sorting of the router's violations into the stage's own and those among untouched nets, on the report of trial x3 and on bad reports (part of `make ci`) |
 | `make spare-records` | the list of spares (`runs/spares_*.tsv`) and the pictures with the spares marked (`runs/spares_*.png`) from both stages |
 | `make survivors` | the surviving mutants of release 1.1 beside the unmodified modules (`tests/survivors/README.rst`) |
 | `make eco-source` | the sources of release 1.1: a copy of `rtl/`, `tb/`, `model/`, `tests/`, `constraints/` and the rest in `build/eco/src`, with the patches in `eco/` applied |
