@@ -1155,3 +1155,58 @@ that decided something has a record beside this table.
      - 1,375
      - 
      - **SIGNOFF PASS dpd_top_spare** at the release bars: 32 checks passed, ``record`` against u1, ``levels`` on t2; 24 min at 12 cores beside CI and the own checks. Excerpt in ``release_top_spare_r7.txt``
+   * - d1
+     - top 1.2
+     - flat ``sta`` at FF in ``func`` mode on b2 (with s21's tile) and on sp3 (with sp2's tile), the hold path into ``u_seq.start_stage[0]`` read out with its clock paths
+     - 
+     - 
+     - +3.39 (b2), -1.74 (sp3)
+     - 
+     - 
+     - 
+     - 
+     - The data path is the same (input 0 ps from the reference register, data at 514.76 and 515.27 ps; the reference registers' clocks at 425.63 and 425.90 ps). The capture clock comes 5.65 ps later on sp3 (498.44 against 504.09 ps), 4.90 ps of it on the wire of ``clknet_0_sequencer_clk`` to ``clkbuf_1_1_0_sequencer_clk`` (10.56 against 15.46 ps). The clean-up route of sp3 moved that net: its M4 run from 63.6 to 81.6 um at y = 97.3 um became a detour through M2 (2.29 um), M3 and M5 beside the spare cluster ``w06c4``, with 10 more V2 and 4 more V4 cuts. 178 nets moved so in sp3, clock root nets among them
+   * - x1
+     - top 1.2
+     - trial: the clean-up route of ``flow/spare/clean.tcl`` on sp3's routed top (``routed.odb``) with the guides taken off the clock nets that the stage did not route (186), 7 threads
+     - 
+     - 
+     - 
+     - 
+     - router: 59 violations to 10 after 8 iterations, then no fall; stopped
+     - 
+     - 
+     - The router rips up no net without guides, so no clock net moved; the 10 left could not be mended without moving one
+   * - x2
+     - top 1.2
+     - trial: as x1 with the guides taken off every net that the stage did not route (13,866), 7 threads
+     - 
+     - 
+     - 
+     - 
+     - router: 59 violations to 11 after 8 iterations, then no fall; stopped
+     - 
+     - 
+     - beside x1
+   * - x3
+     - top 1.2
+     - trial: as x2, stopped after 8 iterations, with the kept nets of the violations left listed (commit ``052f84e``), 7 threads
+     - 
+     - 
+     - 
+     - 
+     - router: 11 violations left
+     - 
+     - 
+     - All 11 among kept nets and the supply wiring alone: M2 spacing of the root clock nets (``clknet_0_clk``, ``clknet_0_clk_regs``, ``clknet_0_reg_clk``, ``clknet_0_sequencer_clk``, ``delaynet_2_clk``, two nets of the clock alignment, and ``net2923`` beside ``delaynet_2_clk``) to the supply rails beside their drivers, and within the delay cell ``clock_route_align_delay_05339``. ``drt::check_drc`` finds none of them on the routed top before the clean-up, nor on b2, in boxes around each; no wire of the stage lies there and the kept wires are those of b2. Their report is the test input ``tests/spare/left.rpt``
+   * - x4
+     - tile 1.2
+     - trial: the first try of the clean-up of commit ``052f84e`` on the tile's routed database of a stage run that was stopped after it (8 iterations, 8 threads)
+     - 
+     - 
+     - 
+     - 
+     - router: 61 violations to 16
+     - 
+     - 
+     - All 16 among untouched nets (13, clock nets of the tile's tree and delay nets of its clock alignment among them), the supply wiring and the tile's clock gate; none with a net that the stage routed

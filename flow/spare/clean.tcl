@@ -120,7 +120,7 @@ foreach marker $left {
   puts $handle [join $marker \t]
 }
 close $handle
-puts "eco: clean-up route ends with [llength $markers] violations: [llength $own] of the stage,\
+puts "eco: clean-up route ends with [expr {[llength $own] + [llength $left]}] violations: [llength $own] of the stage,\
   [llength $left] among kept nets, supply wiring and start cells only (left, in [file tail $left_file]);\
   [llength $stuck] kept nets in the stage's"
 dict for {name guides} $kept {
