@@ -156,6 +156,37 @@ setup and 0.90 ps of hold, from the references and from its rerouted
 neighbours. The stage's route rounds let go of 3, 4 and 8 held nets before
 the fourth ended without a violation.
 
+The clean-up route and the flat hold of sp3
+-------------------------------------------
+
+The own flat timing check on sp2 and sp3 (run o1) failed hold at FF by
+1.74 ps at ``u_seq.start_stage[0]``, from ``trig_in`` (release 1.1:
++3.39 ps). Run d1 read the path out on b2 and on sp3. The data path and the
+input budget's reference register are the same (data at 514.76 and
+515.27 ps, reference clock at 425.63 and 425.90 ps); the capture clock
+comes 5.65 ps later on sp3, 4.90 ps of it on one wire: the clean-up route
+had moved the root net of the sequencer's clock (``clknet_0_sequencer_clk``)
+off its straight M4 run onto a detour through M2, M3 and M5 beside the spare
+cluster ``w06c4``, with 14 more cuts. No spare wire touched that net. The
+pass had moved 178 nets that the stage did not route, clock root nets
+among them, as the 1.1 ECO's route moved two nets of ``trig_in``'s path.
+
+The detailed router rips up no net without guides. From commit
+``052f84e`` on, the clean-up takes the guides off every net that the stage
+did not route and gives them back after the pass, so those nets stay
+regular wiring that the router keeps every rule to and never moves. Trials
+on sp3's routed top (x1 with only the clock nets kept, x2 and x3 with every
+untouched net kept) ended with 10 and 11 violations that no longer fell:
+the router flags the root clock nets' M2 beside their drivers against the
+supply rails, which ``drt::check_drc`` does not flag there, neither on b2
+nor before the clean-up, and which sign-off's ``routing`` and ``drc`` checks
+passed in release 1.1. sp3's clean-up had "mended" those by moving the clock
+roots. The tile's first try (x4) left 16 of the same kind. The stage now
+sorts what the router leaves (``flow/spare/markers.tcl``, tested by ``make
+spare-markers-test``): a violation with a spare or a net of the stage in it
+is the stage's and must go; the others stay as in the release database and
+are listed in ``records/clean_left.tsv``, and sign-off judges the result.
+
 What is open
 ------------
 

@@ -76,7 +76,7 @@ except = [
 # spares and their ties. Nets rerouted: the 65 leaf nets that take a spare
 # flop, the 65 new tie nets, the 428 nets whose wires crossed the
 # spares' own metal, the 11 held nets in the way of the spare nets and the
-# 277 nets that the clean-up route moved.
+# 256 nets that the clean-up route moved.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -95,4 +95,4 @@ max = 780
 
 [[goal]]
 figure = "nets_rerouted"
-max = 846
+max = 825
