@@ -31,7 +31,7 @@ dpd_tile_spare,exceptions,2
 dpd_tile_spare,hold_slack_ns,0.010095
 dpd_tile_spare,period_ns,0.889
 dpd_tile_spare,power_mw,12.4517
-dpd_tile_spare,setup_slack_ns,0.025377
+dpd_tile_spare,setup_slack_ns,0.026207
 dpd_tile_spare,synth_cells,46210
 dpd_tile_spare,timed_endpoints,19330
 dpd_tile_spare,wire_length_um,254757
