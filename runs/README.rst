@@ -1210,3 +1210,25 @@ that decided something has a record beside this table.
      - 
      - 
      - All 16 among untouched nets (13, clock nets of the tile's tree and delay nets of its clock alignment among them), the supply wiring and the tile's clock gate; none with a net that the stage routed
+   * - sp4
+     - tile 1.2
+     - ``make spare-tile`` (in ``make signoff``, run m3) on ``7c914c6``: the clean-up route keeps every net that the stage did not route, 8 threads, beside another run's flows
+     - +26.21 (stage)
+     - 
+     - +10.10 (FF, stage)
+     - 
+     - router: 0 violations of the stage; 16 left among untouched nets, the supply wiring and the clock gate (``records/clean_left.tsv``)
+     - 6,755
+     - 49,425
+     - 780 spares and ties (86.2 um2), placed as in sp2; 760 start nets with a new wire encoding (65 leaf nets, 428 over the spares' metal, 11 in the way, 256 rewritten by the clean-up), of which 501 changed shape, none outside the first three causes (``spare_geometry_tile.txt``); no start cell moved, resized or removed; 35 min (route 32 min), final report and GDS 2 min. ``runs/spare.rst``
+   * - t13
+     - tile 1.2
+     - ``signoff run signoff/dpd_tile_spare.toml --record -j 6`` on sp4, commit ``219e2c5`` (the first run of the step in m3 failed ``rebuilt`` alone: the committed frozen table was sp2's)
+     - +26.21
+     - 0.0
+     - +10.10 (FF)
+     - 
+     - drc passes
+     - 6,755
+     - 49,425
+     - **SIGNOFF PASS dpd_tile_spare**: 29 checks, ``frozen`` (823 nets rerouted within the goal of 825) and ``goals`` on the stage's figures, figures recorded in ``signoff.csv``; power 12.45 mW, IR drop 0.246%, clock skew 20.2 ps; 11 min at 6 cores beside the top's stage

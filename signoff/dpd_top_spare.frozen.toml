@@ -51,7 +51,7 @@ except = [
 # spares and their ties. Nets rerouted: the 38 leaf nets that take a spare
 # flop, the 136 new tie nets, the 123 nets whose wires crossed the
 # spares' own metal, the 15 held nets in the way of the spare nets and the
-# 178 nets that the clean-up route moved.
+# 70 nets that the clean-up route moved.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -70,4 +70,4 @@ max = 1368
 
 [[goal]]
 figure = "nets_rerouted"
-max = 490
+max = 382
