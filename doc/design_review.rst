@@ -271,9 +271,11 @@ top. Rows S1 to S4 belong to the spare cells of release 1.2.
        own registers hold a flop. The stage routes those leaf nets with the
        tie nets, and reports the budget references and ``trig_in`` before
        and after with sign-off's extraction and constraints.
-     - spare stage runs sp2 (tile) and sp3 (top), ``spare_report.md``;
-       sign-off ``constrained`` and ``clocks``; own skew and flat timing
-       on the databases with spares
+     - spare stage runs sp4 (tile) and sp5 (top), ``spare_report.md``;
+       sign-off ``constrained`` (t13, u2); own skew and flat timing on the
+       databases with spares (o2: 34.3 ps, hold +3.6 ps at FF). Sign-off
+       ``clocks`` fails in u2 on a leaf that the spare route moved, not on
+       a spare flop (README, Open for release 1.2)
    * - S2
      - The own scan check compares the flops that it shifts through the
        chains with the scan flops of the netlist. Spare flops are in no
@@ -284,7 +286,7 @@ top. Rows S1 to S4 belong to the spare cells of release 1.2.
        still fails it.
      - ``make own-scan`` with the release 1.2 settings, and its bad input
        ``own-bad-spare`` (one spare flop of the tile renamed, which must
-       fail)
+       fail), runs o1 and o2
    * - S3
      - The top's rows outside the west end (the DAC port buffer strip south
        of the tiles, the clock feed rows north of them, the strip east of
@@ -293,13 +295,14 @@ top. Rows S1 to S4 belong to the spare cells of release 1.2.
      - low
      - Those rows get small clusters (two INVx1, two BUFx2, a NAND2x1 and a
        NOR2x1 with their tie) at most 66.5 um apart along each strip.
-     - run sp3: 42 small clusters, 59.2 um apart in the strips south and
-       north of the tiles and 65.3 um in the east strip and the channels
+     - runs sp3 and sp5: 42 small clusters, 59.2 um apart in the strips
+       south and north of the tiles and 65.3 um in the east strip and the
+       channels
    * - S4
      - The tile's utilization target is judged on the placed cells. With
        the spares added to the routed tile, the figure could leave 54%.
      - medium
      - Utilization is judged as release 1.0's placed cells plus the spares
        and their ties (under 125 um2 keeps it at 54%).
-     - own targets on the tile of run sp2: 86.2 um2 of spares and ties,
-       54.2% placed with them (53.4% without)
+     - own targets on the tiles of runs sp2 and sp4 (o1, o2): 86.2 um2 of
+       spares and ties, 54.2% placed with them (53.4% without)

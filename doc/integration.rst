@@ -18,7 +18,8 @@ of their own, so that they can be replaced from a later run. Both levels
 are signed off in run m2 and released (see the README). Release 1.1's
 ECO'd top is signed off in runs c1 (``make signoff`` from an empty build)
 and r5 (the release run). Release 1.2's spare cells come from the stage
-runs sp2 (tile) and sp3 (top), signed off in t2 and u1; release 1.2 is not
+runs sp4 (tile) and sp5 (top), run in sign-off t13 and u2; the tile is
+signed off, the top fails one check (clock slew), and release 1.2 is not
 released yet (see the README).
 
 Release 1.1
@@ -72,27 +73,33 @@ and ``ID`` keeps its revision byte 0x02. What differs for the chip:
 
 - Every tile holds 780 spares and ties in 65 clusters (86.2 um2, 1.28% of
   its standard-cell area), among them 65 spare flops on the tile's clock
-  leaves (run sp2). The tile's clock tree has 65 more sinks, and its timing
+  leaves (run sp4). The tile's clock tree has 65 more sinks, and its timing
   views are written again from the tile with spares.
-- The tile's own slack moves by under 1 ps: setup +25.38 ps at SS
-  (release 1.0: +25.96 ps) and hold +10.10 ps at FF (+10.30 ps), as the
-  stage reads it with sign-off's extraction and constraints.
-- 781 of the tile's nets were routed again: the 65 leaf nets that take a
-  spare flop, 428 nets whose wires crossed metal of a spare, 11 nets in
-  the way of the spare nets and 277 that the clean-up route moved. Every
-  other wire is as it was.
-- The top holds 1,368 spares and ties in 136 clusters (124.0 um2, run sp3):
+- The tile's own slack moves by under 1 ps: setup +26.21 ps at SS
+  (release 1.0: +25.96 ps) and hold +10.10 ps at FF (+10.30 ps), run t13.
+- 501 of the tile's nets have new wires: the 65 leaf nets that take a spare
+  flop, 425 nets whose wires crossed metal of a spare and 11 nets in the
+  way of the spare nets. Every other wire keeps its shapes, the router
+  having written 259 of them back in its own encoding.
+- The top holds 1,368 spares and ties in 136 clusters (124.0 um2, run sp5):
   94 full clusters over the west end, 40 of them with a flop on a leaf of
   the top's own registers, and 42 small ones along the strips and in the
-  channels between the tiles. 354 of its nets were routed again.
-- ``trig_in`` keeps the top's thinnest margins, with less of them: setup
-  +34.34 ps at SS (release 1.1: +35.27 ps) and hold +11.63 ps at FF
-  (+12.53 ps), as the stage reads them. The spare flops move the registers
-  to which the input budgets are referenced; at FF the register nearest
-  the mean ``reg_clk`` arrival is now a spare flop. Timed flat across the
-  hierarchy, ``trig_in``'s hold at FF is 1.7 ps short (release 1.1:
-  +3.4 ps), so the target of no violation in flat timing is not met in
-  release 1.2 yet.
+  channels between the tiles. 175 of its nets have new wires (38 leaf nets,
+  122 over the spares' metal, 15 in the way); every other wire keeps its
+  shapes.
+- ``trig_in`` keeps the top's thinnest margins: setup +34.64 ps at SS
+  (release 1.1: +35.27 ps) and hold +12.79 ps at FF (+12.53 ps), run u2.
+  The spare flops move the registers to which the input budgets are
+  referenced; at FF the register nearest the mean ``reg_clk`` arrival is
+  now a spare flop. Timed flat across the hierarchy, ``trig_in``'s hold at
+  FF is +3.6 ps (release 1.1: +3.4 ps), run o2.
+- One of the top's rerouted nets is the clock leaf of release 1.1's burst
+  logic (48 flops), and its clock slew at TT is 60.04 ps against the 60 ps
+  limit (1.1: 55.5 ps), run u2. Until the stage is run again with that
+  net kept, release 1.2's top is not signed off.
+- The bump currents of the 1.2 top, measured on u2's drop analysis (run
+  bc2), equal release 1.1's to 0.04 mA; the table under Figures from the
+  runs stands for both.
 
 Outline and placement
 ---------------------
@@ -671,7 +678,10 @@ A metal-only change on them goes as follows:
    fix. A tie whose last load goes stays in place, unconnected.
 3. Route only the changed nets, with every other wire held, and then run
    the clean-up route, as the spare stage does (``flow/spare/route.py``
-   with the list of changed nets, then ``flow/spare/clean.tcl``).
+   with the list of changed nets, then ``flow/spare/clean.tcl`` with that
+   list as the routed nets, which keeps every other net out of the
+   router's reach). Do not let a clock net go in the route rounds without
+   checking its slew afterwards (see Release 1.2).
 4. Prove the result equal to the resynthesised RTL: set ``files.synth`` of
    the level's configuration to the new netlist, so that ``equiv`` compares
    against it, and add ``base_layers`` to the ``[frozen]`` keep list, so

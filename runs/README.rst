@@ -1232,3 +1232,80 @@ that decided something has a record beside this table.
      - 6,755
      - 49,425
      - **SIGNOFF PASS dpd_tile_spare**: 29 checks, ``frozen`` (823 nets rerouted within the goal of 825) and ``goals`` on the stage's figures, figures recorded in ``signoff.csv``; power 12.45 mW, IR drop 0.246%, clock skew 20.2 ps; 11 min at 6 cores beside the top's stage
+   * - sp5
+     - top 1.2
+     - ``make spare-top`` (in ``make signoff``, run m3) on ``7c914c6`` with the tile of sp4, 8 threads, beside t13 and r8
+     - +34.64 (stage)
+     - 
+     - +12.79 (FF, stage)
+     - 
+     - router: 0 violations of the stage (four rounds); 11 left among untouched nets and the supply wiring, those of x3
+     - 1,375
+     - 
+     - 1,368 spares and ties (124.0 um2, 40 flops on 38 leaf nets), placed as in sp3; 246 start nets with a new wire encoding (38 leaf nets, 123 over the spares' metal, 15 in the way, 70 rewritten by the clean-up), of which 175 changed shape, none outside the first three causes (``spare_geometry_top.txt``); ``burst_clock_3_net``, let go in the third round, 45.95 um long before and 53.81 um after; no start cell moved, resized or removed; 51 min (route 50 min), final report and GDS 1.5 min
+   * - u2
+     - top 1.2
+     - ``signoff run signoff/dpd_top_spare.toml --record -j 12`` on sp5, commit ``4078763``, beside the own checks and the hand-off
+     - +34.64
+     - 0.0
+     - +12.79 (FF)
+     - 
+     - drc passes
+     - 1,375
+     - 
+     - **SIGNOFF FAIL dpd_top_spare**: 30 checks passed, ``clocks`` fails: clock slew 60.042 ps at TT (at most 60) on 3 of 1,292 clock pins, ``u_seq.passes[8]`` and two more flops on ``burst_clock_3_net`` (u1: 55.3 ps); ``levels`` on t13, ``frozen`` 381 nets rerouted (goal 382); power 147.44 mW, IR drop 1.48%; figures written to ``signoff.csv``. Excerpt in ``signoff_top_spare_u2.txt``
+   * - o2
+     - both 1.2
+     - own checks on sp4 and sp5 with t13's and u2's netlists and extraction (``SPARE_OWN``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check passes: targets (tile 54.2% placed with the spares, 1.28% of its cell area; top channels and layers; SLVT 0%; hold buffers 4.15% of the tile's area), scan through all ten chains (38,468 flops, 65 and 40 spare flops left out of the count), four-state reset (18 samples, 0 unknown), array skew 34.3 ps at SS and 24.5 ps at FF over 37,736 registers, flat timing in ``func`` and ``shift`` (setup +32.4 ps at SS, hold +25.7 ps at SS, setup +197.4 ps at FF, hold **+3.6 ps at FF**; o1: -1.74 ps), idle-to-full power 1.19% (2.75 mW idle, 231.56 mW loaded); ``own-bad`` and ``own-bad-spare`` fail on their bad inputs as they must
+   * - h2
+     - both 1.2
+     - ``make handoff`` on sp4 and sp5 (commit ``4078763``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the views written from sp4 and sp5 and read back: 328 check lines pass, none fails
+   * - bc2
+     - top 1.2
+     - ``python3 scripts/bump_currents.py --ir build/signoff/dpd_top_spare/ir --sources signoff/dpd_top.power.toml`` on u2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS: the bumps carry 210.632 mA on each rail against a load of 210.631 mA; highest bump 12.06 mA (VDD, 30.54, 140 um) and 9.64 mA (VSS, 50.54, 80 um), west bumps together 64.84 and 68.01 mA, as bc1 to 0.04 mA
+   * - m3
+     - both 1.2
+     - ``make signoff`` in the kept build (c1's databases of 1.0 and 1.1, sp2 and sp3) on ``7c914c6``, after two starts on ``052f84e`` and ``b8089f3`` that were stopped (the first on a clean-up route that would not end on unmendable violations, the second on a script error in its closing line)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Rebuilt the tile's stage (sp4), the top's views and stage (sp5) and their final reports and GDS; its tile sign-off step failed ``rebuilt`` alone (the committed frozen table was sp2's), and it was stopped as its top sign-off step began, for the recording runs t13 and u2
+   * - c5
+     - both 1.2
+     - ``make signoff`` on a clean clone of ``f793236`` with an empty ``build/`` and an empty ``HOME``, started 03:02 UTC at ``nice 10``, brought to ``b8089f3`` and ``7c914c6`` by ``git pull`` while the tile's and top's flows ran
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Stopped: the tile and top flows of 1.0 ran (tile route 40 min), but the tile spare stage's clean-up route was killed by the kernel (exit 137, out of memory) beside m3's, with the ECO of 1.1 running; the run was stopped by its process group at 05:47 UTC. Not run again

@@ -84,11 +84,11 @@ dpd_top_spare,core_area_um2,126429
 dpd_top_spare,die_area_um2,127330
 dpd_top_spare,excepted_endpoints,4268
 dpd_top_spare,exceptions,8
-dpd_top_spare,hold_slack_ns,0.011633
+dpd_top_spare,hold_slack_ns,0.012792
 dpd_top_spare,max_delays_ns,10.889
 dpd_top_spare,period_ns,0.889
 dpd_top_spare,power_mw,147.442
-dpd_top_spare,setup_slack_ns,0.034345
+dpd_top_spare,setup_slack_ns,0.034639
 dpd_top_spare,synth_cells,7206
 dpd_top_spare,timed_endpoints,12834
-dpd_top_spare,wire_length_um,141907
+dpd_top_spare,wire_length_um,141892

@@ -6,7 +6,9 @@ release 1.0 (run e3) and of the ECO'd top of release 1.1 (run b2), with the
 stage in ``flow/spare`` (``make spare-tile``, ``make spare-top``). Runs sp1
 and sp2 are the tile's stage, t1, t2 and r6 the tile's sign-off runs, and
 sp3 the top's stage (``make spare-top`` on ``722fd54``, with the tile of
-sp2).
+sp2). Runs sp4 (tile) and sp5 (top) are the stage of commit ``7c914c6``,
+whose clean-up route keeps the nets that the stage did not route (below),
+with sign-off runs t13 and u2 and the tile's release run r8.
 
 Tile
 ----
@@ -17,57 +19,75 @@ Tile
    * - item
      - sp1
      - sp2
+     - sp4
    * - clusters (all full, each with a flop)
+     - 65
      - 65
      - 65
    * - spares and ties
      - 780
      - 780
+     - 780
    * - area of spares and ties
+     - 86.2 um2
      - 86.2 um2
      - 86.2 um2
    * - fill removed, and put in the holes
      - 939, 741
      - 939, 741
+     - 939, 741
    * - farthest logic cell from a cluster
+     - 9.52 um
      - 9.52 um
      - 9.52 um
    * - start cells moved, resized, removed
      - 0, 0, 0
      - 0, 0, 0
+     - 0, 0, 0
    * - start nets rerouted
      - 104
      - 781
+     - 760 with a new wire encoding, 501 with new shapes
    * - leaf nets that take a spare flop
+     - 65
      - 65
      - 65
    * - nets over the spares' own metal
      - held
      - 428
+     - 428 (425 with new shapes)
    * - held nets in the way of the spare nets
      - 39
+     - 11
      - 11
    * - nets moved by the clean-up route
      - no clean-up
      - 277
+     - 256 rewritten, none with new shapes
    * - route rounds
      - 2
      - 2, then the clean-up
+     - 2, then the clean-up (16 violations left among untouched nets)
    * - route wall time
      - 10 min
      - 23 min
+     - 32 min
    * - stage wall time
      - 14 min
      - 26 min
+     - 35 min
    * - setup at SS, start and result
      - +25.96 and +25.11 ps
      - +25.96 and +25.38 ps
+     - +25.96 and +26.21 ps
    * - hold at FF, start and result
      - +10.30 and +10.04 ps
+     - +10.30 and +10.10 ps
      - +10.30 and +10.10 ps
    * - sign-off
      - t1: FAIL (lvs, routing, drc)
      - t2 (below)
+     - t13: PASS; r8: PASS at the release bars
 
 The stage's start timing equals sign-off's on e3 (setup +25.96 ps at SS,
 hold +10.30 ps at FF), because it extracts with the kit's rules and the
@@ -114,39 +134,54 @@ to the one that the top's database holds, so the top keeps its master.
 
    * - item
      - sp3
+     - sp5
    * - full clusters in the west end
      - 94 on a grid of 14.4 by 14.3 um; 4 grid points inside SRAMs left out,
        the others inside an SRAM moved to its edge
+     - as sp3
    * - small clusters
      - 9 south and 9 north of the tiles (59.2 um apart), 3 east of tile 7
        and 3 in each of the 7 channels (65.3 um apart)
+     - as sp3
    * - spare flops
+     - 40, on 38 leaf nets of the top's own registers
      - 40, on 38 leaf nets of the top's own registers
    * - spares and ties
      - 1,368 (124.0 um2)
+     - 1,368 (124.0 um2)
    * - farthest logic cell of the west end from a full cluster
+     - 10.03 um
      - 10.03 um
    * - fill removed, and put in the holes
      - 962, 1,161
+     - 962, 1,161
    * - start cells moved, resized, removed
+     - 0, 0, 0
      - 0, 0, 0
    * - start nets rerouted
      - 354: 38 leaf nets, 123 over the spares' metal, 15 in the way, 178
        moved by the clean-up
+     - 246 with a new wire encoding: 38 leaf nets, 123 over the spares' metal, 15 in the way, 70 rewritten by the clean-up; 175 with new shapes, none beyond the first three causes
    * - route rounds
      - 4, then the clean-up (59 violations to 0)
+     - 4, then the clean-up (11 violations left among untouched nets)
    * - stage wall time
      - 44 min (route 42 min) at 8 threads, final report and GDS 1.5 min
+     - 51 min (route 50 min) at 8 threads beside other runs, final report and GDS 1.5 min
    * - setup at SS, start and result
      - +35.27 and +34.34 ps, both on ``trig_in``
+     - +35.27 and +34.64 ps, both on ``trig_in``
    * - hold at FF, start and result
      - +12.53 and +11.63 ps, both on ``trig_in``
+     - +12.53 and +12.79 ps, both on ``trig_in``
    * - ``clk`` budget reference at SS
      - ``u_kstore.kernel_read[181]`` before, ``u_kstore.kernel_read[48]``
        after
+     - ``u_kstore.kernel_read[181]`` before, ``u_kstore.kernel_read[60]`` after
    * - ``reg_clk`` budget reference at FF
      - ``u_regs.kernel_data[163]`` before, the spare flop
        ``spare_w05c5_flop`` after
+     - as sp3
 
 The stage's start timing equals sign-off's on b2 (b3: +35.27 ps setup and
 +12.53 ps hold on ``trig_in``). The 40 spare flops move the registers to
@@ -187,18 +222,25 @@ spare-markers-test``): a violation with a spare or a net of the stage in it
 is the stage's and must go; the others stay as in the release database and
 are listed in ``records/clean_left.tsv``, and sign-off judges the result.
 
+Runs sp4 and sp5 keep the untouched nets: the tile's clean-up left 16 of
+the router's violations and the top's 11, none with a net of the stage,
+and no untouched net changed shape (``spare_geometry_tile.txt``,
+``spare_geometry_top.txt``). The own flat hold at FF is +3.6 ps again
+(run o2). The tile passes sign-off (t13) and its release run (r8).
+
 What is open
 ------------
 
-- Timed flat across the hierarchy (own check, run o1), hold at FF fails
-  by 1.74 ps at ``u_seq.start_stage[0]`` and 0.18 ps at ``u_seq.playing``,
-  both from ``trig_in`` (release 1.1: +3.4 ps). Sign-off's hierarchical
-  hold on the same path is +11.63 ps. The data path is unchanged; the flat
-  session references the input budget to a register whose clock arrives
-  at 425.9 ps against a capture clock at 504.1 ps.
-
-- The clean-up pass sweeps the whole level, as the ECO of release 1.1 did,
-  and moves nets that the spares did not touch (277 in the tile, 178 at
-  the top).
-- The stage's table of the endpoints that lost most slack sorts the
-  unconstrained ones (infinite slack) among them.
+- The top's sign-off u2 fails ``clocks``: 60.04 ps of clock slew at TT,
+  against 60 ps, on three flops of ``burst_clock_3_net``, the 48-flop leaf
+  of release 1.1's burst logic (55.5 ps in b3). The route rounds found it
+  in the way of a spare net and let it go in the third round; routed again,
+  it grew from 45.95 to 52.94 um (53.81 um after the clean-up). sp3 did the
+  same, and its clean-up, which then moved any net, must have routed it
+  once more, since u1 read 55.3 ps. The stage should keep clock nets out of
+  the let-go rounds or route them on their start guides, and judge clock
+  slew itself.
+- The stage counts a net as rerouted when its wire's encoding changes, and
+  the router writes back untouched wires in its own encoding (256 in sp4,
+  70 in sp5, all with their shapes unchanged); ``scripts/spare_geometry.py``
+  counts the nets whose shapes changed.

@@ -15,28 +15,32 @@ The routed tile of run e3 (62.262 x 195.75 um, north up) is in
 `runs/layout_tile_e3.png`, and release 1.0's top (run n6) in
 `runs/layout_top_n6.png`.
 
-**Status: release 1.2 passes sign-off at both levels, at the release bars
-too, but its own flat timing check fails hold at FF by 1.7 ps and its
-clean rebuild has not run, so it is not released. Release 1.1 (commit
-`f46a2a2`) stays signed off.** Release 1.2 adds spare cells to both levels, so that a fix
+**Status: release 1.2 is not released. Its tile passes sign-off at the
+release bars (runs t13 and r8, commit `cf9bf36`). Its top passes every
+sign-off check but `clocks` (run u2, commit `4078763`): the clock slew at
+TT is 60.04 ps against the 60 ps limit on three flops of release 1.1's
+burst leaf, whose net the spare route moved. The clean rebuild of 1.2 has
+not run to its end. Release 1.1 (commit `f46a2a2`) stays signed off.**
+Release 1.2 adds spare cells to both levels, so that a fix
 found after tape-out can be made in the metal and via layers alone. They
 go in as a placement ECO on the routed databases that ship (the tile of
 release 1.0 and the ECO'd top of release 1.1), with no start cell moved
 and no change of function, so `ID` keeps 0x4450_02NN. The stage is
 `flow/spare/` (`make spare-tile`, `make spare-top`; `runs/spare.rst`):
 clusters of inverters, NAND2, NOR2, AOI21, OAI21, XOR2, a buffer and,
-beside a clock leaf, a scan flop, each cluster with its tie cell. The
-tile's stage (run sp2, commit `722fd54`) placed 780 spares and ties and
-gives **SIGNOFF PASS dpd_tile_spare** (run t2), also at the release bars
-from a clean clone of `722fd54` (run r6,
-`runs/release_tile_spare_r6.txt`). The top's stage (run sp3, on
-`722fd54` with the tile of sp2) placed 1,368 and gives **SIGNOFF PASS
-dpd_top_spare** (run u1, commit `aa2e8bf`), with `levels` on t2, also
-at the release bars from a clean clone of `aa2e8bf` (run r7,
-`runs/release_top_spare_r7.txt`). `make signoff` from a
-clean checkout and the hand-off views of 1.2 have not run (see Closed and
-open). Every own check passes on the 1.2 databases but flat timing, whose
-hold at FF is -1.7 ps on two endpoints (run o1).
+beside a clock leaf, a scan flop, each cluster with its tie cell. Its
+first version (runs sp2 and sp3, signed off in t2 and u1 and at the
+release bars in r6 and r7) ended with a pass of the router over the whole
+level that moved 277 nets of the tile and 178 of the top which the stage
+had not routed, among them the root net of the top's sequencer clock, and
+the own flat timing check then failed hold at FF by 1.74 ps (run o1). The
+clean-up route now keeps every net that the stage did not route (commit
+`7c914c6`): in runs sp4 (tile) and sp5 (top) no such net changes shape
+(`runs/spare_geometry_*.txt`), and flat hold at FF is +3.6 ps again
+(run o2; release 1.1: +3.4 ps). Every own check passes on sp4 and sp5
+(o2), the hand-off views of 1.2 are written and checked (run h2), and the
+bump currents of the 1.2 top equal 1.1's (run bc2). What stays open is
+listed under Closed and open.
 
 Release 1.1 adds a
 burst length: `PASSES` (0x0028) sets how many passes a start plays, and
@@ -66,32 +70,33 @@ s22).
 
 ## Targets of release 1.2
 
-Each figure names its run and commit: the tile's stage sp2 and sign-off t2
-(`722fd54`), the top's stage sp3 and sign-off u1 (`aa2e8bf`), and the own
-checks o1 on both. Release 1.1's figure (runs b3, s21 and the own checks on
-b2) stands beside it. Every target of release 1.1's table below that this
-table does not repeat is unchanged, since the outline, pins, layers and
-function do not change.
+Each figure names its run and commit: the tile's stage sp4 (`7c914c6`)
+and sign-off t13 (`219e2c5`, at the release bars r8 on `cf9bf36`), the
+top's stage sp5 (`7c914c6`) and sign-off u2 (`4078763`), and the own
+checks o2 on both. Release 1.1's figure (runs b3, s21 and the own checks
+on b2) stands beside it. Every target of release 1.1's table below that
+this table does not repeat is unchanged, since the outline, pins, layers
+and function do not change.
 
 | target | specification | release 1.2 | release 1.1 |
 |---|---|---|---|
-| tile setup | 889 ps at SS with OCV | met: +25.38 ps (t2) | +25.96 ps (s21) |
-| tile hold | no violation | met: +10.10 ps at FF (t2) | +10.30 ps |
-| top setup, `trig_in` at sign-off | 889 ps at SS | met: +34.35 ps (u1) | +35.27 ps (b3) |
-| top hold, `trig_in` at sign-off | no violation | met: +11.63 ps at FF (u1) | +12.53 ps |
-| flat timing across the hierarchy | no violation | **not met**: hold -1.7 ps at FF on 2 endpoints; setup +32.4 ps at SS, hold +26.3 ps at SS, setup +197.8 ps at FF (o1) | setup +35.1 ps (SS), hold +3.4 ps (FF) |
-| array skew | at most 100 ps | met: 34.3 ps at SS, 24.5 ps at FF over 37,736 registers (o1) | 33.0 and 24.1 ps over 37,216 |
-| IR drop | top 2.5%, tile 0.5% | met: tile 0.25% (t2), top 1.48% (u1) | tile 0.25%, top 1.48% |
-| clock slew, top | 60 ps at TT | met: 55.3 ps (u1) | 55.5 ps |
-| idle-to-full power | at most 15% | met: 1.19% (o1) | 1.19% |
-| power on the bench's workload | see `doc/plan.rst` | tile 12.45 mW (t2), top 147.44 mW (u1), estimates | 12.41 mW, 147.08 mW |
-| tile utilization | 54% | 54.2% placed with 86.2 um2 of spares and ties (53.4% without; o1) | 53.4% |
-| spares, tile | clusters at most 15 um apart | 780 spares and ties in 65 clusters, 86.2 um2, 1.28% of the tile's cell area; farthest logic cell 9.52 um from a cluster (sp2) | none |
-| spares, top | west end at most 15 um apart, strips at most 66.5 um | 1,368 in 94 full and 42 small clusters, 124.0 um2, 9.02% of the top's cell area; farthest logic cell 10.03 um (sp3) | none |
-| frozen figures | no start cell moved, resized or removed | 0, 0, 0 at both levels; nets rerouted 781 (tile) and 354 (top), within the goals (t2, u1) | ECO: 0 moved, 0 resized |
-| scan | every chain | 38,468 flops through all ten chains, 105 spare flops left out (o1) | 38,468 |
-| SLVT share | at most 35% | 0% | 0% |
-| DRC and LVS | no class beyond a stock block's | pass at both levels (t2, u1) | pass |
+| tile setup | 889 ps at SS with OCV | met: +26.21 ps (t13) | +25.96 ps (s21) |
+| tile hold | no violation | met: +10.10 ps at FF (t13) | +10.30 ps |
+| top setup, `trig_in` at sign-off | 889 ps at SS | met: +34.64 ps (u2) | +35.27 ps (b3) |
+| top hold, `trig_in` at sign-off | no violation | met: +12.79 ps at FF (u2) | +12.53 ps |
+| flat timing across the hierarchy | no violation | met: setup +32.4 ps at SS, hold +3.6 ps at FF; hold +25.7 ps at SS, setup +197.4 ps at FF (o2) | setup +35.1 ps (SS), hold +3.4 ps (FF) |
+| array skew | at most 100 ps | met: 34.3 ps at SS, 24.5 ps at FF over 37,736 registers (o2) | 33.0 and 24.1 ps over 37,216 |
+| IR drop | top 2.5%, tile 0.5% | met: tile 0.25% (t13), top 1.48% (u2) | tile 0.25%, top 1.48% |
+| clock slew, top | 60 ps at TT | **not met**: 60.04 ps on 3 flops of the burst leaf (u2) | 55.5 ps |
+| idle-to-full power | at most 15% | met: 1.19% (standard cells 2.75 mW idle, 231.56 mW loaded; o2) | 1.19% |
+| power on the bench's workload | see `doc/plan.rst` | tile 12.45 mW (t13), top 147.44 mW (u2), estimates | 12.41 mW, 147.08 mW |
+| tile utilization | 54% | 54.2% placed with 86.2 um2 of spares and ties (53.4% without; o2) | 53.4% |
+| spares, tile | clusters at most 15 um apart | 780 spares and ties in 65 clusters, 86.2 um2, 1.28% of the tile's cell area; farthest logic cell 9.52 um from a cluster (sp4) | none |
+| spares, top | west end at most 15 um apart, strips at most 66.5 um | 1,368 in 94 full and 42 small clusters, 124.0 um2, 9.02% of the top's cell area; farthest logic cell 10.03 um (sp5) | none |
+| frozen figures | no start cell moved, resized or removed | 0, 0, 0 at both levels; nets rerouted as sign-off counts them 823 (tile, goal 825) and 381 (top, goal 382) (t13, u2); nets with new shapes 501 and 175, none that the stage did not route (`runs/spare_geometry_*.txt`) | ECO: 0 moved, 0 resized |
+| scan | every chain | 38,468 flops through all ten chains, 105 spare flops left out (o2) | 38,468 |
+| SLVT share | at most 35% | 0% (o2) | 0% |
+| DRC and LVS | no class beyond a stock block's | pass at both levels (t13, u2) | pass |
 
 ## Targets against results
 
@@ -260,47 +265,72 @@ at FF), flat timing across the hierarchy (setup +35.1 ps at SS, hold
 flops; chain 8 now 951 flops, chain 9 301).
 
 Closed for release 1.2: the spare stage (`flow/spare/`) on both levels,
-the tile's stage sp2 and its sign-off (t2, and at the release bars in r6,
-commit `722fd54`), the top's stage sp3 and its sign-off u1 (and at the
-release bars in r7, commit `aa2e8bf`), with `frozen` on each level's release database keeping pins,
-outline, placement and the clock tree but the spare flops, and the goals
-of no start cell moved, resized or removed. The stage's timing equals
-sign-off's at both levels (tile +25.38 and +10.10 ps, top +34.35 and
-+11.63 ps in both), because the stage extracts and reads the constraints
-as sign-off does. These own checks pass on the 1.2 databases (run o1): targets (tile 54.2%
-placed with the spares), scan through all ten chains with the spare flops
-left out of the count, four-state reset, array skew and idle-to-full power
-(1.19%); the scan check's
-bad input with a renamed spare fails as it must. Flat timing fails (see
-Open).
-Also closed: the survivor testbench of release 1.1 (`make survivors`, run
-sv1) and the bump currents of the ECO'd top (run bc1,
-`scripts/bump_currents.py`).
+with `frozen` on each level's release database keeping pins, outline,
+placement and the clock tree but the spare flops, and the goals of no
+start cell moved, resized or removed. The stage's timing equals
+sign-off's at both levels (tile +26.21 and +10.10 ps, top +34.64 and
++12.79 ps), because the stage extracts and reads the constraints as
+sign-off does. The tile's stage sp4 gives **SIGNOFF PASS dpd_tile_spare**
+(t13), also at the release bars from a clean clone of `cf9bf36` (r8,
+`runs/release_tile_spare_r8.txt`). The own flat hold miss of the first
+version is closed: run d1 read the path out (the sequencer's clock root
+moved by the clean-up route, 4.9 ps more wire delay to the capture flop),
+and the clean-up route now takes the guides off every net that the stage
+did not route, so that the router never rips them up and keeps every rule
+to them; trials x1 to x4 showed what it then leaves (violations among
+untouched nets, the supply wiring and start cells, which sign-off's
+`routing` and `drc` pass), and the stage sorts those from its own
+(`flow/spare/markers.tcl`, `make spare-markers-test`). These own checks
+pass on sp4 and sp5 with t13's and u2's extraction (run o2): targets (tile
+54.2% placed with the spares), scan through all ten chains with the spare
+flops left out of the count, four-state reset, array skew (34.3 ps),
+flat timing (hold +3.6 ps at FF) and idle-to-full power; every bad input
+fails as it must. The hand-off views of 1.2 are written from sp4 and sp5
+and checked (run h2, 328 check lines), and the bump currents of the 1.2
+top are measured on u2's drop analysis (run bc2: the same as release
+1.1's to 0.01 mA). Also closed: the survivor testbench of release 1.1
+(`make survivors`, run sv1) and the bump currents of the ECO'd top (run
+bc1, `scripts/bump_currents.py`); the stage's table of the endpoints that
+lost most slack no longer sorts unconstrained ones among them.
 
 Open for release 1.2:
 
-- `make signoff` from a clean checkout has not run, and neither has the
-  hand-off of 1.2 (`make handoff`) or the bump currents on the 1.2 top.
-- Flat timing across the hierarchy fails on the 1.2 databases: hold at FF
-  is -1.7 ps on two endpoints (release 1.1: +3.4 ps), while sign-off's
-  hierarchical hold is +11.63 ps. Its other corners and modes pass
-  (setup +32.4 ps at SS). The failing paths are read out in the runs
-  table (run o1).
-- The tile's first stage (run sp1) held every other wire, and its
-  sign-off t1 failed `lvs` (92 shorts through the spares' own metal),
-  `routing` and `drc` (corner and line-end spacing to held wires). Run sp2
-  routes the nets over the spares again and ends with a clean-up pass of
-  the router over the whole level, which moved 277 nets in the tile and
-  178 at the top that the spares did not touch (`runs/spare.rst`). The
-  stage took 26 min on the tile and 44 min on the top.
+- The top's sign-off u2 fails `clocks`: the clock slew at TT is 60.04 ps
+  against 60 ps on three flops of release 1.1's burst leaf
+  (`burst_clock_3_net`, 48 flops; 1.1: 55.5 ps). That net was a held net
+  in the way of a spare net in the stage's third route round, so it was
+  let go and routed again, 7.0 um longer (45.95 to 52.94 um, 53.81 um
+  after the clean-up). sp3 let it go in the same round, yet u1 read
+  55.3 ps there, so sp3's clean-up, which then moved any net, must have
+  routed it once more (its wire was not kept to compare). Next: keep clock nets out of the
+  let-go rounds (the spare net routes round them) or route a let-go clock
+  net on its start guides, and have the stage's judge read clock slew as
+  sign-off does, so that the stage fails on it. The top's release run has
+  not been made on sp5.
+- `make signoff` from a clean checkout has not run to its end for 1.2.
+  Run c5 started on a clean clone of `f793236` and was brought to later
+  commits with `git pull` before its spare stages (only the stage's files
+  had changed); its tile spare stage was killed by the kernel (exit 137,
+  out of memory) while the clean-up route of the cached build ran beside
+  it, and the run was stopped. The stages of 1.2 ran under `make signoff`
+  on the kept build of 1.0 and 1.1 (run m3), whose sign-off steps were
+  stopped in favour of the recording runs t13 and u2 once the committed
+  frozen tables were seen to be sp2's and sp3's (`rebuilt` fails on them).
+- `runs/signoff.csv` holds u2's figures for the top, from a run that fails
+  `clocks`.
 - At FF the register nearest the mean `reg_clk` arrival, to which the
-  register port's input budgets are referenced, is now a spare flop.
-- `trig_in` lost 0.92 ps of setup and 0.90 ps of hold against release 1.1.
+  register port's input budgets are referenced, is a spare flop.
+- The stage's own count of rerouted nets compares wire encodings, and the
+  router writes back untouched wires in its own encoding (256 such nets in
+  the tile, 70 at the top); `scripts/spare_geometry.py` counts shapes.
+  Sign-off's `frozen` count (823 and 381) is within the goals that the
+  stage's count sets.
 - Duplicate code: the stage's timing table repeats the ECO's report
-  (`flow/eco/report.tcl`), its run script the ECO's session wrapper, its
-  clean-up route the violation count of `flow/eco/common.tcl`, and
-  `route.py` walks a wire's shapes twice. The stage's table of the
-  endpoints that lost most slack sorts unconstrained endpoints among them.
+  (`flow/eco/report.tcl`), its run script the ECO's session wrapper,
+  `route.py` walks a wire's shapes twice, and `scripts/spare_geometry.py`
+  repeats that walk and `compare.py`'s loop over the nets, since the
+  stage's files are its inputs and a shared helper would run both stages
+  again.
 - The own scan check's spare filter is a patch on the patched copy
   (`eco/scan_spare.patch`), because `scripts/own/scan.sh` is an input of
   release 1.1's ECO stage.
