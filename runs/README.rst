@@ -1309,3 +1309,25 @@ that decided something has a record beside this table.
      - 
      - 
      - Stopped: the tile and top flows of 1.0 ran (tile route 40 min), but the tile spare stage's clean-up route was killed by the kernel (exit 137, out of memory) beside m3's, with the ECO of 1.1 running; the run was stopped by its process group at 05:47 UTC. Not run again
+   * - ci (1.2, 3)
+     - both
+     - ``.ci/run`` on a clean clone of ``0593ed8``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every group passed in 806 s (``spare-markers-test`` among the quick checks), beside trial x5
+   * - x5
+     - top 1.2
+     - trial: the top's stage of ``0593ed8`` in a scratch folder with ``route.py`` giving a let-go clock net its start guides after the global route, 8 threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Only ``burst_clock_3_net`` was a let-go clock net, in the fourth round; routed inside its start guides it came out 54.45 um long before the clean-up (sp5: 52.94 um, start 45.95 um), so the start guides do not bring it back. Stopped in the clean-up, since the trial had answered its question

@@ -237,9 +237,10 @@ What is open
   in the way of a spare net and let it go in the third round; routed again,
   it grew from 45.95 to 52.94 um (53.81 um after the clean-up). sp3 did the
   same, and its clean-up, which then moved any net, must have routed it
-  once more, since u1 read 55.3 ps. The stage should keep clock nets out of
-  the let-go rounds or route them on their start guides, and judge clock
-  slew itself.
+  once more, since u1 read 55.3 ps. Routed inside its start guides (trial
+  x5) the net came out 54.45 um long, so that is no cure. The stage should
+  keep clock nets out of the let-go rounds (the spare net routes round
+  them, or its cluster moves) and judge clock slew itself.
 - The stage counts a net as rerouted when its wire's encoding changes, and
   the router writes back untouched wires in its own encoding (256 in sp4,
   70 in sp5, all with their shapes unchanged); ``scripts/spare_geometry.py``

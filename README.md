@@ -302,10 +302,11 @@ Open for release 1.2:
   let go and routed again, 7.0 um longer (45.95 to 52.94 um, 53.81 um
   after the clean-up). sp3 let it go in the same round, yet u1 read
   55.3 ps there, so sp3's clean-up, which then moved any net, must have
-  routed it once more (its wire was not kept to compare). Next: keep clock nets out of the
-  let-go rounds (the spare net routes round them) or route a let-go clock
-  net on its start guides, and have the stage's judge read clock slew as
-  sign-off does, so that the stage fails on it. The top's release run has
+  routed it once more (its wire was not kept to compare). Routed inside
+  its start guides (trial x5) it came out longer still, 54.45 um. Next:
+  keep clock nets out of the let-go rounds, so that the spare net that
+  meets one routes round it or its cluster moves, and have the stage's
+  judge read clock slew as sign-off does, so that the stage fails on it. The top's release run has
   not been made on sp5.
 - `make signoff` from a clean checkout has not run to its end for 1.2.
   Run c5 started on a clean clone of `f793236` and was brought to later
