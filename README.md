@@ -15,8 +15,9 @@ The routed tile of run e3 (62.262 x 195.75 um, north up) is in
 `runs/layout_tile_e3.png`, and release 1.0's top (run n6) in
 `runs/layout_top_n6.png`.
 
-**Status: release 1.2 is not released. Its tile passes sign-off at the
-release bars (runs t13 and r8, commit `cf9bf36`). Its top passes every
+**Status: release 1.2 is not released. Its tile passes sign-off (run t13,
+commit `219e2c5`), also at the release bars from a clean clone of
+`cf9bf36` (run r8). Its top passes every
 sign-off check but `clocks` (run u2, commit `4078763`): the clock slew at
 TT is 60.04 ps against the 60 ps limit on three flops of release 1.1's
 burst leaf, whose net the spare route moved. The clean rebuild of 1.2 has
