@@ -15,6 +15,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "spare"))
+from stage import wire_shapes  # noqa: E402
+
 
 def fail(message):
     print(f"spare_geometry: FAIL {message}", flush=True)
@@ -43,18 +46,12 @@ def shapes(net):
     if wire is None:
         return None
     found = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() if item.getTechVia() is not None else item.getVia()
-                found.append(("via", via.getName(), *item.getViaXY()))
-            else:
-                found.append((item.getTechLayer().getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+    for item in wire_shapes(wire):
+        if item.isVia():
+            via = item.getTechVia() if item.getTechVia() is not None else item.getVia()
+            found.append(("via", via.getName(), *item.getViaXY()))
+        else:
+            found.append((item.getTechLayer().getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
     return tuple(sorted(found))
 
 

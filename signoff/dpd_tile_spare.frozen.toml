@@ -74,9 +74,9 @@ except = [
 
 # No start cell moves, changes size or goes, fill aside. Cells added: the
 # spares and their ties. Nets rerouted: the 65 leaf nets that take a spare
-# flop, the 65 new tie nets, the 428 nets whose wires crossed the
-# spares' own metal, the 11 held nets in the way of the spare nets and the
-# 256 nets that the clean-up route moved.
+# flop, the 65 new tie nets, the 420 nets whose wires crossed the
+# spares' own metal, the 10 held nets in the way of the spare nets and the
+# 244 nets that the clean-up route moved.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -95,4 +95,4 @@ max = 780
 
 [[goal]]
 figure = "nets_rerouted"
-max = 825
+max = 804

@@ -136,6 +136,17 @@ puts "eco: guides of [dict size $kept] kept nets restored"
 if {[llength $own] > 0 && $last} {
   eco_fail "[llength $own] violations of the stage remain, see $::env(SPARE_DRC)"
 }
+# A clock net is never let go (see route.py).
+set stuck_clocks {}
+foreach name $stuck {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend stuck_clocks $name
+  }
+}
+if {[llength $own] > 0 && [llength $stuck_clocks] > 0} {
+  eco_fail "kept clock nets in violations of the stage, which the stage does not let go: [lsort $stuck_clocks]"
+}
 write_db $::env(SPARE_DB_OUT)
 puts "eco: wrote [file tail $::env(SPARE_DB_OUT)]"
 if {[llength $own] > 0} {

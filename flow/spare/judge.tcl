@@ -19,9 +19,60 @@ require_annotation [file tail $::env(SPARE_DB)]
 set ::clock_tree_built 1
 read_sdc $::env(SPARE_SDC)
 set block [ord::get_db_block]
+set handle [open $::env(SPARE_TABLE) w]
+
+# Clock-pin slew: the largest transition at a register's, a clock gate's or
+# a macro's clock pin, which sign-off's clocks check holds to its limit at
+# the typical corner. At that corner the stage judges this alone.
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] $pin
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "eco: FAIL no timing pin for $name"
+      exit 1
+    }
+    dict set clock_pins $name $pin
+  }
+}
+set slew_worst ""
+set slew_pin ""
+dict for {name pin} $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    puts "eco: FAIL no slew at $name"
+    exit 1
+  }
+  if {$slew_worst eq "" || $slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_pin $name
+  }
+}
+if {$slew_worst eq ""} {
+  puts "eco: FAIL no clock pins"
+  exit 1
+}
+puts $handle "clock_slew\t$slew_worst\t$slew_pin\t[dict size $clock_pins]"
+puts "eco: $::env(SPARE_CORNER) largest clock-pin slew [format %.2f $slew_worst] ps at $slew_pin\
+  over [dict size $clock_pins] clock pins"
+if {$::env(SPARE_CORNER) eq "TT"} {
+  close $handle
+  exit 0
+}
 
 # Endpoints: register, clock gate and macro data inputs, and output ports
-set handle [open $::env(SPARE_TABLE) w]
 set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -1,7 +1,7 @@
 # Spare cell placement
 
 source [file join [file dirname [info script]] .. eco common.tcl]
-foreach name {SPARE_LEVEL SPARE_DB_IN SPARE_DB_OUT SPARE_FILL_CELLS SPARE_RECORDS SPARE_LAYERS} {
+foreach name {SPARE_LEVEL SPARE_DB_IN SPARE_DB_OUT SPARE_FILL_CELLS SPARE_RECORDS SPARE_LAYERS SPARE_FILL_UNDER_CLOCK} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     eco_fail "$name is not set"
   }
@@ -275,10 +275,39 @@ puts "eco: [llength $clusters] clusters, [llength $spares] cells with their ties
   [dict size $leaf_nets] leaf nets"
 
 # Take out the fill, legalize the spares around the locked start cells, and
-# fill again around them.
+# fill again around them. The fill under a clock wire on a layer where a
+# spare has metal of its own (clock_shapes.py) stays in place meanwhile, so
+# that no spare lands under that wire and no clock net is routed again but
+# the leaf nets that take a spare flop.
+set under_clock [dict create]
+set handle [open $::env(SPARE_FILL_UNDER_CLOCK)]
+foreach name [split [string trim [read $handle]] \n] {
+  if {$name ne ""} {
+    dict set under_clock $name 1
+  }
+}
+close $handle
 set fillers [eco_take_fill $block $::env(SPARE_FILL_CELLS)]
+set taken {}
+set kept_fill 0
+foreach record $fillers {
+  lassign $record name master_name location orient status
+  if {![dict exists $under_clock $name]} {
+    lappend taken $record
+    continue
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+  incr kept_fill
+}
+if {$kept_fill != [dict size $under_clock]} {
+  eco_fail "[dict size $under_clock] fillers listed under clock wires, $kept_fill found"
+}
+puts "eco: $kept_fill fillers under clock wires on the spares' layers stay in place"
 eco_legalize $block $movable
-set fill_removed [eco_restore_fill $block $fillers $::eco_added]
+set fill_removed [eco_restore_fill $block $taken $::eco_added]
 set fill_added [eco_fill_holes $block $start refill_ $::env(SPARE_FILL_CELLS)]
 puts "eco: [llength $fill_removed] of [llength $fillers] fillers under the spares removed,\
   $fill_added fillers put in the holes"
@@ -371,5 +400,6 @@ puts $handle "tie_nets\t[llength $tie_nets]"
 puts $handle "leaf_nets\t[dict size $leaf_nets]"
 puts $handle "fill_removed\t[llength $fill_removed]"
 puts $handle "fill_added\t$fill_added"
+puts $handle "fill_kept_clock\t$kept_fill"
 puts $handle "farthest_um\t[format %.2f $farthest]"
 close $handle

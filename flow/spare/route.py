@@ -1,6 +1,7 @@
 # Spare net routing with every other wire held
 
 import os
+import re
 import sys
 import time
 
@@ -8,7 +9,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from stage import fail, setting  # noqa: E402
+from stage import fail, is_clock, setting, shape_layers, wire_shapes  # noqa: E402
 
 started = time.time()
 tech = Tech()
@@ -47,20 +48,14 @@ def hold(net):
     guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(), guide.isJumper(),
                guide.isConnectedToTerm()) for guide in net.getGuides()]
     swire = odb.dbSWire_create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
-                odb.dbSBox_create(swire, via, x, y, "NONE")
-            else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
+    for shape in wire_shapes(wire):
+        if shape.isVia():
+            x, y = shape.getViaXY()
+            via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+            odb.dbSBox_create(swire, via, x, y, "NONE")
+        else:
+            odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                              shape.xMax(), shape.yMax(), "NONE")
     wire.detach()
     net.clearGuides()
     net.setSpecial()
@@ -111,30 +106,23 @@ for inst in block.getInsts():
 
 
 def over_spare(net):
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
-                layers = [box.getTechLayer().getName() for box in via.getBoxes()]
-            else:
-                layers = [shape.getTechLayer().getName()]
-            for layer in set(layers):
-                for x0, y0, x1, y1 in spare_boxes.get(layer, ()):
-                    if shape.xMin() < x1 and x0 < shape.xMax() and shape.yMin() < y1 and y0 < shape.yMax():
-                        return True
+    for shape in wire_shapes(net.getWire()):
+        for layer in shape_layers(shape):
+            for x0, y0, x1, y1 in spare_boxes.get(layer, ()):
+                if shape.xMin() < x1 and x0 < shape.xMax() and shape.yMin() < y1 and y0 < shape.yMax():
+                    return True
     return False
 
 
+# The placement keeps the spares clear of clock wires on their layers
+# (clock_shapes.py), so a clock net here means that it did not.
 over = []
 for net in block.getNets():
     if net.isSpecial() or net.getName() in target_names or net.getWire() is None:
         continue
     if over_spare(net):
+        if is_clock(net):
+            fail(f"clock net {net.getName()} has a wire over a spare's own metal")
         over.append(net)
 for net in over:
     odb.dbWire_destroy(net.getWire())
@@ -164,19 +152,56 @@ if os.path.exists(report):
 tcl("global_route")
 iterations = "" if last else "-droute_end_iter 5"
 tcl(f"detailed_route -no_pin_access -output_drc {report} {iterations} -verbose 1")
+# The held nets in the way of the spare nets. A held clock net is never let
+# go: routed again, a leaf of the top's burst registers came out 7 um longer
+# and broke the clock-pin slew limit. Where a clock net is in the way, the
+# held nets that are not clock nets and have wires within NEAR of the
+# violation are let go instead, so that the spare net finds room beside it.
+NEAR = 1.0
+units = block.getDbUnitsPerMicron()
 violations = 0
 in_way = set()
+clock_boxes = []
 if os.path.exists(report):
     with open(report) as handle:
+        sources = None
         for line in handle:
+            text = line.strip()
             if line.startswith("violation type:"):
                 violations += 1
-            elif line.strip().startswith("srcs:"):
-                for source in line.split()[1:]:
-                    if source.startswith("net:") and source[4:] in held:
-                        in_way.add(source[4:])
+                sources = None
+            elif text.startswith("srcs:"):
+                sources = [source[4:] for source in text.split()[1:] if source.startswith("net:")]
+            elif text.startswith("bbox"):
+                match = re.match(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$", text)
+                if match is None or sources is None:
+                    fail(f"unparsed violation in {report}: {text}")
+                box = [round(float(value) * units) for value in match.groups()[:4]]
+                for name in sources:
+                    if name not in held:
+                        continue
+                    if is_clock(held[name][0]):
+                        clock_boxes.append((name, box))
+                    else:
+                        in_way.add(name)
+            elif text and not text.startswith(("violation type:", "srcs:", "bbox")):
+                fail(f"unparsed line in {report}: {text}")
+near = round(NEAR * units)
+neighbours = set()
+for name, (net, kept) in held.items():
+    if is_clock(net) or name in in_way or not clock_boxes:
+        continue
+    boxes = [swire_box.getBox() for swire in net.getSWires() for swire_box in swire.getWires()]
+    for clock_name, (x0, y0, x1, y1) in clock_boxes:
+        if any(box.xMin() < x1 + near and x0 - near < box.xMax() and box.yMin() < y1 + near
+               and y0 - near < box.yMax() for box in boxes):
+            neighbours.add(name)
+            break
+in_way |= neighbours
+clock_names = sorted({name for name, box in clock_boxes})
 print(f"eco: route ends with {violations} violations, {len(in_way)} held nets in the way "
-      f"({time.time() - started:.0f} s)", flush=True)
+      f"({len(neighbours)} of them within {NEAR} um of the {len(clock_boxes)} violations with clock nets "
+      f"{' '.join(clock_names) or '(none)'}) ({time.time() - started:.0f} s)", flush=True)
 if violations:
     if last or not in_way:
         fail(f"routing violations remain, see {report}")

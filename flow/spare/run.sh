@@ -20,6 +20,10 @@ THREADS=${SPARE_THREADS:-4}
 # did not route (untouched), or only the clock nets among them (clock).
 KEEP=${SPARE_KEEP:-untouched}
 TIMEOUT=${SPARE_TIMEOUT:-7200}
+# Sign-off's clock-pin slew limit on this kit, at the typical corner (ps)
+CLOCK_SLEW_LIMIT=60
+# The layers where a standard cell of the kit has metal of its own
+CELL_LAYERS="M1 V1 M2"
 CONFIG=$DPD_ROOT/flow/dpd_$LEVEL/setup.mk
 PLATFORM_DIR=$FLOW_HOME/platforms/asap7
 RULES=$PLATFORM_DIR/rcx_patterns.rules
@@ -66,30 +70,50 @@ views=${VIEWS:-none}
 SLOW_LIBS=$(orfs_variable "$views" SLOW_LIB_FILES)
 FAST_LIBS=$(orfs_variable "$views" FAST_LIB_FILES)
 FILL_CELLS=$(orfs_variable "$views" FILL_CELLS)
-for value in START_SLOW START_FAST SLOW_LIBS FAST_LIBS FILL_CELLS; do
+# The typical corner, for the clock-pin slew: the kit's typical cells, and at
+# the top the SRAMs and the tile's typical view.
+typical_libs() {
+  local views=$1 libs
+  libs=$(orfs_variable "$views" TC_NLDM_LIB_FILES)
+  [ -n "$libs" ] || return 0
+  if [ "$LEVEL" = top ]; then
+    echo "$libs $(orfs_variable "$views" ADDITIONAL_LIBS) $views/dpd_tile_typical.lib"
+  else
+    echo "$libs"
+  fi
+}
+START_TYPICAL=$(typical_libs "${START_VIEWS:-none}")
+TYPICAL_LIBS=$(typical_libs "${VIEWS:-none}")
+for value in START_SLOW START_FAST START_TYPICAL SLOW_LIBS FAST_LIBS TYPICAL_LIBS FILL_CELLS; do
   [ -n "${!value}" ] || die "no $value from the flow"
 done
-for file in $START_SLOW $START_FAST $SLOW_LIBS $FAST_LIBS; do
+for file in $START_SLOW $START_FAST $START_TYPICAL $SLOW_LIBS $FAST_LIBS $TYPICAL_LIBS; do
   [ -f "$file" ] || die "missing $file"
 done
 
 # Extract in a session of its own, then time one corner a session.
 judge() {
-  local db=$1 name=$2 slow=$3 fast=$4
+  local db=$1 name=$2 slow=$3 fast=$4 typical=$5
   SPARE_DB=$db SPARE_RULES=$RULES SPARE_SPEF=$OUT/$name.spef SPARE_PLATFORM_DIR=$PLATFORM_DIR \
     openroad_session "extract_$name" "$SPARE_HOME/extract.tcl"
   SPARE_DB=$db SPARE_SDC=$MODE_SDC SPARE_LIBS="$slow" SPARE_SPEF=$OUT/$name.spef SPARE_CORNER=SS \
     SPARE_TABLE=$OUT/records/${name}_SS.tsv openroad_session "judge_${name}_SS" "$SPARE_HOME/judge.tcl"
   SPARE_DB=$db SPARE_SDC=$MODE_SDC SPARE_LIBS="$fast" SPARE_SPEF=$OUT/$name.spef SPARE_CORNER=FF \
     SPARE_TABLE=$OUT/records/${name}_FF.tsv openroad_session "judge_${name}_FF" "$SPARE_HOME/judge.tcl"
+  SPARE_DB=$db SPARE_SDC=$MODE_SDC SPARE_LIBS="$typical" SPARE_SPEF=$OUT/$name.spef SPARE_CORNER=TT \
+    SPARE_TABLE=$OUT/records/${name}_TT.tsv openroad_session "judge_${name}_TT" "$SPARE_HOME/judge.tcl"
 }
 
 step "start timing"
-judge "$START_DB" start "$START_SLOW" "$START_FAST"
+judge "$START_DB" start "$START_SLOW" "$START_FAST" "$START_TYPICAL"
 
 step "placement"
+SPARE_DB_IN=$START_DB SPARE_CELL_LAYERS="$CELL_LAYERS" SPARE_FILL_CELLS="$FILL_CELLS" \
+  SPARE_CLOCK_SHAPES=$OUT/records/clock_shapes.tsv SPARE_FILL_UNDER_CLOCK=$OUT/records/fill_under_clock.txt \
+  openroad_session clock_shapes -python "$SPARE_HOME/clock_shapes.py"
 SPARE_LEVEL=$LEVEL SPARE_DB_IN=$START_DB SPARE_DB_OUT=$OUT/placed.odb SPARE_LAYERS="$LAYERS" \
-  SPARE_FILL_CELLS="$FILL_CELLS" SPARE_RECORDS=$OUT/records openroad_session place "$SPARE_HOME/place.tcl"
+  SPARE_FILL_CELLS="$FILL_CELLS" SPARE_RECORDS=$OUT/records SPARE_FILL_UNDER_CLOCK=$OUT/records/fill_under_clock.txt \
+  openroad_session place "$SPARE_HOME/place.tcl"
 
 step "route"
 route_start=$(date +%s)
@@ -154,11 +178,11 @@ SPARE_START_DB=$START_DB SPARE_DB=$OUT/spare.odb SPARE_RECORDS=$OUT/records \
   openroad_session compare -python "$SPARE_HOME/compare.py"
 
 step "result timing"
-judge "$OUT/spare.odb" result "$SLOW_LIBS" "$FAST_LIBS"
+judge "$OUT/spare.odb" result "$SLOW_LIBS" "$FAST_LIBS" "$TYPICAL_LIBS"
 
 step "report"
 echo "stage_seconds	$(( $(date +%s) - stage_start ))" > "$OUT/records/stage_time.tsv"
 python3 "$SPARE_HOME/summary.py" --level "$LEVEL" --records "$OUT/records" --report "$OUT/spare_report.md" \
-  --toml "$OUT/spare_frozen_except.toml" || die "timing or counts of the result (see $OUT/spare_report.md)"
+  --toml "$OUT/spare_frozen_except.toml" --clock-slew-limit "$CLOCK_SLEW_LIMIT" || die "timing or counts of the result (see $OUT/spare_report.md)"
 say "$(( ($(date +%s) - stage_start) / 60 )) minutes"
 say "passed"

@@ -18,8 +18,8 @@ def counts(path):
     return values
 
 
-def timing(path):
-    table = {"end": {}, "reference": {}, "mean_arrival": {}, "from": {}, "worst": None}
+def timing(path, clock_only=False):
+    table = {"end": {}, "reference": {}, "mean_arrival": {}, "from": {}, "worst": None, "clock_slew": None}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -32,10 +32,14 @@ def timing(path):
                 table["from"][(fields[1], fields[2])] = float(fields[3]) if fields[3] != "INF" else None
             elif kind == "worst":
                 table["worst"] = (float(fields[1]), float(fields[2]))
+            elif kind == "clock_slew":
+                table["clock_slew"] = (float(fields[1]), fields[2], int(fields[3]))
             else:
                 raise SystemExit(f"eco: FAIL unknown line in {path}: {line.strip()}")
-    if table["worst"] is None:
+    if table["worst"] is None and not clock_only:
         raise SystemExit(f"eco: FAIL {path} has no worst slack")
+    if table["clock_slew"] is None:
+        raise SystemExit(f"eco: FAIL {path} has no clock-pin slew")
     return table
 
 
@@ -48,6 +52,8 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--records", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--toml", required=True)
+parser.add_argument("--clock-slew-limit", type=float, required=True,
+                    help="clock-pin slew limit at the typical corner, ps")
 options = parser.parse_args()
 records = options.records
 
@@ -62,6 +68,8 @@ with open(os.path.join(records, "let_go.txt")) as handle:
     let_go = [line for line in handle if line.strip()]
 before = {corner: timing(os.path.join(records, f"start_{corner}.tsv")) for corner in ("SS", "FF")}
 after = {corner: timing(os.path.join(records, f"result_{corner}.tsv")) for corner in ("SS", "FF")}
+before["TT"] = timing(os.path.join(records, "start_TT.tsv"), clock_only=True)
+after["TT"] = timing(os.path.join(records, "result_TT.tsv"), clock_only=True)
 
 lines = [f"# Spare cells, {options.level}", ""]
 
@@ -93,6 +101,7 @@ lines += ["| figure | count |", "|---|---|",
           f"| of them held nets in the way of the spare nets | {compare['router_moved']} |",
           f"| of them nets that the clean-up route moved | {compare['cleanup_moved']} |",
           f"| clock nets rerouted beyond the leaf nets that take a spare flop | {compare['clock_nets_moved']} |",
+          f"| fillers kept under clock wires on the spares' layers | {place['fill_kept_clock']} |",
           f"| kept nets let go by the clean-up route | {len(let_go)} |",
           f"| router violations left among kept nets, supply wiring and start cells | {len(left)} |",
           f"| new tie nets | {compare['new_nets']} |",
@@ -109,6 +118,10 @@ for (port, delay), value in sorted(before["SS"]["from"].items()):
     for corner in ("SS", "FF"):
         lines.append(f"| {port} {'setup' if delay == 'max' else 'hold'} at {corner} | "
                      f"{ps(before[corner]['from'][(port, delay)])} | {ps(after[corner]['from'].get((port, delay)))} |")
+for corner in ("TT", "SS", "FF"):
+    slew, pin, pins = after[corner]["clock_slew"]
+    lines.append(f"| largest clock-pin slew at {corner} (ps; result at {pin}, {pins} pins) | "
+                 f"{before[corner]['clock_slew'][0]:.2f} | {slew:.2f} |")
 lines.append("")
 lines += ["| budget reference | corner | start | result |", "|---|---|---|---|"]
 for corner in ("SS", "FF"):
@@ -139,6 +152,9 @@ for corner in ("SS", "FF"):
     setup, hold = after[corner]["worst"]
     if setup < 0 or hold < 0:
         failures.append(f"negative slack at {corner}: setup {setup:+.2f} ps, hold {hold:+.2f} ps")
+slew, pin, pins = after["TT"]["clock_slew"]
+if slew > options.clock_slew_limit:
+    failures.append(f"clock-pin slew at TT {slew:.2f} ps at {pin}, over the limit of {options.clock_slew_limit:g} ps")
 for failure in failures:
     lines.append(f"FAIL {failure}")
 with open(options.report, "w") as handle:
