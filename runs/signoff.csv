@@ -28,13 +28,13 @@ dpd_tile_spare,core_area_um2,11635.1
 dpd_tile_spare,die_area_um2,12187.8
 dpd_tile_spare,excepted_endpoints,0
 dpd_tile_spare,exceptions,2
-dpd_tile_spare,hold_slack_ns,0.010095
+dpd_tile_spare,hold_slack_ns,0.010055
 dpd_tile_spare,period_ns,0.889
-dpd_tile_spare,power_mw,12.4517
-dpd_tile_spare,setup_slack_ns,0.026207
+dpd_tile_spare,power_mw,12.4516
+dpd_tile_spare,setup_slack_ns,0.02614
 dpd_tile_spare,synth_cells,46210
 dpd_tile_spare,timed_endpoints,19330
-dpd_tile_spare,wire_length_um,254757
+dpd_tile_spare,wire_length_um,254780
 dpd_top,bench_idle_end_ns,5021
 dpd_top,bench_idle_start_ns,4220
 dpd_top,bench_latency_cycles,16

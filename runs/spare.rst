@@ -8,7 +8,11 @@ and sp2 are the tile's stage, t1, t2 and r6 the tile's sign-off runs, and
 sp3 the top's stage (``make spare-top`` on ``722fd54``, with the tile of
 sp2). Runs sp4 (tile) and sp5 (top) are the stage of commit ``7c914c6``,
 whose clean-up route keeps the nets that the stage did not route (below),
-with sign-off runs t13 and u2 and the tile's release run r8.
+with sign-off runs t13 and u2 and the tile's release run r8. Run sp6
+(tile) is the stage of commit ``0bad184``, which keeps clock nets in
+place (below), with sign-off run t14; the top's stage on that commit
+(sp7) ended with its session before it finished, and trial x6 ran it on
+sp4's tile views in a scratch folder.
 
 Tile
 ----
@@ -20,7 +24,9 @@ Tile
      - sp1
      - sp2
      - sp4
+     - sp6
    * - clusters (all full, each with a flop)
+     - 65
      - 65
      - 65
      - 65
@@ -28,7 +34,9 @@ Tile
      - 780
      - 780
      - 780
+     - 780
    * - area of spares and ties
+     - 86.2 um2
      - 86.2 um2
      - 86.2 um2
      - 86.2 um2
@@ -36,11 +44,14 @@ Tile
      - 939, 741
      - 939, 741
      - 939, 741
+     - 931, 719
    * - farthest logic cell from a cluster
      - 9.52 um
      - 9.52 um
      - 9.52 um
+     - not read
    * - start cells moved, resized, removed
+     - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
@@ -48,7 +59,9 @@ Tile
      - 104
      - 781
      - 760 with a new wire encoding, 501 with new shapes
+     - 739 with a new wire encoding, 492 with new shapes
    * - leaf nets that take a spare flop
+     - 65
      - 65
      - 65
      - 65
@@ -56,38 +69,62 @@ Tile
      - held
      - 428
      - 428 (425 with new shapes)
+     - 420
    * - held nets in the way of the spare nets
      - 39
      - 11
      - 11
+     - 10
    * - nets moved by the clean-up route
      - no clean-up
      - 277
      - 256 rewritten, none with new shapes
+     - 244 rewritten
    * - route rounds
      - 2
      - 2, then the clean-up
      - 2, then the clean-up (16 violations left among untouched nets)
+     - count not kept, then the clean-up (16 violations left among untouched nets)
    * - route wall time
      - 10 min
      - 23 min
      - 32 min
+     - 36 min
    * - stage wall time
      - 14 min
      - 26 min
      - 35 min
+     - 41 min
    * - setup at SS, start and result
      - +25.96 and +25.11 ps
      - +25.96 and +25.38 ps
      - +25.96 and +26.21 ps
+     - +25.96 and +26.14 ps
    * - hold at FF, start and result
      - +10.30 and +10.04 ps
      - +10.30 and +10.10 ps
      - +10.30 and +10.10 ps
+     - +10.30 and +10.05 ps
    * - sign-off
      - t1: FAIL (lvs, routing, drc)
      - t2 (below)
      - t13: PASS; r8: PASS at the release bars
+     - t14: PASS
+   * - fill kept in place under clock wires
+     - no
+     - no
+     - no
+     - 3,933
+   * - clock nets with new shapes beyond the leaf nets
+     - not read
+     - not read
+     - 5
+     - 0
+   * - largest clock-pin slew at TT, start and result
+     - not read
+     - not read
+     - not read
+     - 17.79 and 17.72 ps
 
 The stage's start timing equals sign-off's on e3 (setup +25.96 ps at SS,
 hold +10.30 ps at FF), because it extracts with the kit's rules and the
@@ -235,12 +272,20 @@ What is open
   against 60 ps, on three flops of ``burst_clock_3_net``, the 48-flop leaf
   of release 1.1's burst logic (55.5 ps in b3). The route rounds found it
   in the way of a spare net and let it go in the third round; routed again,
-  it grew from 45.95 to 52.94 um (53.81 um after the clean-up). sp3 did the
-  same, and its clean-up, which then moved any net, must have routed it
-  once more, since u1 read 55.3 ps. Routed inside its start guides (trial
-  x5) the net came out 54.45 um long, so that is no cure. The stage should
-  keep clock nets out of the let-go rounds (the spare net routes round
-  them, or its cluster moves) and judge clock slew itself.
+  it grew from 45.95 to 52.94 um (53.81 um after the clean-up). Routed
+  inside its start guides (trial x5) the net came out 54.45 um long, so
+  that is no cure. Commit ``0bad184`` keeps clock nets in place: the fill
+  under clock wires on M1, V1 and M2 stays while the spares legalize, a
+  held clock net is never let go (the non-clock held nets within 1 um of
+  the conflict are let go instead), the route and the clean-up fail rather
+  than move one, and the judge reads the largest clock-pin slew at TT, SS
+  and FF and fails over 60 ps at TT (``spare_clock_slew_check.txt``: it
+  fails on sp5). The tile's sp6 changed no clock net beyond its leaf nets
+  and passes sign-off (t14). On the top, trial x6 let go no clock net and
+  read 57.87 ps at TT, at the tile 5 clock pin; the top's stage, sign-off
+  and release run on that commit have not run to their end. No clock net
+  met a spare net in sp6 or x6, so the path that lets a conflict's
+  neighbours go has not run on a real database.
 - The stage counts a net as rerouted when its wire's encoding changes, and
   the router writes back untouched wires in its own encoding (256 in sp4,
   70 in sp5, all with their shapes unchanged); ``scripts/spare_geometry.py``

@@ -17,11 +17,15 @@ The routed tile of run e3 (62.262 x 195.75 um, north up) is in
 
 **Status: release 1.2 is not released. Its tile passes sign-off (run t13,
 commit `219e2c5`), also at the release bars from a clean clone of
-`cf9bf36` (run r8). Its top passes every
+`cf9bf36` (run r8), and again on the stage's current code (run t14 on
+stage run sp6, commit `0bad184`). Its top passes every
 sign-off check but `clocks` (run u2, commit `4078763`): the clock slew at
 TT is 60.04 ps against the 60 ps limit on three flops of release 1.1's
-burst leaf, whose net the spare route moved. The clean rebuild of 1.2 has
-not run to its end. Release 1.1 (commit `f46a2a2`) stays signed off.**
+burst leaf, whose net the spare route moved. The stage now keeps clock
+nets in place (commit `0bad184`), but the top's stage has not run to its
+end on that code, so the top's frozen table is still sp5's. The clean
+rebuild of 1.2 has not run to its end. Release 1.1 (commit `f46a2a2`)
+stays signed off.**
 Release 1.2 adds spare cells to both levels, so that a fix
 found after tape-out can be made in the metal and via layers alone. They
 go in as a placement ECO on the routed databases that ship (the tile of
@@ -301,14 +305,24 @@ Open for release 1.2:
   (`burst_clock_3_net`, 48 flops; 1.1: 55.5 ps). That net was a held net
   in the way of a spare net in the stage's third route round, so it was
   let go and routed again, 7.0 um longer (45.95 to 52.94 um, 53.81 um
-  after the clean-up). sp3 let it go in the same round, yet u1 read
-  55.3 ps there, so sp3's clean-up, which then moved any net, must have
-  routed it once more (its wire was not kept to compare). Routed inside
-  its start guides (trial x5) it came out longer still, 54.45 um. Next:
-  keep clock nets out of the let-go rounds, so that the spare net that
-  meets one routes round it or its cluster moves, and have the stage's
-  judge read clock slew as sign-off does, so that the stage fails on it. The top's release run has
-  not been made on sp5.
+  after the clean-up); routed inside its start guides (trial x5) it came
+  out longer still, 54.45 um. Commit `0bad184` changes the stage: the
+  fill under clock wires on the cells' layers (M1, V1, M2) stays in place
+  while the spares legalize, so no spare lands under a clock wire; a held
+  clock net in a spare net's way is never let go (the non-clock held nets
+  within 1 um of that conflict are let go instead), and the route and the
+  clean-up fail rather than move a kept clock net; the stage's judge reads
+  the largest clock-pin slew at TT, SS and FF and fails over 60 ps at TT
+  (on sp5's database it reads 60.04 ps and fails). On the tile (sp6) no
+  clock net beyond the 65 leaf nets that take a spare flop changed shape
+  (sp4: 5), and t14 passes. On the top, trial x6 (on sp4's tile views, in
+  a scratch folder) let go two non-clock nets and no clock net, and read
+  57.87 ps at TT, the largest at the tile 5 clock pin from the start. The
+  top's stage run on that code with sp6's tile (sp7) ended with its
+  session before it finished, so the top has no stage run, sign-off or
+  release run on it yet. In sp6 and x6 no clock net met a spare net, so
+  the stage's path that lets the neighbours of such a conflict go has not
+  run on a real database.
 - `make signoff` from a clean checkout has not run to its end for 1.2.
   Run c5 started on a clean clone of `f793236` and was brought to later
   commits with `git pull` before its spare stages (only the stage's files
@@ -319,7 +333,7 @@ Open for release 1.2:
   stopped in favour of the recording runs t13 and u2 once the committed
   frozen tables were seen to be sp2's and sp3's (`rebuilt` fails on them).
 - `runs/signoff.csv` holds u2's figures for the top, from a run that fails
-  `clocks`.
+  `clocks`, and t14's for the tile.
 - At FF the register nearest the mean `reg_clk` arrival, to which the
   register port's input budgets are referenced, is a spare flop.
 - The stage's own count of rerouted nets compares wire encodings, and the
@@ -328,11 +342,12 @@ Open for release 1.2:
   Sign-off's `frozen` count (823 and 381) is within the goals that the
   stage's count sets.
 - Duplicate code: the stage's timing table repeats the ECO's report
-  (`flow/eco/report.tcl`), its run script the ECO's session wrapper,
-  `route.py` walks a wire's shapes twice, and `scripts/spare_geometry.py`
-  repeats that walk and `compare.py`'s loop over the nets, since the
-  stage's files are its inputs and a shared helper would run both stages
-  again.
+  (`flow/eco/report.tcl`), its run script the ECO's session wrapper, and
+  `scripts/spare_geometry.py` repeats `compare.py`'s loop over the nets,
+  since the stage's files are its inputs and a shared helper would run
+  both stages again. The walk over a wire's shapes is now one helper of the
+  stage (`flow/spare/stage.py`), which `route.py` and
+  `scripts/spare_geometry.py` both use.
 - The own scan check's spare filter is a patch on the patched copy
   (`eco/scan_spare.patch`), because `scripts/own/scan.sh` is an input of
   release 1.1's ECO stage.
