@@ -115,12 +115,17 @@ if {$::dpd_top_mode eq "flow"} {
 # The clocks are asynchronous. Every crossing either enters a two-flop
 # synchronizer or carries address and data that stay held until a
 # synchronized toggle has passed, so one period of the faster clock bounds
-# its delay and its hold is never sampled.
+# its delay and its hold is never sampled. A register reset clears the held
+# request without waiting for the answer; it does so after the core's last
+# SRAM write as long as clk runs at most a third of the reg_clk period, the
+# clock range of the interface document (Ports).
 set crossing_bound [expr {min($core_period, $register_period)}]
 
 # Register port requests and staged words into the core bound by the faster period.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $crossing_bound
-# Held request data is sampled only after its toggle is synchronized.
+# Held request data is sampled only after its toggle is synchronized, and
+# under a register reset cleared only after the core's last SRAM write
+# within that clock range.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Core answers and status into the register port bound by the faster period.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $crossing_bound

@@ -24,7 +24,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 889 ps
+     - core clock, 889 ps or slower, at most a third of the ``reg_clk``
+       period in functional mode
    * - ``rst_n``
      - in
      - 1
@@ -34,7 +35,7 @@ Ports
      - in
      - 1
      -
-     - register clock, 4 ns, asynchronous to ``clk``
+     - register clock, 4 ns or slower, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -187,8 +188,9 @@ offset    name          type   domain  reset value
 0x6800    kernel K1     WO     both    kernel SRAM 1, 0x6800 to 0x6FFF
 ========  ============  =====  ======  ===========================================
 
-Any other address, or a write to ``ID``, ``STATUS`` or ``PLAYED``, ends with
-``apb_pslverr``. Reads of the memory windows return 0 without error.
+Any other address, or a write to ``ID``, ``STATUS`` or ``PLAYED``, ends at
+once with ``apb_pslverr``. Reads of the memory windows return 0 at once,
+without error.
 
 CTRL
 ~~~~
@@ -261,7 +263,8 @@ kernel K1   0x6800 + 0x20 r + 4 w       w = 7
 Word w holds bits 32w+31:32w of the row or kernel SRAM word. A write of a
 lower word only fills the staging register and always succeeds. The commit
 word is a transfer to the core, which writes the staged words and the commit
-word into the SRAMs or refuses the write. Pattern words 6 and 7 are refused.
+word into the SRAMs or refuses the write. Pattern words 6 and 7 are refused
+at once, without a transfer.
 The staging register is shared by all windows, so write all words of one
 row before its commit word. A commit, accepted or refused, leaves the staged
 words as they are. Row r of a pattern bank is 0 to 255, word r of a
@@ -322,7 +325,9 @@ or later.
 - Bank change: row 0 of the next pass comes from the new bank, whose length
   register is latched at the same boundary. Windows that straddle the
   boundary use the symbols as transmitted (the tail of the old bank's last
-  row and the head of the new bank's row 0).
+  row and the head of the new bank's row 0). ``bank_pending`` clears, and
+  ``STATUS.bank`` changes, at the edge at which row 0 of the new bank
+  leaves.
 - A bank change pending at a stop is completed without playing: the
   post-roll reads the old bank, and the new bank plays at the next start.
 
@@ -420,8 +425,9 @@ A register access that needs the core sends a request from ``reg_clk`` to
 The request leaves at the ``reg_clk`` edge that ends the setup phase, and the
 core performs the access within four ``clk`` cycles after that edge. Every
 answer returns to ``reg_clk`` through a two-stage synchronizer, so such an
-access takes about four ``reg_clk`` cycles with ``apb_pready`` low. Accesses
-that stay in the ``reg_clk`` domain complete with no wait state.
+access ends after three to five wait states, three or four at the rated
+clocks (after a reset, see Resets). Accesses that stay in the ``reg_clk``
+domain complete with no wait state.
 
 Who wins where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,15 +494,20 @@ phase with no wait state. Core registers have no copy in the ``reg_clk``
 domain, so a read after the reset returns the reset values. The staging
 register keeps its words. ``trig_in`` is ignored.
 
-A register reset alone holds ``apb_pready`` low, clears the staging register
-and ends any access in flight. Such an access is either performed by the
-core completely or not at all, and which one is free. The core's state,
+A register reset alone holds ``apb_pready`` low from four ``reg_clk`` cycles
+after ``reg_rst_n`` falls until the port leaves its reset, clears the
+staging register and ends any access in flight. Such an access is either
+performed by the core completely or not at all, and which one is free, as
+long as the clocks stay in the range given under Ports. The core's state,
 the pattern and the kernels are kept, and the pattern goes on playing.
 
-An access may start in the first cycle after either reset ends at the
-port. It completes once the synchronized resets have released, and an access
+An access may start in the first cycle after either reset rises at its
+pin. It completes once the synchronized resets have released, and an access
 that needs the core and starts within 3 ``reg_clk`` cycles after ``rst_n``
-rises may still be refused.
+rises may still be refused. After ``reg_rst_n`` rises, the port stays in
+reset until the third or fourth ``reg_clk`` edge. An access that starts
+before then waits with ``apb_pready`` low, and its request to the core
+leaves at that edge.
 
 Memories
 --------

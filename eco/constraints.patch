@@ -1,5 +1,5 @@
 diff --git a/constraints/dpd_top.sdc b/constraints/dpd_top.sdc
-index 3249ff5..7eca693 100644
+index 26f1c99..db842a2 100644
 --- a/constraints/dpd_top.sdc
 +++ b/constraints/dpd_top.sdc
 @@ -105,9 +105,12 @@ set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]

@@ -1,5 +1,5 @@
 diff --git a/rtl/dpd_regs.sv b/rtl/dpd_regs.sv
-index 20011c7..19df1f2 100644
+index eded8ee..e52a2d7 100644
 --- a/rtl/dpd_regs.sv
 +++ b/rtl/dpd_regs.sv
 @@ -26,8 +26,11 @@ module dpd_regs
@@ -60,7 +60,7 @@ index 20011c7..19df1f2 100644
            core_access = 1'b1;
          end
          default: begin
-@@ -288,8 +295,10 @@ module dpd_regs
+@@ -290,8 +297,10 @@ module dpd_regs
                   || (command[0] && (playing || armed || kernel_pending))
                   || (command[2] && (playing || kernel_pending));
          end
@@ -72,7 +72,7 @@ index 20011c7..19df1f2 100644
          end
          INDEX_LEN_A: begin
            refused = bank_in_use[0];
-@@ -303,7 +312,7 @@ module dpd_regs
+@@ -305,7 +314,7 @@ module dpd_regs
          INDEX_KMEM: begin
            refused = kernel_pending;
          end
@@ -81,7 +81,7 @@ index 20011c7..19df1f2 100644
            refused = 1'b0;
          end
          default: begin
-@@ -320,6 +329,8 @@ module dpd_regs
+@@ -322,6 +331,8 @@ module dpd_regs
          INDEX_KMEM: read_value = {31'd0, kernel_memory};
          INDEX_MARK0: read_value = mark_0;
          INDEX_MARK1: read_value = mark_1;
@@ -90,7 +90,7 @@ index 20011c7..19df1f2 100644
          default: refused = 1'b1;
        endcase
      end else if (request_write && request_pattern != '0) begin
-@@ -339,6 +350,7 @@ module dpd_regs
+@@ -341,6 +352,7 @@ module dpd_regs
      disarm = 1'b0;
      bank_write = 1'b0;
      length_write = '0;
@@ -98,7 +98,7 @@ index 20011c7..19df1f2 100644
      select_write = 1'b0;
      memory_write = 1'b0;
      mark_write = '0;
-@@ -353,6 +365,7 @@ module dpd_regs
+@@ -355,6 +367,7 @@ module dpd_regs
          bank_write = request_index == INDEX_BANK;
          length_write[0] = request_index == INDEX_LEN_A;
          length_write[1] = request_index == INDEX_LEN_B;
@@ -106,7 +106,7 @@ index 20011c7..19df1f2 100644
          select_write = request_index == INDEX_KSEL;
          memory_write = request_index == INDEX_KMEM;
          mark_write[0] = request_index == INDEX_MARK0;
-@@ -379,6 +392,7 @@ module dpd_regs
+@@ -382,6 +395,7 @@ module dpd_regs
  
    assign write_value = request_data[7:0];
    assign marker_enable_value = request_data[31];

@@ -17,6 +17,9 @@ REGISTER_OFFSETS = {
     0x0024: "MARK1",
 }
 
+# Written registers that the port refuses at once, without a transfer
+PORT_READ_ONLY = ("STATUS",)
+
 # Memory windows: (base, end, kind, bank or SRAM, commit word)
 WINDOWS = (
     (0x2000, 0x4000, "row", 0, 5),
@@ -51,6 +54,8 @@ class RegisterPort:
             name = REGISTER_OFFSETS[address]
             if not write:
                 return Answer(False) if name == "CTRL" else Access.read(name)
+            if name in PORT_READ_ONLY:
+                return Answer(True)
             return Access.write(name, data)
 
         for base, end, kind, unit, commit in WINDOWS:
@@ -69,7 +74,8 @@ class RegisterPort:
             self.staging[word] = data
             return Answer(False)
         if word > commit:
-            return Access.pattern_spare(unit, row)
+            # Pattern words 6 and 7: refused at once, without a transfer
+            return Answer(True)
 
         value = data << (32 * commit)
         for w in range(commit):

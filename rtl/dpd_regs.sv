@@ -182,8 +182,10 @@ module dpd_regs
   assign handshake_idle = answer_sync == request_toggle;
 
   // APB port and request side
-  // Hold the request registers until the answer and clear them only on the register reset. The core stops performing
-  // before this reset reaches them, and a cleared request is a read of ID, which the core refuses without effect.
+  // Hold the request registers until the answer and clear them only on the register reset. The core stops performing,
+  // and writes the SRAM of its last access, before this reset reaches them as long as clk runs at most a third of the
+  // reg_clk period (interface document, Ports); at a slower clk that write can take the cleared address and data. A
+  // cleared request is a read of ID, which the core refuses without effect.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       port_state <= PORT_IDLE;
@@ -366,7 +368,8 @@ module dpd_regs
 
   // Write the SRAMs one edge after the access
   // Registering the enables keeps the refusal logic off the SRAM pins. The bank or SRAM was free at the access, and
-  // the held address and data stay put until the answer has crossed back.
+  // the held address and data stay put until the answer has crossed back, or under a register reset until after this
+  // write as long as clk runs at most a third of the reg_clk period (interface document, Ports).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pattern_write <= '0;

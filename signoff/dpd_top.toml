@@ -103,8 +103,11 @@ reason = "the port's state machine tracks the setup and access phases from apb_p
 
 # Clock-domain crossings of the register port: a request toggle into the core
 # and an answer toggle back, each through a two-flop synchroniser, with the
-# request and the answer held while the other side reads them (plan,
-# clocking; interface document, register port).
+# request and the answer held while the other side reads them. A register
+# reset clears the held request without an answer, after the core's last
+# SRAM write as long as clk runs at most a third of the reg_clk period
+# (plan, Clocks, resets and gating; interface document, Ports, Transfers
+# between the clocks and Resets).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request_toggle", "u_regs.answer_toggle"]
@@ -113,7 +116,7 @@ reason = "the register port's request and answer toggles, each into a two-flop s
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.kernel_data", "u_regs.request_address", "u_regs.request_data", "u_regs.request_write"]
-reason = "held by the register domain from its request toggle until the answer; the core uses them only while its synchronised request toggle differs from its answer toggle"
+reason = "held by the register domain from its request toggle until the answer has crossed back, or under a register reset until after the core's last SRAM write while clk runs at most a third of the reg_clk period; the core uses them while its synchronised request toggle differs from its answer toggle, and for the SRAM write one clk edge after the two match"
 
 [[crossing]]
 scheme = "qualified"

@@ -30,7 +30,7 @@ def test_local_answers():
 def test_core_registers():
     port = RegisterPort()
     assert port.request(0x0008, False) == Access.read("STATUS")
-    assert port.request(0x0008, True, 0) == Access.write("STATUS", 0)
+    assert port.request(0x0008, True, 0) == Answer(True)
     assert port.request(0x0024, True, 0x8000_0005) == Access.write("MARK1", 0x8000_0005)
 
 
@@ -43,9 +43,10 @@ def test_pattern_commit():
         assert not answer.refused
     assert core.pattern[1][200] == value
 
-    # Refuse words 6 and 7 without touching the staging words
-    assert perform(core, port, pattern_address(1, 200, 6), True, 9).refused
-    assert perform(core, port, pattern_address(0, 0, 7), True, 9).refused
+    # Refuse words 6 and 7 at once, without a transfer and without touching
+    # the staging words
+    assert port.request(pattern_address(1, 200, 6), True, 9) == Answer(True)
+    assert port.request(pattern_address(0, 0, 7), True, 9) == Answer(True)
     assert port.staging[6:] == [0, 0]
 
 

@@ -69,9 +69,9 @@ documents and the clock insertion script (`scripts/clock_insertion.sh`),
 which no `make` target runs.
 
 Release 1.0 (commit `5648efa`) stays signed off and rebuildable: `make
-tile-final top-final` rebuilds it from the unchanged sources, and a
-rebuild from an empty `build/` repeated its figures exactly (runs s21 and
-s22).
+tile-final top-final` rebuilds it from its sources, whose RTL and
+constraints have since changed only in comments, and a rebuild from an
+empty `build/` repeated its figures exactly (runs s21 and s22).
 
 ## Targets of release 1.2
 
@@ -238,6 +238,25 @@ mean clock arrival as its reference pin.
 - `runs/`: the runs table and a record of each run that decided something.
 
 ## Closed and open
+
+Closed in the text of both releases: the interface document gives the
+range of the clocks (`clk` 889 ps or slower and at most a third of the
+`reg_clk` period in functional mode, `reg_clk` 4 ns or slower), within
+which a register reset clears the held request only after the core's last
+SRAM write, so that an access cut by it is performed whole or not at all.
+It also says which accesses end at once, that the port stays in reset
+until the third or fourth `reg_clk` edge after `reg_rst_n` rises and holds
+`apb_pready` low from four `reg_clk` cycles after it falls, that a
+transfer ends after three to five wait states (three or four at the rated
+clocks), and that a bank change shows in `STATUS` at the edge at which row
+0 of the new bank leaves. The integration notes, the top's SDC comments,
+the register port's comments and the crossing reasons of the top's three
+sign-off configurations state the same condition under a register reset.
+The reference model's port refuses pattern words 6 and 7, and writes of
+`STATUS` (and in release 1.1 of `PLAYED`), at once itself, as the RTL's
+port does, and its readings say so; the patches in `eco/` carry the same
+changes for release 1.1. No constraint value, no RTL statement and no
+database changes with this text.
 
 Closed for release 1.0 (commit `5648efa`): the specification and review,
 the reference model, the RTL of both levels at full size, frozen at
