@@ -238,8 +238,7 @@ passed, and the SDC bounds each with ``set_max_delay`` of one ``clk`` period
 and drops its hold check. A register reset clears the held request without
 waiting for the core's answer; the request is then cleared after the core's
 last SRAM write, as long as the clocks stay in the range that the interface
-document gives under Ports (``clk`` at most a third of the ``reg_clk``
-period in functional mode). Keep those exceptions when you merge the block's
+document gives under Ports. Keep those exceptions when you merge the block's
 SDC into the chip's, and do not add clock groups between the two clocks.
 
 The top's tree matches the eight tile clock pins and aligns the tiles'
