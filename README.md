@@ -255,8 +255,13 @@ sign-off configurations state the same condition under a register reset.
 The reference model's port refuses pattern words 6 and 7, and writes of
 `STATUS` (and in release 1.1 of `PLAYED`), at once itself, as the RTL's
 port does, and its readings say so; the patches in `eco/` carry the same
-changes for release 1.1. No constraint value, no RTL statement and no
-database changes with this text.
+changes for release 1.1. No constraint value and no RTL statement
+changes with this text: in run c7 the synthesized netlists of the top and
+of the 1.1 ECO differ from those before it only in `src` attributes (line
+numbers), the rebuilt 1.1 ECO writes the committed frozen table again, and
+the rebuilt 1.2 tile passes sign-off with t14's figures. c7's top spare
+stage, top sign-off, own checks and hand-off had not run when it ended with
+its session, so the clean rebuild of 1.2 stays open.
 
 Closed for release 1.0 (commit `5648efa`): the specification and review,
 the reference model, the RTL of both levels at full size, frozen at
